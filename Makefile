@@ -19,8 +19,8 @@ SIGNOFF ?= signoff
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place check-floorplan early image clean-flow
-all: place
+.PHONY: all synth floorplan place chains cts route final views signoff check-floorplan early image clean-flow
+all: final
 
 # Synthesis, by OpenROAD-flow-scripts
 #
@@ -52,7 +52,15 @@ $(RUN)/synth/1_synth.v: $(RTL) flow/config.mk
 # Each stage reads the database of the one before it and writes its own.
 # Timing-driven global placement, 1 to take it; it takes over an hour at this size
 PLACE_TIMING_DRIVEN ?= 0
-STAGE_ENV := RUN_DIR=$(RUN) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+# Hold repair after the tree, 0 to leave it out; global-route iterations, and
+# 1 to keep overflowing routes for a first look at the layout
+HOLD_REPAIR ?= 1
+GRT_ITERATIONS ?= 50
+GRT_ALLOW_CONGESTION ?= 0
+DRT_END_ITER ?= 64
+STAGE_ENV := RUN_DIR=$(RUN) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
+	HOLD_REPAIR=$(HOLD_REPAIR) GRT_ITERATIONS=$(GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) \
+	DRT_END_ITER=$(DRT_END_ITER)
 define stage
 	mkdir -p $(RUN)/logs $(RUN)/reports
 	$(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(1).tcl 2>&1 | tee $(RUN)/logs/$(1).log
@@ -85,6 +93,61 @@ $(RUN)/3_2_legal.odb: $(RUN)/3_1_place.odb flow/legalize.tcl flow/setup.tcl $(SD
 floorplan: $(RUN)/2_6_scan.odb
 place: $(RUN)/3_2_legal.odb
 
+# Scan chains, clock trees, repair, routing and the layout
+$(RUN)/3_3_chains.odb: $(RUN)/3_2_legal.odb flow/chains.tcl flow/setup.tcl
+	$(call stage,chains)
+
+$(RUN)/4_1_cts.odb: $(RUN)/3_3_chains.odb flow/cts.tcl flow/setup.tcl $(SDC)
+	$(call stage,cts)
+
+$(RUN)/4_2_repair.odb: $(RUN)/4_1_cts.odb flow/repair.tcl flow/setup.tcl $(SDC)
+	$(call stage,repair)
+
+$(RUN)/5_1_global_route.odb: $(RUN)/4_2_repair.odb flow/global_route.tcl flow/setup.tcl $(SDC)
+	$(call stage,global_route)
+
+$(RUN)/5_2_route.odb: $(RUN)/5_1_global_route.odb flow/detail_route.tcl flow/setup.tcl
+	$(call stage,detail_route)
+
+$(RUN)/final/final.odb: $(RUN)/5_2_route.odb flow/final.tcl flow/setup.tcl $(SDC)
+	$(call stage,final)
+
+# Stream the layout. KLayout finds the LEFs of its technology file relative
+# to the DEF, so the file is written afresh beside the DEF. The SRAMs have
+# no layout in the kit and stay empty cells.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(RUN)/final/final.gds: $(RUN)/final/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(RUN)/final/klayout.lyt \
+	  --lef-files $(KIT_LEFS) --reference-dir $(RUN)/final
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(RUN)/final/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(RUN)/final/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RUN)/logs/gds.log
+
+# Hand-off views, each Liberty corner in a session of its own, since with
+# both loaded the fast view takes the slow clock-to-output
+$(RUN)/views/pipal_tbu_SS.lib: $(RUN)/final/final.odb flow/views.tcl $(SDC)
+	mkdir -p $(RUN)/logs
+	VIEW_CORNER=SS $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/views.tcl 2>&1 | tee $(RUN)/logs/views_SS.log
+$(RUN)/views/pipal_tbu_FF.lib: $(RUN)/views/pipal_tbu_SS.lib
+	mkdir -p $(RUN)/logs
+	VIEW_CORNER=FF $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/views.tcl 2>&1 | tee $(RUN)/logs/views_FF.log
+
+views: $(RUN)/final/final.gds $(RUN)/views/pipal_tbu_FF.lib
+
+chains: $(RUN)/3_3_chains.odb
+cts: $(RUN)/4_2_repair.odb
+route: $(RUN)/5_2_route.odb
+final: $(RUN)/final/final.gds
+
 # Checks of the placed design
 check-floorplan: $(RUN)/3_2_legal.odb
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py $(RUN)/3_2_legal.odb
@@ -95,7 +158,17 @@ early: $(RUN)/3_2_legal.odb
 image: $(RUN)/3_2_legal.odb
 	$(OPENROAD) -python -exit -no_init scripts/layout_image.py $< $(RUN)/reports/placed.png
 
+# Whole sign-off from a clean checkout, then the project's own checks. The
+# checks run even when the command fails, so that every miss is listed.
+signoff: $(RUN)/final/final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(abspath $(BUILD)) -j $(NUM_CORES) \
+	  --out $(abspath $(BUILD))/signoff/$(DESIGN) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(BUILD) || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(RUN)
 
 include mk/project.mk
+-include mk/checks.mk

@@ -5,7 +5,7 @@ This table keeps the faults found in the plan of Pipal-TBU, each with its
 failing case, before any design work began. R1 to R12 come from the first
 review of the plan against the requirements, and S1 to S6 from a second
 reading. The specification then changed parts of the plan, which rows A1
-to A3 record. Every fix below is part of the specification.
+to A4 record. Every fix below is part of the specification.
 
 A test is a testbench run, named by its plusarg. ``make model`` runs the two
 Murphi models, one of the link messages and one of the bank pipeline with
@@ -207,8 +207,29 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
      - Not fixed yet. The park request must come from flops, one cycle
        later only for requests that park.
      - Placed timing
+   * - A4
+     - At placement at ``MISS_DEPTH`` 16, 11,884 endpoints failed, worst
+       -1,290 ps (``runs/r03_placement_depth16.rst``). The chain query, the
+       park grant and the head pop crossed between the egress units and the
+       miss queue twice in one cycle, and the count limit crossed from the
+       egress to the tracker and back. The cancel, the release choice and the
+       link's ready each ran deep logic after a wire across the block. The
+       netlist had 145,500 cells against the size bar of 144,000.
+     - Serious
+     - A head that parks moves into a park register of its channel, and the
+       miss queue stages one park register per cycle and parks it when every
+       resource is there, comparing only the staged request. Chain answers and
+       tracker lookups are registered one cycle ahead for the slot expected at
+       the head, and the channel adds its own park register and last taken
+       park to the chain answer. The tracker writes each issue one edge late
+       and adds it back in every lookup. The miss queue registers the cancel
+       and the release registers' ready, and the link's ready only enables the
+       request register. Per-slot and per-count clock gates and the single
+       compare remove about 26,000 cells in unit synthesis.
+     - All twelve bench runs, assertions in the miss queue and the tracker,
+       unit synthesis. Placed timing not yet run.
 
 The Murphi models and the testbench runs named here have been run; the
 results and the runs that still fail are in ``doc/model_checking.rst`` and
 ``signoff/pending``. The timing runs of R9 and S5 need a routed layout and
-have not been run. A2 and A3 have not had a review of their own.
+have not been run. A2 to A4 have not had a review of their own.

@@ -611,10 +611,13 @@ either order.
        carry the epoch tag of their lookup, so the next sync waits for them
        to retire.
    * - Invalidation against the last-translation register
-     - The register is cleared and unused from the start of the invalidation
-       to its end. It is loaded only by a hit whose lookup was admitted while
-       no invalidation was in progress, so no request admitted after an
-       invalidation has ended gets an older translation from it.
+     - The egress clears the register one edge after the invalidation starts,
+       and it stays clear to its end. A request admitted at that first edge
+       can take the old translation, as a bank lookup admitted then would,
+       and it carries the old epoch tag. The register is loaded only by a hit
+       whose lookup was admitted while no invalidation was in progress, so
+       no request admitted after an invalidation has ended gets an older
+       translation from it.
    * - A fill racing its own cancel
      - A fill that reaches the miss queue in the cycle of the cancel, or
        after it, is discarded, and the entry requests the page again. If the
@@ -643,8 +646,10 @@ either order.
      - A held request at the head of a channel also stops the requests
        behind it on that channel. Other channels go on.
    * - Write to a context whose valid bit is clear
-     - No hold and no invalidation. Requests admitted after the write see the
-       new entry.
+     - No hold and no invalidation. Requests accepted after the write's
+       ``cfg_ack`` see the new entry. A request accepted before it can see
+       the old or the new entry, since the ingress takes a change of valid or
+       bypass one edge after the write.
    * - STATUS clear against a new retirement error
      - A new error in the cycle of the clear leaves the bit set.
    * - Core reset against a register access

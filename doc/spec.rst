@@ -98,18 +98,35 @@ and one of the following holds:
 A head whose context is held by a context-table write waits in the skid buffer
 until the local invalidation of that context has finished.
 
+Admission reads only flops of its own channel, apart from the result-slot and
+grant handshakes and the channel's last-translation register. Each ingress
+keeps its own copy of the valid, bypass and hold bits of the 16 contexts,
+loaded at every edge, so a change of valid or bypass reaches admission one
+edge after the context-table write. The table raises the hold of a written
+context already in the cycle of the write, so the copy holds that context from
+the edge at which its entry changes, and no request of it is admitted with the
+new entry before its local invalidation has ended. A request accepted after
+the write's ``cfg_ack`` always sees the new entry.
+
 The last-translation register holds the VPN, context and translation of the
-channel's latest bank hit. It is cleared and disabled from the start of every
-invalidation until its scan has ended. It is loaded only by a hit whose lookup
-was admitted while no invalidation was in progress, and only at a time when
-none is in progress, so no lookup admitted before a scan ended can load it.
+channel's latest bank hit. The egress clears it one edge after an invalidation
+starts and keeps it clear until the scan has ended. A head admitted at that
+first edge can therefore still take the old translation, as a bank lookup
+admitted at the same edge would, and it carries the old epoch tag, so the next
+sync waits for it. The register is loaded only by a hit whose lookup was
+admitted while no invalidation was in progress, and only at a time when none
+is in progress, so no lookup admitted before a scan ended can load it.
 
 Request crossbar and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The crossbar has a round-robin arbiter for each bank over the four channel
 heads. Grant and the lookup are combinational in the admission cycle and are
-registered in the bank's address register at edge 1.
+registered in the bank's address register at edge 1. Each arbiter keeps its
+pointer one-hot, so the rank of the channels comes from flops and a grant
+waits only for the requests of the other channels. A bank's block of
+admission, on the two edges before a read-modify-write, also comes from a
+flop.
 
 Each bank has 256 sets of four ways, in two 256x128 SRAMs read together.
 
@@ -157,6 +174,46 @@ released from its chains. The release register has priority over the
 result-buffer head, and the head issues only when the release register is
 empty, so no request overtakes one released before it.
 
+A request that parks moves from the head into the channel's one-entry park
+register, which the miss queue takes one or more cycles later (see
+`Parking`_). The head moves only while the park register is empty and the
+miss queue has a free parked slot, else it waits. The park register reports
+its epoch tag like a result slot.
+
+The decision uses answers that were registered at the edge before it, so that
+no path runs from the head into the miss queue or the tracker and back in one
+cycle. In each cycle the channel sends the ID of the slot that it expects at
+the head in the next cycle: the next slot when the head is done and has fresh
+answers, else the head itself. The miss queue answers whether a chain of that
+key exists and whether all of it waits on resolved entries, and the tracker
+returns the remapped ID and the count limit for that ID (see `Remapped IDs`_).
+An answer counts only for the slot that it was asked for, so a wrong guess
+costs one cycle, and a hit without a fresh chain answer waits.
+
+A chain answer is one cycle old. Only the channel itself creates chains of its
+own key, and it does so only through its park register, so the channel adds
+the requests that the answer cannot show yet: the one in its park register,
+and the one that the miss queue took at the last edge. A request of the same
+key in either of them counts as a chain, which waits on an unresolved entry
+when the request is a miss. With that, an old answer can only make the head
+park or wait where a fresh one would let it issue:
+
+* A chain that exists in this cycle either existed in the cycle of the answer,
+  or its first request was taken from the park register at the last edge, so
+  the answer or the channel's own registers show it.
+* A chain ends only when its last request is handed to the release register,
+  and the release register holds the head, so a request on its way out of a
+  chain still counts.
+* An answer that shows a chain that has since ended, or a chain as unresolved
+  whose entries have since resolved, makes the head wait or park behind it,
+  which keeps the order. The head asks again in the next cycle.
+* An answer that shows a chain as resolved after a cancel has made it
+  unresolved again makes a hit wait instead of park for one cycle, which also
+  keeps the order.
+
+Assertions in the miss queue check in simulation that no head issues while a
+request of its key is in a chain or in its park register.
+
 Miss queue
 ----------
 
@@ -167,10 +224,15 @@ chains and 128 parked-request slots. The parked requests themselves are in the
 Parking
 ~~~~~~~
 
-At most one request parks per cycle, chosen round robin among the channels
-that ask and have every resource that they need. A request needs a free slot,
-its chain or a free chain, and its entry (a chain count cannot pass 128, the
-number of slots):
+The miss queue copies one channel's park register into its park stage in each
+cycle, round robin among the channels whose park register is full, skipping
+the channel already in the stage. In the next cycle the stage parks its
+request if every resource that it needs is there and acknowledges the park
+register, which empties at that edge. Otherwise the request stays in its park
+register for a later turn, and the other channels go on. At most one request
+parks per cycle, and one channel parks at most one request every three cycles.
+A request needs a free slot, its chain or a free chain, and its entry (a chain
+count cannot pass 128, the number of slots):
 
 * a miss compares its VPN and context with every miss entry in the same cycle
   and merges into a match, else takes a free entry, so a miss to the same page
@@ -178,8 +240,11 @@ number of slots):
 * a hit merges into a parked-hit entry whose VPN, context, translation and
   epoch tag all equal its own, else takes a free one.
 
-When any of these is missing the channel's head waits and the channel admits
-nothing new once its result buffer is full. Other channels go on.
+Only the staged request is compared, so the compare and the allocation take
+one cycle and a miss to the same page staged in the next cycle merges. When
+any resource is missing the request waits in its park register, the head
+behind it waits, and the channel admits nothing new once its result buffer is
+full. Other channels go on.
 
 A parked slot holds ``{id, offset, sideband, epoch}`` in the SRAM, and its
 chain link and entry reference in flops. Two counters, one per epoch, count
@@ -207,9 +272,14 @@ is pending.
 An invalidation cancels every miss entry in its scope at once: WAIT entries
 are marked to discard their next fill, RESOLVED entries return to SEND, and a
 bank write that the bank has not yet accepted is dropped. Waiting requests
-stay with their entry. No request parks in the cycle of a cancel, because the
-cancel uses the page comparators. A release chosen in that cycle leaves with
-the translation it had, which is safe because it carries the epoch tag of its
+stay with their entry. The miss queue registers the engine's cancel and
+applies it one cycle later. That is safe because a bank takes fills ahead of
+scan steps and accepts no step in the two edges after a scan step, so every
+fill that it accepts before the cancel has withdrawn the bank writes still
+comes before the scan step of its set. The park stage
+parks nothing in the cycle in which the cancel applies, because the cancel
+uses its page comparators. A release chosen in that cycle leaves with the
+translation it had, which is safe because it carries the epoch tag of its
 lookup and the sync waits for it.
 
 Parked-hit entries hold a translation, the epoch tag of the lookup and a count
@@ -228,7 +298,14 @@ is ready and whose channel's release register is free. The request joins its
 entry's translation and enters the release register on the next edge. A chain
 ends when its last request has been handed to the release register.
 
+The miss queue sees each release register through a flop of its own, so that
+the choice starts from local registers. A channel stays closed in the cycle
+of its SRAM read and in the cycle after, which the registered ready does not
+cover yet, so one channel takes at most one release every four cycles.
+
 Translation requests leave in entry order, lowest index first, one per cycle.
+The entry in the request register is left out of the choice whether or not the
+link takes it in that cycle, so the link's ready only enables the load.
 
 Miss-queue depth
 ~~~~~~~~~~~~~~~~
@@ -257,6 +334,18 @@ epochs, each six bits wide. The counts are stored with the map entry of the
 original ID, with the bit that names the half in use. A request issues only when its
 count for its direction and epoch is below 63. Two issues and two retirements
 are handled each cycle.
+
+Each channel asks the tracker one cycle ahead for the request that can issue
+next: its release register, an arriving release, whose ID the tracker takes
+straight from the miss queue, or the slot that it expects at the head. The
+tracker registers the mapping as it will be after that edge, with the edge's
+retirements and both channels' issues included, so the answer equals a lookup
+in the cycle of the issue. Only the last gates before these registers see the
+issue itself, which depends on the outbound ready. The tracker writes an issue
+into its map one edge after it, and every reader of the map (the lookups, the
+response lookup, the retirement and the epoch report) adds the held issue
+back, so the delay cannot be seen at the ports. Each count sits behind its own
+clock gate.
 
 A retirement is an R beat with ``r_last`` or a B response. It decrements the
 count of its direction, older epoch first. A retirement on a remapped ID that
@@ -333,23 +422,23 @@ The link carries 256-bit flits, each with two 128-bit message slots. Slot 0
 occupies bits [127:0] and slot 1 bits [255:128]. A flit carries messages of
 one credit class, slot 0 first; an unused slot has type 0. Credits count flits.
 
-=====  ==================  =========  =====  ==================================
-Type   Message             Direction  Class  Fields (bits of the slot)
-=====  ==================  =========  =====  ==================================
-1      translation request  to SMMU   0      [123:118] entry, [117:102] stream
-                                             ID, [101:82] substream ID, [81]
-                                             substream valid, [80:45] VPN
-2      sync completion      to SMMU   1      [123:116] sync tag
-3      link reset           to SMMU   1      none
-4      fill                 from SMMU 0      [123:118] entry, [117:90] PPN,
-                                             [89] read, [88] write, [87] fault
-5      invalidation         from SMMU 1      [123:122] scope (0 all, 1 stream,
-                                             2 page), [121:106] stream ID,
-                                             [105:86] substream ID, [85]
-                                             substream valid, [84:49] VPN
-6      sync                 from SMMU 1      [123:116] sync tag
-7      link reset ack       from SMMU 1      none
-=====  ==================  =========  =====  ==================================
+=====  ===================  =========  =====  ==================================
+Type   Message              Direction  Class  Fields (bits of the slot)
+=====  ===================  =========  =====  ==================================
+1      translation request  to SMMU    0      [123:118] entry, [117:102] stream
+                                              ID, [101:82] substream ID, [81]
+                                              substream valid, [80:45] VPN
+2      sync completion      to SMMU    1      [123:116] sync tag
+3      link reset           to SMMU    1      none
+4      fill                 from SMMU  0      [123:118] entry, [117:90] PPN,
+                                              [89] read, [88] write, [87] fault
+5      invalidation         from SMMU  1      [123:122] scope (0 all, 1 stream,
+                                              2 page), [121:106] stream ID,
+                                              [105:86] substream ID, [85]
+                                              substream valid, [84:49] VPN
+6      sync                 from SMMU  1      [123:116] sync tag
+7      link reset ack       from SMMU  1      none
+=====  ===================  =========  =====  ==================================
 
 Transmit credits restart at eight flits per class when the link reset
 acknowledgement arrives. Each cycle with ``ltx_credit[k]`` high returns one

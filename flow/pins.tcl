@@ -4,9 +4,7 @@ source flow/setup.tcl
 read_stage 2_4_grid
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set core [$block getCoreArea]
-set tech [ord::get_db_tech]
 
 # Collect the ports that match each pattern, in port order, each bus from
 # bit 0 up, leaving out those named in skip
@@ -75,6 +73,15 @@ proc place_edge {block names edge layers low high} {
     dict set tracks $layer [free_tracks $block $layer $axis $low $high]
     dict set next $layer 0
   }
+
+  # Spread only between free tracks of every layer, since a strap at either
+  # end of the range would leave the last pins of a layer without a track
+  foreach layer $layers {
+    set choices [dict get $tracks $layer]
+    if {![llength $choices]} { error "no free $layer track on the $edge edge" }
+    set low [expr {max($low, [lindex $choices 0])}]
+    set high [expr {min($high, [lindex $choices end])}]
+  }
   set count [llength $names]
   set step [expr {double($high - $low) / $count}]
   set index 0
@@ -105,15 +112,16 @@ proc place_edge {block names edge layers low high} {
   puts "Placed $count pins on the $edge edge, [join $layers { and }]"
 }
 
-# North edge: the wide interfaces in the neighbor's order, west to east
+# North edge: the wide interfaces in the neighbor's order, west to east,
+# 0.5 um in from each corner (database units are nanometres)
 set north [ports_of $block {
   s0_ar_* m0_ar_* s0_aw_* m0_aw_* s1_ar_* m1_ar_* s1_aw_* m1_aw_*
   rsp0_* rsp1_* ltx_* lrx_*
 }]
 place_edge $block $north top {M5 M7} [expr {[$core xMin] + 500}] [expr {[$core xMax] - 500}]
 
-# West edge above the SRAMs, north to south: register port, clocks, resets,
-# test
+# West edge from 4 um above the SRAMs, north to south: register port,
+# clocks, resets, test
 set macro_top [$core yMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}] }

@@ -3,15 +3,22 @@
 set platform $::env(PLATFORM_DIR)
 set run $::env(RUN_DIR)
 
-# Slow-corner timing views, LVT first so that the SDC keeps its units
+# Timing views at the slow corner, and at the fast one as well for a stage
+# that sets corners to {SS FF} first, LVT first so that the SDC keeps its
+# units. The SRAMs have one view, which serves both corners.
+if {![info exists corners]} { set corners {SS} }
+if {[llength $corners] > 1} { define_corners {*}$corners }
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+foreach corner $corners {
+  set view [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$view [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+    }
   }
+  read_liberty {*}$view $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$view $platform/lib/NLDM/fakeregfile_128x64.lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 # Load a stage's database with the settings that the repairs and estimates use
 proc read_stage {name} {

@@ -18,3 +18,17 @@ model:
 # Everything that CI runs
 test: bench unit-test check-floorplan early
 	@echo "test: bench, model tests, flow through global placement, floorplan check and early sign-off done"
+
+# Shift timing with scan enable free, on the routed layout at SS and FF. The
+# sign-off shift mode holds scan_en at 1, which leaves the shift paths of the
+# flops behind clock gates untimed.
+SHIFT_DATABASE ?= $(RUN)/6_final.odb
+.PHONY: shift-enable-free
+shift-enable-free:
+	mkdir -p $(RUN)/reports
+	for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DATABASE=$(SHIFT_DATABASE) \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/shift_enable_free.tcl \
+	    2>&1 | tee $(RUN)/reports/shift_enable_free_$$corner.rpt; \
+	  grep -q "^PASS" $(RUN)/reports/shift_enable_free_$$corner.rpt; \
+	done

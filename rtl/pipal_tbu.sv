@@ -346,19 +346,22 @@ module pipal_tbu
   logic [ID_W-1:0] query_id [NUM_CH];
   logic [NUM_CH-1:0] chain_live;
   logic [NUM_CH-1:0] chain_resolved;
+  logic park_room;
   logic [NUM_CH-1:0] park_valid;
   park_t park [NUM_CH];
   logic [NUM_CH-1:0] park_ack;
   logic [NUM_CH-1:0] release_valid;
   release_t release_data [NUM_CH];
   logic [NUM_CH-1:0] release_ready;
-  logic [NUM_CH-1:0] track_req;
+  logic [ID_W-1:0] look_id [NUM_CH];
   logic [ID_W-1:0] track_id [NUM_CH];
+  logic [NUM_CH-1:0] head_issue;
+  logic [ID_W-1:0] release_id [NUM_CH];
+  logic [NUM_CH-1:0] look_upper;
+  logic [1:0] look_full [NUM_CH];
+  logic [NUM_CH-1:0] track_fire;
   logic [NUM_CH-1:0] track_epoch;
   logic [NUM_CH-1:0] track_lock;
-  logic [NUM_CH-1:0] track_ok;
-  logic [RID_W-1:0] track_rid [NUM_CH];
-  logic [NUM_CH-1:0] track_fire;
 
   for (genvar ch = 0; ch < NUM_CH; ch++) begin : g_channel
     tbu_ingress #(
@@ -400,6 +403,7 @@ module pipal_tbu
     ) u_egress (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .slot_free      (slot_free[ch]),
       .slot_index     (slot_index[ch]),
       .admit_valid    (admit_valid[ch]),
@@ -417,19 +421,20 @@ module pipal_tbu
       .query_id       (query_id[ch]),
       .chain_live     (chain_live[ch]),
       .chain_resolved (chain_resolved[ch]),
+      .park_room      (park_room),
       .park_valid     (park_valid[ch]),
       .park           (park[ch]),
       .park_ack       (park_ack[ch]),
       .release_valid  (release_valid[ch]),
       .release_data   (release_data[ch]),
       .release_ready  (release_ready[ch]),
-      .track_req      (track_req[ch]),
+      .look_id        (look_id[ch]),
+      .look_upper     (look_upper[ch]),
+      .look_full      (look_full[ch]),
+      .track_fire     (track_fire[ch]),
       .track_id       (track_id[ch]),
       .track_epoch    (track_epoch[ch]),
       .track_lock     (track_lock[ch]),
-      .track_ok       (track_ok[ch]),
-      .track_rid      (track_rid[ch]),
-      .track_fire     (track_fire[ch]),
       .m_valid        (m_valid[ch]),
       .m_ready        (m_ready[ch]),
       .m_addr         (m_addr[ch]),
@@ -438,6 +443,9 @@ module pipal_tbu
       .m_fault        (m_fault[ch]),
       .epoch_pending  (epoch_pending_egress[ch])
     );
+
+    assign release_id[ch] = release_data[ch].id;
+    assign head_issue[ch] = track_fire[ch] && release_ready[ch];
   end
 
   // Cache banks
@@ -495,12 +503,15 @@ module pipal_tbu
     .query_id        (query_id),
     .chain_live      (chain_live),
     .chain_resolved  (chain_resolved),
+    .park_room       (park_room),
     .park_valid      (park_valid),
     .park            (park),
     .park_ack        (park_ack),
     .release_valid   (release_valid),
     .release_data    (release_data),
     .release_ready   (release_ready),
+    .head_issue      (head_issue),
+    .head_id         (track_id),
     .treq_valid      (treq_valid),
     .treq            (treq),
     .treq_ready      (treq_ready),
@@ -523,13 +534,15 @@ module pipal_tbu
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .track_req     (track_req[1:0]),
+    .look_id       (look_id[0:1]),
+    .release_valid (release_valid[1:0]),
+    .release_id    (release_id[0:1]),
+    .look_upper    (look_upper[1:0]),
+    .look_full     (look_full[0:1]),
+    .track_fire    (track_fire[1:0]),
     .track_id      (track_id[0:1]),
     .track_epoch   (track_epoch[1:0]),
     .track_lock    (track_lock[1:0]),
-    .track_ok      (track_ok[1:0]),
-    .track_rid     (track_rid[0:1]),
-    .track_fire    (track_fire[1:0]),
     .r_valid       (rsp0_r_valid),
     .r_last        (rsp0_r_last),
     .r_id          (rsp0_r_id),
@@ -551,13 +564,15 @@ module pipal_tbu
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .track_req     (track_req[3:2]),
+    .look_id       (look_id[2:3]),
+    .release_valid (release_valid[3:2]),
+    .release_id    (release_id[2:3]),
+    .look_upper    (look_upper[3:2]),
+    .look_full     (look_full[2:3]),
+    .track_fire    (track_fire[3:2]),
     .track_id      (track_id[2:3]),
     .track_epoch   (track_epoch[3:2]),
     .track_lock    (track_lock[3:2]),
-    .track_ok      (track_ok[3:2]),
-    .track_rid     (track_rid[2:3]),
-    .track_fire    (track_fire[3:2]),
     .r_valid       (rsp1_r_valid),
     .r_last        (rsp1_r_last),
     .r_id          (rsp1_r_id),

@@ -272,34 +272,42 @@ module tbu_bank
   assign scan_ready = step_open && scan_valid && !fill_valid;
   assign step_accept = fill_ready || scan_ready;
 
-  // Block admission on the two edges before the SRAM port is taken
-  assign lookup_block = step_state == STEP_BLOCK || step_state == STEP_READ || step_state == STEP_CLEAR;
-
   // Check the crossbar steering
   lookup_steered: assert property (@(posedge clk) disable iff (!rst_n) !(lookup_valid && (lookup_block || lookup.vpn[1:0] != 2'(BANK))));
 
   // Sequence one step at a time
+  step_state_t step_next;
+
+  always_comb begin
+    case (step_state)
+      STEP_BLOCK: begin
+        step_next = step_clear ? STEP_CLEAR : STEP_READ;
+      end
+      STEP_READ: begin
+        step_next = STEP_WRITE;
+      end
+      default: begin
+        if (scan_ready && scan_clear && step_state == STEP_CLEAR) begin
+          step_next = STEP_CLEAR;
+        end else if (step_accept) begin
+          step_next = STEP_BLOCK;
+        end else begin
+          step_next = STEP_IDLE;
+        end
+      end
+    endcase
+  end
+
+  // Block admission on the two edges before the SRAM port is taken
+  // The block comes from a flop of its own, since it crosses to the crossbar
+  // and back to every channel in the admission cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_state <= STEP_IDLE;
+      lookup_block <= 1'b0;
     end else begin
-      case (step_state)
-        STEP_BLOCK: begin
-          step_state <= step_clear ? STEP_CLEAR : STEP_READ;
-        end
-        STEP_READ: begin
-          step_state <= STEP_WRITE;
-        end
-        default: begin
-          if (scan_ready && scan_clear && step_state == STEP_CLEAR) begin
-            step_state <= STEP_CLEAR;
-          end else if (step_accept) begin
-            step_state <= STEP_BLOCK;
-          end else begin
-            step_state <= STEP_IDLE;
-          end
-        end
-      endcase
+      step_state <= step_next;
+      lookup_block <= step_next == STEP_BLOCK || step_next == STEP_READ || step_next == STEP_CLEAR;
     end
   end
 

@@ -24,53 +24,87 @@ module tbu_context_table
   localparam logic [1:0] FIELD_SSID = 2'd1;
   localparam logic [1:0] FIELD_CFG = 2'd2;
 
-  // Decode the written entry
+  // Decode the written entry and field
   logic [NUM_CTX-1:0] write_entry;
-  logic field_known;
+  logic [NUM_CTX-1:0] write_sid;
+  logic [NUM_CTX-1:0] write_ssid;
+  logic [NUM_CTX-1:0] write_cfg;
 
   always_comb begin
-    field_known = write_field != 2'd3;
     for (int n = 0; n < NUM_CTX; n++) begin
-      write_entry[n] = write_valid && field_known && write_index == CTX_W'(n);
+      write_sid[n] = write_valid && write_field == FIELD_SID && write_index == CTX_W'(n);
+      write_ssid[n] = write_valid && write_field == FIELD_SSID && write_index == CTX_W'(n);
+      write_cfg[n] = write_valid && write_field == FIELD_CFG && write_index == CTX_W'(n);
     end
   end
 
-  // Store each entry behind its own clock gate
-  for (genvar n = 0; n < NUM_CTX; n++) begin : g_entry
-    logic entry_clk;
+  assign write_entry = write_sid | write_ssid | write_cfg;
 
-    tbu_clock_gate u_entry_gate (
+  // Store each field behind its own clock gate, so that no flop needs a hold mux
+  for (genvar n = 0; n < NUM_CTX; n++) begin : g_entry
+    logic sid_clk;
+    logic ssid_clk;
+    logic flags_clk;
+    logic [SID_W-1:0] sid;
+    logic [SSID_W-1:0] ssid;
+    logic ssid_valid;
+    logic valid;
+    logic bypass;
+
+    tbu_clock_gate u_sid_gate (
       .clk         (clk),
-      .enable      (write_entry[n] || !rst_n),
+      .enable      (write_sid[n] || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (sid_clk)
     );
 
-    context_t entry;
+    tbu_clock_gate u_ssid_gate (
+      .clk         (clk),
+      .enable      (write_ssid[n] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (ssid_clk)
+    );
 
-    always_ff @(posedge entry_clk) begin
+    tbu_clock_gate u_flags_gate (
+      .clk         (clk),
+      .enable      (write_cfg[n] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (flags_clk)
+    );
+
+    always_ff @(posedge sid_clk) begin
       if (!rst_n) begin
-        entry <= '0;
+        sid <= '0;
       end else begin
-        case (write_field)
-          FIELD_SID: begin
-            entry.sid <= write_data[SID_W-1:0];
-          end
-          FIELD_SSID: begin
-            entry.ssid <= write_data[SSID_W-1:0];
-            entry.ssid_valid <= write_data[31];
-          end
-          FIELD_CFG: begin
-            entry.valid <= write_data[0];
-            entry.bypass <= write_data[1];
-          end
-          default: begin
-          end
-        endcase
+        sid <= write_data[SID_W-1:0];
       end
     end
 
-    assign entries[n] = entry;
+    always_ff @(posedge ssid_clk) begin
+      if (!rst_n) begin
+        ssid <= '0;
+        ssid_valid <= 1'b0;
+      end else begin
+        ssid <= write_data[SSID_W-1:0];
+        ssid_valid <= write_data[31];
+      end
+    end
+
+    always_ff @(posedge flags_clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        bypass <= 1'b0;
+      end else begin
+        valid <= write_data[0];
+        bypass <= write_data[1];
+      end
+    end
+
+    assign entries[n].valid = valid;
+    assign entries[n].bypass = bypass;
+    assign entries[n].ssid_valid = ssid_valid;
+    assign entries[n].sid = sid;
+    assign entries[n].ssid = ssid;
   end
 
   // Queue a local invalidation for every write to a valid entry
@@ -106,10 +140,12 @@ module tbu_context_table
   end
 
   // Hold a context until its last queued invalidation has finished
+  logic [NUM_CTX-1:0] held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued <= '0;
-      hold <= '0;
+      held <= '0;
       active_ctx <= '0;
     end else begin
       queued <= queued_next;
@@ -118,12 +154,17 @@ module tbu_context_table
       end
       for (int n = 0; n < NUM_CTX; n++) begin
         if (queue_set[n]) begin
-          hold[n] <= 1'b1;
+          held[n] <= 1'b1;
         end else if (local_inval_done && active_ctx == CTX_W'(n) && !queued[n]) begin
-          hold[n] <= 1'b0;
+          held[n] <= 1'b0;
         end
       end
     end
   end
+
+  // Raise the hold already in the cycle of the write. Each ingress registers
+  // its own copy of the hold, which is then set by the edge at which the entry
+  // changes.
+  assign hold = held | queue_set;
 
 endmodule

@@ -46,6 +46,29 @@ module tbu_ingress
     sideband_t sideband;
   } request_t;
 
+  // Copy the context bits that admission needs
+  // Admission then reads flops of its own channel only, and the wires from
+  // the context table end in these copies. The table raises a hold in the
+  // cycle of its write, so a copied hold is set by the edge at which the
+  // entry changes.
+  logic [NUM_CTX-1:0] ctx_lookup;
+  logic [NUM_CTX-1:0] ctx_direct;
+  logic [NUM_CTX-1:0] ctx_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_lookup <= '0;
+      ctx_direct <= '0;
+      ctx_pass <= '0;
+    end else begin
+      for (int n = 0; n < NUM_CTX; n++) begin
+        ctx_lookup[n] <= ctx_entries[n].valid && !ctx_entries[n].bypass && !ctx_hold[n];
+        ctx_direct[n] <= !(ctx_entries[n].valid && !ctx_entries[n].bypass) && !ctx_hold[n];
+        ctx_pass[n] <= ctx_entries[n].valid && ctx_entries[n].bypass;
+      end
+    end
+  end
+
   // Skid buffer, head in the first entry
   request_t incoming;
   request_t head;
@@ -97,30 +120,31 @@ module tbu_ingress
     end
   end
 
-  // Decode the head context
-  logic context_valid;
-  logic context_bypass;
+  // Decode the head context and compare with the last translation
+  // The compare leaves out ltr_block, which comes from the far engine. The
+  // egress clears the register one edge after an invalidation starts, so a
+  // head admitted at that edge can still take the old translation, as a bank
+  // lookup admitted then would.
   logic [VPN_W-1:0] head_vpn;
-  logic held;
-
-  assign context_valid = ctx_entries[head.user].valid;
-  assign context_bypass = ctx_entries[head.user].bypass;
-  assign head_vpn = head.addr[VA_W-1:OFF_W];
-  assign held = ctx_hold[head.user];
-
-  // Compare with the last translation
+  logic head_lookup;
+  logic head_direct;
+  logic head_pass;
   logic ltr_hit;
 
-  assign ltr_hit = ltr_valid && !ltr_block && ltr_vpn == head_vpn && ltr_ctx == head.user;
+  assign head_vpn = head.addr[VA_W-1:OFF_W];
+  assign head_lookup = ctx_lookup[head.user];
+  assign head_direct = ctx_direct[head.user];
+  assign head_pass = ctx_pass[head.user];
+  assign ltr_hit = ltr_valid && ltr_vpn == head_vpn && ltr_ctx == head.user;
 
   // Choose the path
   logic direct_path;
-  logic admissible;
+  logic offer;
 
-  assign direct_path = !context_valid || context_bypass || ltr_hit;
-  assign admissible = head_valid && slot_free && !held;
-  assign lookup_valid = admissible && !direct_path;
-  assign admit_valid = admissible && (direct_path || lookup_grant);
+  assign direct_path = head_direct || (head_lookup && ltr_hit);
+  assign offer = head_valid && head_lookup && !ltr_hit;
+  assign lookup_valid = offer && slot_free;
+  assign admit_valid = slot_free && ((head_valid && direct_path) || (offer && lookup_grant));
   assign pop = admit_valid;
 
   // Lookup towards the crossbar
@@ -138,6 +162,8 @@ module tbu_ingress
   assign admit_clean = !ltr_block;
 
   // Translate without a bank
+  // Only a head that is not held is admitted, so ctx_lookup then stands for
+  // a valid context that is not in bypass.
   xlat_t direct_xlat;
   logic ltr_permitted;
 
@@ -145,9 +171,7 @@ module tbu_ingress
 
   always_comb begin
     direct_xlat = '0;
-    if (!context_valid) begin
-      direct_xlat.fault = 1'b1;
-    end else if (context_bypass) begin
+    if (head_pass) begin
       direct_xlat.perm_read = 1'b1;
       direct_xlat.perm_write = 1'b1;
       if (head.addr[VA_W-1:PA_W] != '0) begin
@@ -155,7 +179,7 @@ module tbu_ingress
       end else begin
         direct_xlat.ppn = head.addr[PA_W-1:OFF_W];
       end
-    end else begin
+    end else if (head_lookup) begin
       direct_xlat.perm_read = ltr_xlat.perm_read;
       direct_xlat.perm_write = ltr_xlat.perm_write;
       if (ltr_xlat.fault || !ltr_permitted) begin
@@ -163,6 +187,8 @@ module tbu_ingress
       end else begin
         direct_xlat.ppn = ltr_xlat.ppn;
       end
+    end else begin
+      direct_xlat.fault = 1'b1;
     end
   end
 
@@ -176,7 +202,7 @@ module tbu_ingress
       delay_valid <= '0;
       direct_valid <= 1'b0;
     end else begin
-      delay_valid <= {delay_valid[DELAY_STAGES-2:0], admit_valid && direct_path};
+      delay_valid <= {delay_valid[DELAY_STAGES-2:0], slot_free && head_valid && direct_path};
       direct_valid <= delay_valid[DELAY_STAGES-1];
     end
   end

@@ -11,12 +11,15 @@ module tbu_miss_queue
   input  logic [ID_W-1:0]           query_id [NUM_CH],
   output logic [NUM_CH-1:0]         chain_live,
   output logic [NUM_CH-1:0]         chain_resolved,
+  output logic                      park_room,
   input  logic [NUM_CH-1:0]         park_valid,
   input  park_t                     park [NUM_CH],
   output logic [NUM_CH-1:0]         park_ack,
   output logic [NUM_CH-1:0]         release_valid,
   output release_t                  release_data [NUM_CH],
   input  logic [NUM_CH-1:0]         release_ready,
+  input  logic [NUM_CH-1:0]         head_issue,
+  input  logic [ID_W-1:0]           head_id [NUM_CH],
   output logic                      treq_valid,
   output miss_req_t                 treq,
   input  logic                      treq_ready,
@@ -188,12 +191,83 @@ module tbu_miss_queue
   logic [MISS_IDX_W-1:0] bank_entry [NUM_BANKS];
   bank_fill_t bank_data [NUM_BANKS];
 
+  // Let heads move into their park registers only while a slot is free
+  assign park_room = slot_available;
+
   // Arbitration masks
   logic [NUM_CH-1:0] park_mask;
   logic [CHAINS-1:0] release_mask;
 
   always_comb begin
     entry_valid = entry_send | entry_wait | entry_resolved;
+  end
+
+  // Register the cancel, which comes from the engine across the block
+  logic cancel_active;
+  scope_t cancel_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_active <= 1'b0;
+    end else begin
+      cancel_active <= cancel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cancel_valid) begin
+      cancel_held <= cancel_scope;
+    end
+  end
+
+  // Copy one channel's park register into the park stage, round robin. The
+  // channel in the stage is skipped, because the stage may take its request
+  // in this cycle.
+  logic stage_valid;
+  logic [NUM_CH-1:0] stage_channel;
+  park_t stage;
+  logic [NUM_CH-1:0] stage_request;
+  logic [NUM_CH-1:0] stage_grant;
+  logic [NUM_CH-1:0] park_beaten_by [NUM_CH];
+  park_t stage_next;
+  logic stage_clk;
+
+  always_comb begin
+    // Rank the channels from the mask flops, so a grant is two gates after the requests
+    for (int c = 0; c < NUM_CH; c++) begin
+      for (int d = 0; d < NUM_CH; d++) begin
+        park_beaten_by[c][d] = d != c && ((park_mask[d] && !park_mask[c]) || (park_mask[d] == park_mask[c] && d < c));
+      end
+    end
+    stage_request = park_valid & ~stage_channel;
+    for (int c = 0; c < NUM_CH; c++) begin
+      stage_grant[c] = stage_request[c] && !(|(stage_request & park_beaten_by[c]));
+    end
+    stage_next = '0;
+    for (int c = 0; c < NUM_CH; c++) begin
+      stage_next = stage_next | ({$bits(park_t){stage_grant[c]}} & park[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_channel <= '0;
+    end else begin
+      stage_valid <= |stage_request;
+      stage_channel <= stage_grant;
+    end
+  end
+
+  tbu_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (|stage_request),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage <= stage_next;
   end
 
   // Decode fills, releases and bank acceptances
@@ -227,34 +301,32 @@ module tbu_miss_queue
     end
   end
 
-  // Compare every channel's request with the entries and chains
+  // Compare the staged request with the entries and chains
+  logic stage_write;
+  logic [CH_W-1:0] stage_channel_index;
   logic [VPN_W-1:0] shared_vpn;
   logic [MISS_DEPTH-1:0] shared_vpn_equal;
   logic [MISS_DEPTH-1:0] cancel_hit;
-  logic [MISS_DEPTH-1:0] channel_miss_match [NUM_CH];
-  logic [PHIT_DEPTH-1:0] channel_phit_match [NUM_CH];
-  logic [CHAINS-1:0] channel_chain_match [NUM_CH];
+  logic [MISS_DEPTH-1:0] stage_miss_match;
+  logic [PHIT_DEPTH-1:0] stage_phit_match;
+  logic [CHAINS-1:0] stage_chain_match;
 
   always_comb begin
-    // Channel 0 lends its page compare to the cancel, since no park fires in a cancel cycle
-    shared_vpn = cancel_valid ? cancel_scope.vpn : park[0].vpn;
+    stage_write = stage_channel[1] || stage_channel[3];
+    stage_channel_index = CH_W'(encode(SLOTS'(stage_channel)));
+
+    // The stage lends its page compare to the cancel, since nothing parks in a cancel cycle
+    shared_vpn = cancel_active ? cancel_held.vpn : stage.vpn;
     for (int e = 0; e < MISS_DEPTH; e++) begin
       shared_vpn_equal[e] = entry_vpn[e] == shared_vpn;
-      cancel_hit[e] = cancel_valid && entry_valid[e] && cancel_scope.ctx_mask[entry_ctx[e]] && (!cancel_scope.page_only || shared_vpn_equal[e]);
-      channel_miss_match[0][e] = entry_valid[e] && shared_vpn_equal[e] && entry_ctx[e] == park[0].ctx;
+      cancel_hit[e] = cancel_active && entry_valid[e] && cancel_held.ctx_mask[entry_ctx[e]] && (!cancel_held.page_only || shared_vpn_equal[e]);
+      stage_miss_match[e] = entry_valid[e] && shared_vpn_equal[e] && entry_ctx[e] == stage.ctx;
     end
-    for (int c = 1; c < NUM_CH; c++) begin
-      for (int e = 0; e < MISS_DEPTH; e++) begin
-        channel_miss_match[c][e] = entry_valid[e] && entry_vpn[e] == park[c].vpn && entry_ctx[e] == park[c].ctx;
-      end
+    for (int h = 0; h < PHIT_DEPTH; h++) begin
+      stage_phit_match[h] = phit_valid[h] && phit_vpn[h] == stage.vpn && phit_ctx[h] == stage.ctx && phit_xlat[h] == stage.xlat && phit_epoch[h] == stage.epoch;
     end
-    for (int c = 0; c < NUM_CH; c++) begin
-      for (int h = 0; h < PHIT_DEPTH; h++) begin
-        channel_phit_match[c][h] = phit_valid[h] && phit_vpn[h] == park[c].vpn && phit_ctx[h] == park[c].ctx && phit_xlat[h] == park[c].xlat && phit_epoch[h] == park[c].epoch;
-      end
-      for (int k = 0; k < CHAINS; k++) begin
-        channel_chain_match[c][k] = chain_valid[k] && chain_channel[k] == CH_W'(c) && (c % 2 == 1 || chain_id[k] == park[c].id);
-      end
+    for (int k = 0; k < CHAINS; k++) begin
+      stage_chain_match[k] = chain_valid[k] && chain_channel[k] == stage_channel_index && (stage_write || chain_id[k] == stage.id);
     end
   end
 
@@ -271,94 +343,54 @@ module tbu_miss_queue
     entry_resolved_kept = (entry_resolved & ~cancel_hit) | entry_fill_write;
   end
 
-  // Find the channels that have every resource they need
-  logic [NUM_CH-1:0] channel_miss_found;
-  logic [NUM_CH-1:0] channel_phit_found;
-  logic [NUM_CH-1:0] channel_chain_found;
-  logic [NUM_CH-1:0] channel_new_entry;
-  logic [NUM_CH-1:0] channel_new_phit;
-  logic [NUM_CH-1:0] channel_head_ready;
-  logic [NUM_CH-1:0] park_ready;
-  entry_ref_t channel_ref [NUM_CH];
-  logic [SLOT_W-1:0] channel_tail [NUM_CH];
-
-  always_comb begin
-    for (int c = 0; c < NUM_CH; c++) begin
-      logic chain_room;
-      logic entry_room;
-      channel_miss_found[c] = |channel_miss_match[c];
-      channel_phit_found[c] = |channel_phit_match[c];
-      channel_chain_found[c] = |channel_chain_match[c];
-      channel_new_entry[c] = !park[c].hit && !channel_miss_found[c];
-      channel_new_phit[c] = park[c].hit && !channel_phit_found[c];
-
-      // A chain holds at most SLOTS requests, so its 8-bit count never fills and a found chain has room
-      chain_room = channel_chain_found[c] || chain_available;
-      if (park[c].hit) begin
-        entry_room = channel_phit_found[c] || phit_available;
-      end else begin
-        entry_room = channel_miss_found[c] || entry_available;
-      end
-      park_ready[c] = chain_room && entry_room && slot_available && !cancel_valid;
-
-      channel_ref[c].hit = park[c].hit;
-      if (park[c].hit) begin
-        channel_ref[c].index = channel_phit_found[c] ? MISS_IDX_W'(encode(SLOTS'(channel_phit_match[c]))) : MISS_IDX_W'(phit_pick_index);
-      end else begin
-        channel_ref[c].index = channel_miss_found[c] ? MISS_IDX_W'(encode(SLOTS'(channel_miss_match[c]))) : entry_pick_index;
-      end
-      channel_head_ready[c] = park[c].hit || |(channel_miss_match[c] & entry_resolved_kept);
-
-      channel_tail[c] = '0;
-      for (int k = 0; k < CHAINS; k++) begin
-        channel_tail[c] = channel_tail[c] | ({SLOT_W{channel_chain_match[c][k]}} & chain_tail[k]);
-      end
-    end
-  end
-
-  // Grant one ready channel, round robin
-  logic [NUM_CH-1:0] park_beaten_by [NUM_CH];
-  logic [NUM_CH-1:0] park_request;
-  logic [NUM_CH-1:0] park_grant;
+  // Park the staged request when every resource that it needs is there,
+  // else leave it in its channel's park register for a later turn
+  logic stage_miss_found;
+  logic stage_phit_found;
+  logic stage_chain_found;
+  logic chain_room;
+  logic entry_room;
   logic park_fire;
   logic entry_needed;
   logic phit_needed;
   logic chain_needed;
   logic link_needed;
   logic park_head_ready;
-  park_t park_sel;
   logic [CH_W-1:0] park_channel;
   entry_ref_t park_ref;
   logic [SLOT_W-1:0] join_tail;
 
   always_comb begin
-    // Rank the channels from the mask flops, so a grant is two gates after the requests
-    for (int c = 0; c < NUM_CH; c++) begin
-      for (int d = 0; d < NUM_CH; d++) begin
-        park_beaten_by[c][d] = d != c && ((park_mask[d] && !park_mask[c]) || (park_mask[d] == park_mask[c] && d < c));
-      end
-    end
-    park_request = park_valid & park_ready;
-    for (int c = 0; c < NUM_CH; c++) begin
-      park_grant[c] = park_request[c] && !(|(park_request & park_beaten_by[c]));
-    end
-    park_fire = |park_request;
-    park_ack = park_grant;
+    stage_miss_found = |stage_miss_match;
+    stage_phit_found = |stage_phit_match;
+    stage_chain_found = |stage_chain_match;
 
-    park_sel = '0;
-    park_ref = '0;
-    join_tail = '0;
-    for (int c = 0; c < NUM_CH; c++) begin
-      park_sel = park_sel | ({$bits(park_t){park_grant[c]}} & park[c]);
-      park_ref = park_ref | ({$bits(entry_ref_t){park_grant[c]}} & channel_ref[c]);
-      join_tail = join_tail | ({SLOT_W{park_grant[c]}} & channel_tail[c]);
+    // A chain holds at most SLOTS requests, so its 8-bit count never fills and a found chain has room
+    chain_room = stage_chain_found || chain_available;
+    if (stage.hit) begin
+      entry_room = stage_phit_found || phit_available;
+    end else begin
+      entry_room = stage_miss_found || entry_available;
     end
-    park_channel = CH_W'(encode(SLOTS'(park_grant)));
-    entry_needed = |(park_grant & channel_new_entry);
-    phit_needed = |(park_grant & channel_new_phit);
-    chain_needed = |(park_grant & ~channel_chain_found);
-    link_needed = |(park_grant & channel_chain_found);
-    park_head_ready = |(park_grant & channel_head_ready);
+    park_fire = stage_valid && chain_room && entry_room && slot_available && !cancel_active;
+    park_ack = stage_channel & {NUM_CH{park_fire}};
+
+    park_channel = stage_channel_index;
+    park_ref.hit = stage.hit;
+    if (stage.hit) begin
+      park_ref.index = stage_phit_found ? MISS_IDX_W'(encode(SLOTS'(stage_phit_match))) : MISS_IDX_W'(phit_pick_index);
+    end else begin
+      park_ref.index = stage_miss_found ? MISS_IDX_W'(encode(SLOTS'(stage_miss_match))) : entry_pick_index;
+    end
+    join_tail = '0;
+    for (int k = 0; k < CHAINS; k++) begin
+      join_tail = join_tail | ({SLOT_W{stage_chain_match[k]}} & chain_tail[k]);
+    end
+    entry_needed = park_fire && !stage.hit && !stage_miss_found;
+    phit_needed = park_fire && stage.hit && !stage_phit_found;
+    chain_needed = park_fire && !stage_chain_found;
+    link_needed = park_fire && stage_chain_found;
+    park_head_ready = stage.hit || |(stage_miss_match & entry_resolved_kept);
   end
 
   // Apply the park to entries and chains
@@ -377,14 +409,9 @@ module tbu_miss_queue
   logic [CHAINS-1:0] head_from_park;
 
   always_comb begin
-    entry_merge = '0;
-    phit_merge = '0;
-    chain_extend = '0;
-    for (int c = 0; c < NUM_CH; c++) begin
-      entry_merge = entry_merge | (channel_miss_match[c] & {MISS_DEPTH{park_grant[c] && !park[c].hit}});
-      phit_merge = phit_merge | (channel_phit_match[c] & {PHIT_DEPTH{park_grant[c] && park[c].hit}});
-      chain_extend = chain_extend | (channel_chain_match[c] & {CHAINS{park_grant[c]}});
-    end
+    entry_merge = stage_miss_match & {MISS_DEPTH{park_fire && !stage.hit}};
+    phit_merge = stage_phit_match & {PHIT_DEPTH{park_fire && stage.hit}};
+    chain_extend = stage_chain_match & {CHAINS{park_fire}};
     entry_alloc = entry_pick & {MISS_DEPTH{entry_needed}};
     phit_alloc = phit_pick & {PHIT_DEPTH{phit_needed}};
     chain_alloc = chain_pick & {CHAINS{chain_needed}};
@@ -406,6 +433,22 @@ module tbu_miss_queue
     end
   end
 
+  // See each release register through a flop of its own. A channel stays
+  // closed while its release is read and in the cycle after, when the
+  // registered ready does not show the release register loaded yet.
+  logic [NUM_CH-1:0] release_empty;
+  logic [NUM_CH-1:0] release_landing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_empty <= '0;
+      release_landing <= '0;
+    end else begin
+      release_empty <= release_ready;
+      release_landing <= release_channel;
+    end
+  end
+
   // Choose the chain to release
   logic [NUM_CH-1:0] release_open;
   logic [CHAINS-1:0] chain_ready;
@@ -417,7 +460,7 @@ module tbu_miss_queue
 
   always_comb begin
     for (int c = 0; c < NUM_CH; c++) begin
-      release_open[c] = release_ready[c] && !release_channel[c];
+      release_open[c] = release_empty[c] && !release_channel[c] && !release_landing[c];
     end
     for (int k = 0; k < CHAINS; k++) begin
       chain_ready[k] = chain_head_ready[k] && release_open[chain_channel[k]];
@@ -467,10 +510,10 @@ module tbu_miss_queue
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    park_payload.id = park_sel.id;
-    park_payload.offset = park_sel.offset;
-    park_payload.sideband = park_sel.sideband;
-    park_payload.epoch = park_sel.epoch;
+    park_payload.id = stage.id;
+    park_payload.offset = stage.offset;
+    park_payload.sideband = stage.sideband;
+    park_payload.epoch = stage.epoch;
   end
 
   tbu_sram_128x64 u_slot_ram (
@@ -504,9 +547,11 @@ module tbu_miss_queue
     end
   end
 
-  // Answer chain queries, counting the park that is not folded in yet
+  // Answer chain queries at the next edge, counting the park that is not folded in yet
   logic waits_new_unresolved;
   logic [CHAINS-1:0] chain_clear;
+  logic [NUM_CH-1:0] query_live;
+  logic [NUM_CH-1:0] query_resolved;
 
   always_comb begin
     waits_new_unresolved = |(waits_new_entry & (entry_send | entry_wait));
@@ -514,14 +559,24 @@ module tbu_miss_queue
       chain_clear[k] = !(|(chain_waits_on[k] & (entry_send | entry_wait))) && !(waits_new_chain[k] && waits_new_unresolved);
     end
     for (int c = 0; c < NUM_CH; c++) begin
-      chain_live[c] = 1'b0;
-      chain_resolved[c] = 1'b0;
+      query_live[c] = 1'b0;
+      query_resolved[c] = 1'b0;
       for (int k = 0; k < CHAINS; k++) begin
         if (chain_valid[k] && chain_channel[k] == CH_W'(c) && (c % 2 == 1 || chain_id[k] == query_id[c])) begin
-          chain_live[c] = 1'b1;
-          chain_resolved[c] = chain_resolved[c] | chain_clear[k];
+          query_live[c] = 1'b1;
+          query_resolved[c] = query_resolved[c] | chain_clear[k];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_live <= '0;
+      chain_resolved <= '0;
+    end else begin
+      chain_live <= query_live;
+      chain_resolved <= query_resolved;
     end
   end
 
@@ -532,7 +587,7 @@ module tbu_miss_queue
       epoch_count[1] <= '0;
     end else begin
       for (int epoch = 0; epoch < 2; epoch++) begin
-        epoch_count[epoch] <= step_count(epoch_count[epoch], park_fire && park_sel.epoch == 1'(epoch), release_busy && release_payload.epoch == 1'(epoch));
+        epoch_count[epoch] <= step_count(epoch_count[epoch], park_fire && stage.epoch == 1'(epoch), release_busy && release_payload.epoch == 1'(epoch));
       end
     end
   end
@@ -611,8 +666,8 @@ module tbu_miss_queue
     );
 
     always_ff @(posedge page_clk) begin
-      vpn <= park_sel.vpn;
-      ctx <= park_sel.ctx;
+      vpn <= stage.vpn;
+      ctx <= stage.ctx;
     end
 
     // Store a fault with a zero page
@@ -658,10 +713,10 @@ module tbu_miss_queue
     );
 
     always_ff @(posedge phit_clk) begin
-      vpn <= park_sel.vpn;
-      ctx <= park_sel.ctx;
-      xlat <= park_sel.xlat;
-      epoch <= park_sel.epoch;
+      vpn <= stage.vpn;
+      ctx <= stage.ctx;
+      xlat <= stage.xlat;
+      epoch <= stage.epoch;
     end
 
     assign phit_vpn[h] = vpn;
@@ -731,7 +786,7 @@ module tbu_miss_queue
 
     always_ff @(posedge key_clk) begin
       channel <= park_channel;
-      id <= park_sel.id;
+      id <= stage.id;
     end
 
     always_ff @(posedge tail_clk) begin
@@ -888,7 +943,7 @@ module tbu_miss_queue
   logic [CHAINS-1:0] release_mask_next;
 
   always_comb begin
-    park_mask_next = NUM_CH'(round_robin_mask(CHAINS'(park_request), CHAINS'(park_mask)));
+    park_mask_next = NUM_CH'(round_robin_mask(CHAINS'(stage_request), CHAINS'(park_mask)));
     release_mask_next = round_robin_mask(chain_ready, release_mask);
   end
 
@@ -897,7 +952,7 @@ module tbu_miss_queue
       park_mask <= '0;
       release_mask <= '0;
     end else begin
-      if (park_fire) begin
+      if (|stage_request) begin
         park_mask <= park_mask_next;
       end
 
@@ -927,7 +982,10 @@ module tbu_miss_queue
     release_ref <= release_start_ref;
   end
 
-  // Issue translation requests, lowest waiting entry first
+  // Issue translation requests, lowest waiting entry first. The entry in the
+  // request register is left out whether or not it leaves now, so the link's
+  // ready only enables the load.
+  logic [MISS_DEPTH-1:0] treq_held;
   logic [MISS_DEPTH-1:0] treq_candidate;
   logic [MISS_DEPTH-1:0] treq_pick;
   logic [VPN_W-1:0] treq_pick_vpn;
@@ -935,7 +993,10 @@ module tbu_miss_queue
   logic treq_load;
 
   always_comb begin
-    treq_candidate = entry_send & ~treq_sent;
+    for (int e = 0; e < MISS_DEPTH; e++) begin
+      treq_held[e] = treq_busy && treq_index == MISS_IDX_W'(e);
+    end
+    treq_candidate = entry_send & ~treq_held;
     treq_pick = MISS_DEPTH'(lowest_one(SLOTS'(treq_candidate)));
     treq_load = !treq_busy || treq_ready;
     treq_pick_vpn = '0;
@@ -979,7 +1040,7 @@ module tbu_miss_queue
   always_comb begin
     // Load nothing in a cancel cycle, which keeps the scope compare off this path
     for (int e = 0; e < MISS_DEPTH; e++) begin
-      bank_candidate[e] = entry_bank_pending[e] && !bank_loaded[e] && !bank_busy[entry_vpn[e][1:0]] && !cancel_valid;
+      bank_candidate[e] = entry_bank_pending[e] && !bank_loaded[e] && !bank_busy[entry_vpn[e][1:0]] && !cancel_active;
     end
     bank_pick = MISS_DEPTH'(lowest_one(SLOTS'(bank_candidate)));
     bank_pick_data = '0;
@@ -1028,6 +1089,18 @@ module tbu_miss_queue
     bank_fill_valid = bank_busy;
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_fill[b] = bank_data[b];
+    end
+  end
+
+  // Check that a head issues only while no older request of its chain key
+  // is parked, in its park register or on the way to its release register
+  for (genvar c = 0; c < NUM_CH; c++) begin : g_order_check
+    park_order: assert property (@(posedge clk) disable iff (!rst_n)
+      !(head_issue[c] && park_valid[c] && (c % 2 == 1 || park[c].id == head_id[c])));
+
+    for (genvar k = 0; k < CHAINS; k++) begin : g_chain
+      chain_order: assert property (@(posedge clk) disable iff (!rst_n)
+        !(head_issue[c] && chain_valid[k] && chain_channel[k] == CH_W'(c) && (c % 2 == 1 || chain_id[k] == head_id[c])));
     end
   end
 

@@ -10,17 +10,17 @@ module tbu_tracker
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [1:0]                track_req,
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic [ID_W-1:0]           look_id [2],
+  input  logic [1:0]                release_valid,
+  input  logic [ID_W-1:0]           release_id [2],
+  output logic [1:0]                look_upper,
+  output logic [1:0]                look_full [2],
+  input  logic [1:0]                track_fire,
   input  logic [ID_W-1:0]           track_id [2],
   input  logic [1:0]                track_epoch,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]                track_lock,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [1:0]                track_ok,
-  output logic [RID_W-1:0]          track_rid [2],
-  input  logic [1:0]                track_fire,
   input  logic                      r_valid,
   input  logic                      r_last,
   input  logic [RID_W-1:0]          r_id,
@@ -37,13 +37,11 @@ module tbu_tracker
 );
 
   localparam int IDS = 1 << ID_W;
-  localparam int GROUPS = 8;
-  localparam int GROUP_SIZE = IDS / GROUPS;
-  localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
 
   // Map entries by original ID, counts indexed [direction][epoch] with direction 0 for reads.
   // Original ID n owns remapped IDs n and n + 64, and upper names the one that its current or
-  // latest mapping uses.
+  // latest mapping uses. Channel 0 of the port issues reads and channel 1 writes, so the
+  // direction of a count is also the channel that increments it.
   logic [IDS-1:0] upper;
   logic [IDS-1:0] exclusive;
   logic [COUNT_W-1:0] count [IDS][2][2];
@@ -61,61 +59,29 @@ module tbu_tracker
 
   assign epoch_out = epoch_copy;
 
-  // Derive the live mappings. A mapping lives while any of its counts is nonzero or it holds
-  // an exclusive read, so no separate valid bit is kept.
-  logic [IDS-1:0] counted [2];
+  // Issue of the last edge, written into the map at the next edge. Holding it here keeps the
+  // late outbound ready off the 1,536 count flops, so every reader of the map adds it back.
+  logic [1:0] pend_valid;
+  logic [ID_W-1:0] pend_id [2];
+  logic [1:0] pend_epoch;
+  logic pend_lock;
+  logic [1:0] pend_upper;
+  logic [COUNT_W-1:0] pend_value [2];
+
+  // Derive the live mappings from the map alone
+  logic [IDS-1:0] count_nonzero [2][2];
+  logic [IDS-1:0] direction_nonzero [2];
   logic [IDS-1:0] live;
 
   always_comb begin
     for (int o = 0; o < IDS; o++) begin
-      for (int e = 0; e < 2; e++) begin
-        counted[e][o] = count[o][0][e] != '0 || count[o][1][e] != '0;
-      end
-      live[o] = counted[0][o] || counted[1][o] || exclusive[o];
-    end
-  end
-
-  // Decode the original IDs of both requests
-  logic [IDS-1:0] request_hot [2];
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      for (int o = 0; o < IDS; o++) begin
-        request_hot[c][o] = track_id[c] == ID_W'(o);
-      end
-    end
-  end
-
-  // Look up both requests, each in its own direction
-  logic [1:0] mapped;
-  logic [1:0] mapped_upper;
-  logic [COUNT_W-1:0] issue_pair [2][2];
-  logic [COUNT_W-1:0] issue_count [2];
-  logic [COUNT_W-1:0] issue_increment [2];
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      mapped[c] = 1'b0;
-      mapped_upper[c] = 1'b0;
-      issue_pair[c][0] = '0;
-      issue_pair[c][1] = '0;
-      for (int o = 0; o < IDS; o++) begin
-        mapped[c] = mapped[c] | (request_hot[c][o] & live[o]);
-        mapped_upper[c] = mapped_upper[c] | (request_hot[c][o] & upper[o]);
+      for (int d = 0; d < 2; d++) begin
         for (int e = 0; e < 2; e++) begin
-          issue_pair[c][e] = issue_pair[c][e] | ({COUNT_W{request_hot[c][o]}} & count[o][c][e]);
+          count_nonzero[d][e][o] = count[o][d][e] != '0;
         end
+        direction_nonzero[d][o] = count_nonzero[d][0][o] || count_nonzero[d][1][o];
       end
-      issue_count[c] = issue_pair[c][track_epoch[c]];
-      issue_increment[c] = issue_count[c] + 1'b1;
-      track_ok[c] = issue_count[c] != COUNT_MAX;
-    end
-  end
-
-  // Give a new mapping the other half of the pool from its previous one
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      track_rid[c] = {mapped_upper[c] ^ !mapped[c], track_id[c]};
+      live[o] = direction_nonzero[0][o] || direction_nonzero[1][o] || exclusive[o];
     end
   end
 
@@ -143,11 +109,30 @@ module tbu_tracker
   end
 
   // Check that each remapped ID is live in the half that it names
-  logic r_pin_hit;
-  logic b_pin_hit;
+  logic [RID_W-1:0] pin_rid [2];
+  logic [1:0] pin_hit;
 
-  assign r_pin_hit = live[r_pin_id[ID_W-1:0]] && upper[r_pin_id[ID_W-1:0]] == r_pin_id[ID_W];
-  assign b_pin_hit = live[b_pin_id[ID_W-1:0]] && upper[b_pin_id[ID_W-1:0]] == b_pin_id[ID_W];
+  assign pin_rid[0] = r_pin_id;
+  assign pin_rid[1] = b_pin_id;
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      logic [ID_W-1:0] oid;
+      logic pending;
+      logic pending_upper;
+
+      oid = pin_rid[d][ID_W-1:0];
+      pending = 1'b0;
+      pending_upper = upper[oid];
+      for (int c = 0; c < 2; c++) begin
+        if (pend_valid[c] && pend_id[c] == oid) begin
+          pending = 1'b1;
+          pending_upper = pend_upper[c];
+        end
+      end
+      pin_hit[d] = (live[oid] || pending) && pending_upper == pin_rid[d][ID_W];
+    end
+  end
 
   // Register the lookup
   logic r_look_valid;
@@ -170,11 +155,11 @@ module tbu_tracker
     end else begin
       r_look_valid <= r_pin_valid;
       r_look_retire <= r_pin_valid && r_pin_last;
-      r_look_hit <= r_pin_hit;
-      r_look_oid <= r_pin_hit ? r_pin_id[ID_W-1:0] : '0;
+      r_look_hit <= pin_hit[0];
+      r_look_oid <= pin_hit[0] ? r_pin_id[ID_W-1:0] : '0;
       b_look_valid <= b_pin_valid;
-      b_look_hit <= b_pin_hit;
-      b_look_oid <= b_pin_hit ? b_pin_id[ID_W-1:0] : '0;
+      b_look_hit <= pin_hit[1];
+      b_look_oid <= pin_hit[1] ? b_pin_id[ID_W-1:0] : '0;
     end
   end
 
@@ -193,11 +178,12 @@ module tbu_tracker
     end
   end
 
-  // Read the retired entry once per direction
+  // Read the retired entry once per direction, with the pending issue added
   logic [1:0] retire_valid;
   logic [ID_W-1:0] retire_oid [2];
-  logic [IDS-1:0] retire_hot [2];
   logic [COUNT_W-1:0] retire_pair [2][2];
+  logic [1:0] retire_other_live;
+  logic [1:0] retire_exclusive;
 
   always_comb begin
     retire_valid[0] = r_look_retire && r_look_hit;
@@ -205,14 +191,14 @@ module tbu_tracker
     retire_oid[0] = r_look_oid;
     retire_oid[1] = b_look_oid;
     for (int d = 0; d < 2; d++) begin
-      retire_pair[d][0] = '0;
-      retire_pair[d][1] = '0;
-      for (int o = 0; o < IDS; o++) begin
-        retire_hot[d][o] = retire_oid[d] == ID_W'(o);
-        for (int e = 0; e < 2; e++) begin
-          retire_pair[d][e] = retire_pair[d][e] | ({COUNT_W{retire_hot[d][o]}} & count[o][d][e]);
+      for (int e = 0; e < 2; e++) begin
+        retire_pair[d][e] = count[retire_oid[d]][d][e];
+        if (pend_valid[d] && pend_id[d] == retire_oid[d] && pend_epoch[d] == e[0]) begin
+          retire_pair[d][e] = retire_pair[d][e] + 1'b1;
         end
       end
+      retire_other_live[d] = direction_nonzero[1 - d][retire_oid[d]] || (pend_valid[1 - d] && pend_id[1 - d] == retire_oid[d]);
+      retire_exclusive[d] = exclusive[retire_oid[d]];
     end
   end
 
@@ -221,6 +207,9 @@ module tbu_tracker
   logic [COUNT_W-1:0] retire_current [2];
   logic [COUNT_W-1:0] retire_decrement [2];
   logic [1:0] retires;
+  logic [1:0] retire_empties;
+  logic retire_same;
+  logic [1:0] retire_frees;
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
@@ -228,101 +217,193 @@ module tbu_tracker
       retire_current[d] = retire_pair[d][retire_epoch[d]];
       retire_decrement[d] = retire_current[d] - 1'b1;
       retires[d] = retire_valid[d] && retire_current[d] != '0;
+      retire_empties[d] = retire_current[d] == COUNT_W'(1) && retire_pair[d][!retire_epoch[d]] == '0;
+    end
+
+    // A retirement frees its mapping when it takes the last count and no exclusive read holds it
+    retire_same = retires[0] && retires[1] && retire_oid[0] == retire_oid[1];
+    for (int d = 0; d < 2; d++) begin
+      retire_frees[d] = retires[d] && retire_empties[d] && !retire_exclusive[d] && (retire_same ? retire_empties[1 - d] : !retire_other_live[d]);
     end
   end
 
-  // Steer the count changes by direction and epoch. An issue and a retirement on one count
-  // cancel, so that each count takes at most one of the two new values.
+  // Look up the request that can issue in the next cycle, one per channel, and register the
+  // state that the map will have after this edge: the pending issue and this edge's
+  // retirement, issues and frees included. The ready of the outbound channel reaches only
+  // the last gates before these registers.
+  logic [ID_W-1:0] look_query [2];
+  logic [ID_W-1:0] look_held [2];
+  logic [1:0] look_held_upper;
+  logic [COUNT_W-1:0] look_held_count [2][2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      look_query[c] = release_valid[c] ? release_id[c] : look_id[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      logic [ID_W-1:0] q;
+      logic pending;
+      logic pending_upper;
+      logic freed;
+      logic idle_live;
+      logic idle_upper;
+      logic own_match;
+      logic other_match;
+      logic own_issue;
+      logic other_issue;
+
+      q = look_query[c];
+
+      // Find the pending issue of either channel on this original ID
+      pending = 1'b0;
+      pending_upper = 1'b0;
+      for (int other = 0; other < 2; other++) begin
+        if (pend_valid[other] && pend_id[other] == q) begin
+          pending = 1'b1;
+          pending_upper = pend_upper[other];
+        end
+      end
+
+      // Settle the mapping as if nothing issued at this edge
+      freed = (retire_frees[0] && retire_oid[0] == q) || (retire_frees[1] && retire_oid[1] == q);
+      idle_live = (live[q] && !freed) || pending;
+      idle_upper = pending ? pending_upper : upper[q];
+
+      // Add this edge's issues in the last gates, since their fire is late
+      own_match = look_held[c] == q;
+      other_match = look_held[1 - c] == q;
+      own_issue = track_fire[c] && own_match;
+      other_issue = track_fire[1 - c] && other_match;
+
+      look_held[c] <= q;
+      if (own_issue) begin
+        look_held_upper[c] <= look_held_upper[c];
+      end else if (other_issue) begin
+        look_held_upper[c] <= look_held_upper[1 - c];
+      end else begin
+        look_held_upper[c] <= idle_live ? idle_upper : !idle_upper;
+      end
+
+      for (int e = 0; e < 2; e++) begin
+        logic [COUNT_W-1:0] idle_count;
+        logic [COUNT_W-1:0] issued_count;
+
+        idle_count = count[q][c][e];
+        if (pend_valid[c] && pend_id[c] == q && pend_epoch[c] == e[0]) begin
+          idle_count = idle_count + 1'b1;
+        end
+        if (retires[c] && retire_oid[c] == q && retire_epoch[c] == e[0]) begin
+          idle_count = idle_count - 1'b1;
+        end
+        issued_count = idle_count + 1'b1;
+        look_held_count[c][e] <= own_issue && track_epoch[c] == e[0] ? issued_count : idle_count;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      look_upper[c] = look_held_upper[c];
+      look_full[c][0] = &look_held_count[c][0];
+      look_full[c][1] = &look_held_count[c][1];
+    end
+  end
+
+  // Hold each issue for one edge, with its count after this edge's retirement
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= '0;
+    end else begin
+      pend_valid <= track_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      logic [COUNT_W-1:0] issued;
+
+      issued = look_held_count[c][track_epoch[c]];
+      if (!(retires[c] && retire_oid[c] == look_held[c] && retire_epoch[c] == track_epoch[c])) begin
+        issued = issued + 1'b1;
+      end
+      pend_id[c] <= look_held[c];
+      pend_epoch[c] <= track_epoch[c];
+      pend_upper[c] <= look_held_upper[c];
+      pend_value[c] <= issued;
+    end
+    pend_lock <= track_lock[0];
+  end
+
+  // Steer the count writes by direction and epoch. A pending issue and a retirement on one
+  // count cancel, so that each count takes at most one of the two new values. The new values
+  // are zero in reset, when every count is written.
   logic [1:0] collide;
-  logic [1:0] count_up [2];
-  logic [1:0] count_down [2];
+  logic [COUNT_W-1:0] issue_value [2];
+  logic [COUNT_W-1:0] retire_value [2];
+  logic [IDS-1:0] issue_hot [2];
+  logic [IDS-1:0] retire_hot [2];
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      collide[d] = track_fire[d] && retires[d] && track_id[d] == retire_oid[d] && track_epoch[d] == retire_epoch[d];
-      for (int e = 0; e < 2; e++) begin
-        count_up[d][e] = track_fire[d] && track_epoch[d] == e[0] && !collide[d];
-        count_down[d][e] = retires[d] && retire_epoch[d] == e[0] && !collide[d];
+      collide[d] = pend_valid[d] && retires[d] && pend_id[d] == retire_oid[d] && pend_epoch[d] == retire_epoch[d];
+      issue_value[d] = rst_n ? pend_value[d] : '0;
+      retire_value[d] = rst_n ? retire_decrement[d] : '0;
+      for (int o = 0; o < IDS; o++) begin
+        issue_hot[d][o] = pend_valid[d] && !collide[d] && pend_id[d] == ID_W'(o);
+        retire_hot[d][o] = retires[d] && !collide[d] && retire_oid[d] == ID_W'(o);
       end
     end
   end
 
-  // Mark the entries that change
-  logic [IDS-1:0] issue_hot [2];
-  logic [IDS-1:0] touch_hot;
+  // Keep each count behind its own clock gate, so that a count flop needs no hold path
+  for (genvar o = 0; o < IDS; o++) begin : g_id
+    for (genvar d = 0; d < 2; d++) begin : g_direction
+      for (genvar e = 0; e < 2; e++) begin : g_epoch
+        logic issue_write;
+        logic retire_write;
+        logic count_clk;
+        logic [COUNT_W-1:0] value;
 
-  always_comb begin
-    for (int o = 0; o < IDS; o++) begin
-      for (int d = 0; d < 2; d++) begin
-        issue_hot[d][o] = track_fire[d] && request_hot[d][o];
+        assign issue_write = issue_hot[d][o] && pend_epoch[d] == e[0];
+        assign retire_write = retire_hot[d][o] && retire_epoch[d] == e[0];
+
+        tbu_clock_gate u_count_gate (
+          .clk         (clk),
+          .enable      (issue_write || retire_write || !rst_n),
+          .test_enable (scan_en),
+          .gated_clk   (count_clk)
+        );
+
+        always_ff @(posedge count_clk) begin
+          value <= issue_write ? issue_value[d] : retire_value[d];
+        end
+
+        assign count[o][d][e] = value;
       end
-      touch_hot[o] = issue_hot[0][o] || issue_hot[1][o] || (retire_valid[0] && retire_hot[0][o]) || (retire_valid[1] && retire_hot[1][o]);
     end
   end
 
-  // Update the map in clock-gated groups
-  for (genvar group = 0; group < GROUPS; group++) begin : g_map_group
-    logic group_enable;
-    logic group_clk;
-    logic [GROUP_SIZE-1:0] group_upper;
-    logic [GROUP_SIZE-1:0] group_exclusive;
-    logic [COUNT_W-1:0] group_count [GROUP_SIZE][2][2];
-
-    assign group_enable = !rst_n || (|touch_hot[group*GROUP_SIZE +: GROUP_SIZE]);
-
-    tbu_clock_gate u_map_gate (
-      .clk         (clk),
-      .enable      (group_enable),
-      .test_enable (scan_en),
-      .gated_clk   (group_clk)
-    );
-
-    // Swap halves on a new mapping. The reset value makes the first mapping use the lower half.
-    always_ff @(posedge group_clk) begin
-      for (int k = 0; k < GROUP_SIZE; k++) begin
-        logic issue;
-
-        issue = issue_hot[0][group*GROUP_SIZE+k] || issue_hot[1][group*GROUP_SIZE+k];
-        if (!rst_n) begin
-          group_upper[k] <= 1'b1;
-          group_exclusive[k] <= 1'b0;
-        end else begin
-          if (issue && !live[group*GROUP_SIZE+k]) begin
-            group_upper[k] <= !group_upper[k];
-          end
-          if (issue_hot[0][group*GROUP_SIZE+k] && track_lock[0]) begin
-            group_exclusive[k] <= 1'b1;
-          end else if (issue) begin
-            group_exclusive[k] <= 1'b0;
-          end
+  // Swap halves on a new mapping, and keep an exclusive read's mapping. The reset value makes
+  // the first mapping use the lower half.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper <= '1;
+      exclusive <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (pend_valid[c]) begin
+          upper[pend_id[c]] <= pend_upper[c];
         end
       end
-    end
-
-    // Count up on an issue and down on a retirement
-    always_ff @(posedge group_clk) begin
-      for (int k = 0; k < GROUP_SIZE; k++) begin
-        for (int d = 0; d < 2; d++) begin
-          for (int e = 0; e < 2; e++) begin
-            if (!rst_n) begin
-              group_count[k][d][e] <= '0;
-            end else if (request_hot[d][group*GROUP_SIZE+k] && count_up[d][e]) begin
-              group_count[k][d][e] <= issue_increment[d];
-            end else if (retire_hot[d][group*GROUP_SIZE+k] && count_down[d][e]) begin
-              group_count[k][d][e] <= retire_decrement[d];
-            end
-          end
-        end
+      if (pend_valid[1]) begin
+        exclusive[pend_id[1]] <= 1'b0;
       end
-    end
-
-    for (genvar k = 0; k < GROUP_SIZE; k++) begin : g_entry
-      assign upper[group*GROUP_SIZE+k] = group_upper[k];
-      assign exclusive[group*GROUP_SIZE+k] = group_exclusive[k];
-      assign count[group*GROUP_SIZE+k][0][0] = group_count[k][0][0];
-      assign count[group*GROUP_SIZE+k][0][1] = group_count[k][0][1];
-      assign count[group*GROUP_SIZE+k][1][0] = group_count[k][1][0];
-      assign count[group*GROUP_SIZE+k][1][1] = group_count[k][1][1];
+      if (pend_valid[0]) begin
+        exclusive[pend_id[0]] <= pend_lock;
+      end
     end
   end
 
@@ -335,8 +416,23 @@ module tbu_tracker
     end
   end
 
-  // Report epochs still counted
-  assign epoch_pending[0] = |counted[0];
-  assign epoch_pending[1] = |counted[1];
+  // Report epochs still counted, the pending issues included
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      epoch_pending[e] = |count_nonzero[0][e] || |count_nonzero[1][e] || (pend_valid[0] && pend_epoch[0] == e[0]) || (pend_valid[1] && pend_epoch[1] == e[0]);
+    end
+  end
+
+  // Check that an issue is the request looked up for it, within the count limit
+  for (genvar c = 0; c < 2; c++) begin : g_check
+    logic issue_id_seen;
+    logic issue_at_limit;
+
+    assign issue_id_seen = track_id[c] == look_held[c];
+    assign issue_at_limit = look_full[c][track_epoch[c]];
+
+    issue_looked_up: assert property (@(posedge clk) disable iff (!rst_n) !(track_fire[c] && !issue_id_seen));
+    count_limit: assert property (@(posedge clk) disable iff (!rst_n) !(track_fire[c] && issue_at_limit));
+  end
 
 endmodule

@@ -12,8 +12,10 @@ Run    Stage        Cells      WNS (ps)    TNS (ns)  Hold (ps)    Overflow  DRC 
 01c    synthesis    167,028    not timed   not timed not timed    n/a       n/a        31,072      r01_first_synthesis.rst
 02     placement    174,775    -1,976      -13,067   +28.8        not run   not run    38,443      r02_first_placement.rst
 03     placement    156,054    -1,290      -7,373    +33.3        not run   not run    36,033      r03_placement_depth16.rst
+04a    detail route 156,054    -1,521      -9,614    -203         3,055     138,347    37,011      r04_registered_park.rst
+04b    placement    116,000    -665        -1,063    +29.3        not run   not run    not read    r04_registered_park.rst
 =====  ===========  =========  ==========  ========  ===========  ========  =========  ==========  =========================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
-include the nine SRAMs. No run has reached clock tree synthesis or routing,
-so no overflow or DRC figure exists yet.
+include the nine SRAMs. Run 04a stopped in the first pass of detailed routing, and its DRC
+figure is the router's violation count at that point.

@@ -1,10 +1,14 @@
 include = "signoff/pipal_tbu.limits.toml"
 design = "design.json"
 
+# The build folder, which make passes as -D build=$(BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/pipal_tbu/synth/1_synth.v"
-odb = "build/pipal_tbu/final/final.odb"
-gds = "build/pipal_tbu/final/final.gds"
+synth = "$build/pipal_tbu/synth/1_synth.v"
+odb = "$build/pipal_tbu/final/final.odb"
+gds = "$build/pipal_tbu/final/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

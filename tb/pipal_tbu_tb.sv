@@ -399,6 +399,7 @@ module pipal_tbu_tb;
   int smmu_rtt = 200;
   int smmu_jitter = 0;
   int credit_percent = 100;
+  bit credit_hold [2] = '{1'b0, 1'b0};
   int pack_percent = 50;
   bit hold_all_fills = 1'b0;
   bit page_hold [string];
@@ -561,6 +562,15 @@ module pipal_tbu_tb;
       versions.push_back('{key, pt_default(key), 0, now, NEVER, -1});
     end
     versions.push_back('{key, xlat, now, NEVER, NEVER, -1});
+  endfunction
+
+  // Drop every replaced mapping at once, as a reset of the SMMU and the unit together does
+  function automatic void retire_replaced();
+    foreach (versions[i]) begin
+      if (versions[i].replaced <= now && versions[i].retired > now) begin
+        versions[i].retired = now;
+      end
+    end
   endfunction
 
   function automatic xlat_t fresh_xlat(page_key_t key, int salt);
@@ -1437,7 +1447,7 @@ module pipal_tbu_tb;
     // Return credits to the unit
     ltx_credit = 2'b00;
     for (int k = 0; k < 2; k++) begin
-      if (link_state == 2 && smmu_used[k] > 0 && chance(credit_percent)) begin
+      if (link_state == 2 && smmu_used[k] > 0 && !credit_hold[k] && chance(credit_percent)) begin
         ltx_credit[k] = 1'b1;
         smmu_used[k]--;
       end
@@ -2254,6 +2264,75 @@ module pipal_tbu_tb;
     if (treqs_of(merge_key) != 1) begin
       fail($sformatf("%0d translation requests for one page missed back to back, expected 1", treqs_of(merge_key)));
     end
+
+    test_aliasing();
+  endtask
+
+  // Pages one address bit or one context bit apart never share a translation
+  task automatic test_aliasing();
+    logic [35:0] bases [8];
+    int contexts [5];
+    smmu_rtt = 20;
+    program_context(0, 16'h0a0a, 1'b1, 20'h5a1c3, 1'b1, 1'b0);
+    program_context(7, 16'h0707, 1'b1, 20'h00707, 1'b1, 1'b0);
+    program_context(11, 16'h0b0b, 1'b0, 20'h0, 1'b1, 1'b0);
+
+    // Two bases per bank, one with few bits set and one with many, in sets of their own
+    for (int k = 0; k < 8; k++) begin
+      bases[k] = k < 4 ? {4'h0, 22'h01_2345 ^ 22'(k), 8'(16 * k + 3), 2'(k)} : {4'h7, 22'h3e_dcba ^ 22'(k), 8'(16 * k + 200), 2'(k)};
+    end
+    $display("[%0d] misses: pages one VPN bit apart", now);
+    for (int b = 0; b < 36; b++) begin
+      page_key_t keys [8];
+      int walks [8];
+      for (int k = 0; k < 8; k++) begin
+        void'(send(k % 4, page_addr(bases[k], 8 * b), 6'(k), 4'd3));
+      end
+      drain();
+      for (int k = 0; k < 8; k++) begin
+        logic [35:0] vpn;
+        vpn = bases[k] ^ (36'h1 << b);
+        keys[k] = key_of(3, vpn);
+        void'(send(k % 4, page_addr(vpn, 8 * b + 1024), 6'(k), 4'd3));
+      end
+      drain();
+
+      // Ask again: a page just filled must hit, unless its fill was a fault
+      for (int k = 0; k < 8; k++) begin
+        walks[k] = treqs_of(keys[k]);
+        void'(send(k % 4, page_addr(keys[k][35:0], 8 * b + 2048), 6'(k), 4'd3));
+      end
+      drain();
+      for (int k = 0; k < 8; k++) begin
+        if (!pt_current(keys[k]).fault && treqs_of(keys[k]) != walks[k]) begin
+          fail($sformatf("aliasing: page %09h misses again right after its fill", keys[k][35:0]));
+        end
+      end
+    end
+
+    $display("[%0d] misses: one page in contexts one index bit apart", now);
+    contexts = '{3, 2, 1, 7, 11};
+    for (int round = 0; round < 2; round++) begin
+      foreach (contexts[i]) begin
+        for (int k = 0; k < 8; k++) begin
+          void'(send(k % 4, page_addr(bases[k], 64 * i + 4 * round), 6'(k), 4'(contexts[i])));
+        end
+        drain();
+      end
+    end
+    foreach (contexts[i]) begin
+      for (int k = 0; k < 8; k++) begin
+        if (treqs_of(key_of(contexts[i], bases[k])) == 0) begin
+          fail($sformatf("aliasing: page %09h in context %0d was never walked", bases[k], contexts[i]));
+        end
+      end
+    end
+
+    $display("[%0d] misses: context 0 with a substream", now);
+    for (int k = 0; k < 16; k++) begin
+      void'(send(k % 4, page_addr(bases[k % 8] ^ 36'(k << 12), 32 * k), 6'(k), 4'd0));
+    end
+    drain();
   endtask
 
   // Find the first 32-cycle window with at least 64 handshakes on two channels
@@ -2417,6 +2496,95 @@ module pipal_tbu_tb;
     end
     release_page(key_a);
     drain();
+
+    test_parked_hits(hits);
+    test_all_chains(hits);
+  endtask
+
+  // Sixteen parked-hit pages behind one miss, twice, while another ID passes
+  task automatic test_parked_hits(logic [35:0] hits [$]);
+    for (int round = 0; round < 2; round++) begin
+      logic [35:0] pages [$];
+      logic [35:0] miss_vpn;
+      page_key_t miss_key;
+      int miss_serial;
+      int parked [$];
+      int passing [$];
+      $display("[%0d] ordering: sixteen parked-hit pages behind a miss, round %0d", now, round);
+      pages.delete();
+      for (int k = 0; k < 16; k++) begin
+        pages.push_back(36'h0_0004_7a00 + 36'(16 * round + k));
+      end
+      warm(1, pages);
+      miss_vpn = 36'h0_0004_7f00 + 36'(round);
+      miss_key = key_of(1, miss_vpn);
+      hold_page(miss_key);
+      miss_serial = send(0, page_addr(miss_vpn, 0), 6'd1, 4'd1);
+      foreach (pages[k]) begin
+        parked.push_back(send(0, page_addr(pages[k], 8 * k), 6'd1, 4'd1));
+      end
+      foreach (pages[k]) begin
+        parked.push_back(send(0, page_addr(pages[k], 512 + 8 * k), 6'd1, 4'd1));
+      end
+      for (int k = 0; k < 8; k++) begin
+        passing.push_back(send(0, page_addr(hits[k], 1024 + 8 * k), 6'd2, 4'd1));
+      end
+      wait_cycles(300);
+      foreach (passing[i]) begin
+        if (txns[passing[i]].issued < 0) begin
+          fail($sformatf("parked hits: an ID-2 hit waits behind ID 1, which parks on exactly 16 pages (round %0d)", round));
+          break;
+        end
+      end
+      foreach (parked[i]) begin
+        if (txns[parked[i]].issued >= 0) begin
+          fail("parked hits: an ID-1 hit left before the ID-1 miss ahead of it");
+          break;
+        end
+      end
+      release_page(miss_key);
+      drain();
+    end
+  endtask
+
+  // Every chain in use at once, then each key again
+  task automatic test_all_chains(logic [35:0] hits [$]);
+    page_key_t key_p;
+    page_key_t key_q;
+    logic [35:0] miss_vpn;
+    int extra;
+    $display("[%0d] ordering: all 32 chains in use", now);
+    miss_vpn = 36'h0_0004_8000;
+    key_p = key_of(1, miss_vpn);
+    key_q = key_of(2, miss_vpn);
+    hold_page(key_p);
+    hold_page(key_q);
+    for (int id = 0; id < 15; id++) begin
+      void'(send(0, page_addr(miss_vpn, 16 * id), 6'(id), 4'd1));
+      void'(send(0, page_addr(hits[id % 8], 16 * id), 6'(id), 4'd1));
+      void'(send(2, page_addr(miss_vpn, 16 * id), 6'(id), 4'd2));
+      void'(send(2, page_addr(hits[id % 8], 16 * id), 6'(id), 4'd2));
+    end
+    void'(send(1, page_addr(miss_vpn, 0), 6'd5, 4'd1));
+    void'(send(1, page_addr(hits[0], 0), 6'd6, 4'd1));
+    void'(send(3, page_addr(miss_vpn, 0), 6'd5, 4'd2));
+    void'(send(3, page_addr(hits[0], 0), 6'd6, 4'd2));
+    extra = send(0, page_addr(miss_vpn, 4000), 6'd15, 4'd1);
+    wait_cycles(300);
+    if (txns[extra].issued >= 0) begin
+      fail("all chains: a request left before its page was filled");
+    end
+    release_page(key_p);
+    release_page(key_q);
+    drain();
+
+    $display("[%0d] ordering: every key again after the chains drained", now);
+    for (int id = 0; id < 16; id++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'(send(c, page_addr(hits[(id + c) % 8], 32 * id), 6'(id), c < 2 ? 4'd1 : 4'd2));
+      end
+    end
+    drain();
   endtask
 
   // Remapping and retirement
@@ -2514,6 +2682,32 @@ module pipal_tbu_tb;
     end
     drain();
     resp_jitter = 0;
+
+    // Two transactions in flight on every ID, writes alone and then reads alone, in each epoch
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      for (int direction = 1; direction >= 0; direction--) begin
+        int tag;
+        $display("[%0d] remap: every %s ID in epoch %0d", now, direction ? "write" : "read", epoch);
+        resp_hold[0] = 1'b1;
+        resp_hold[1] = 1'b1;
+        for (int id = 0; id < 64; id++) begin
+          for (int port = 0; port < PORTS; port++) begin
+            for (int copy = 0; copy < 2; copy++) begin
+              void'(send(2 * port + direction, page_addr(hits[(id + copy) % 8], 64 * copy), 6'(id), port == 0 ? 4'd1 : 4'd2));
+            end
+          end
+        end
+        wait_cycles(400);
+        resp_hold[0] = 1'b0;
+        resp_hold[1] = 1'b0;
+        drain();
+        cfg_expect(16'h0004, 32'h0, 32'h3);
+        if (direction == 0) begin
+          tag = smmu_sync();
+          wait_sync(tag, 2000, "remap epochs");
+        end
+      end
+    end
   endtask
 
   // Faults
@@ -2858,6 +3052,237 @@ module pipal_tbu_tb;
       drain();
       wait_sync(tag, 2000, "unretired");
     end
+
+    if (part_on("scopes")) begin
+      test_scopes();
+    end
+
+    if (part_on("queued")) begin
+      test_queued_rewrite();
+    end
+
+    if (part_on("credits")) begin
+      test_credits_withheld();
+    end
+  endtask
+
+  // The unit stops at eight flits of a class until the SMMU returns credits
+  task automatic test_credits_withheld();
+    int tags [$];
+    int most;
+    $display("[%0d] inval: class-1 credits withheld while syncs complete", now);
+    credit_hold[1] = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      tags.push_back(smmu_sync());
+    end
+    most = 0;
+    for (int wait_edge = 0; wait_edge < 400; wait_edge++) begin
+      @(posedge clk);
+      most = smmu_used[1] > most ? smmu_used[1] : most;
+    end
+    if (most != SMMU_QUEUE) begin
+      fail($sformatf("credits: %0d class-1 flits in flight with credits withheld, expected %0d", most, SMMU_QUEUE));
+    end
+    if (sync_done_edge[tags[11]] >= 0) begin
+      fail("credits: every sync completed although the unit had too few class-1 credits");
+    end
+    credit_hold[1] = 1'b0;
+    foreach (tags[i]) begin
+      wait_sync(tags[i], 2000, "credits");
+    end
+
+    $display("[%0d] inval: class-0 credits withheld while pages miss", now);
+    credit_hold[0] = 1'b1;
+    for (int k = 0; k < 24; k++) begin
+      void'(send(k % 4, page_addr(36'h0_0007_c000 + 36'(k), 0), 6'(k % 8), 4'd1));
+    end
+    most = 0;
+    for (int wait_edge = 0; wait_edge < 400; wait_edge++) begin
+      @(posedge clk);
+      most = smmu_used[0] > most ? smmu_used[0] : most;
+    end
+    if (most != SMMU_QUEUE) begin
+      fail($sformatf("credits: %0d class-0 flits in flight with credits withheld, expected %0d", most, SMMU_QUEUE));
+    end
+    credit_hold[0] = 1'b0;
+    drain();
+  endtask
+
+  // Pages probed by the scope checks, with their contexts
+  int probe_ctx [$];
+  logic [35:0] probe_vpn [$];
+  int probe_walks [$];
+
+  function automatic void add_probe(int ctx, logic [35:0] vpn);
+    probe_ctx.push_back(ctx);
+    probe_vpn.push_back(vpn);
+    probe_walks.push_back(0);
+  endfunction
+
+  // Touch every probe page and fail where a page walks that should hit, or hits that should walk
+  task automatic probe_pages(string what, bit expect_walk [$]);
+    foreach (probe_ctx[i]) begin
+      probe_walks[i] = treqs_of(key_of(probe_ctx[i], probe_vpn[i]));
+      void'(send(i % 4, page_addr(probe_vpn[i], 16 * i), 6'(20 + i % 8), 4'(probe_ctx[i])));
+    end
+    drain();
+    foreach (probe_ctx[i]) begin
+      int walked;
+      walked = treqs_of(key_of(probe_ctx[i], probe_vpn[i])) - probe_walks[i];
+      if (expect_walk.size() > 0 && walked != 0 && !expect_walk[i]) begin
+        fail($sformatf("%s: page %09h of context %0d was dropped from the cache, though it is out of scope", what, probe_vpn[i], probe_ctx[i]));
+      end else if (expect_walk.size() > 0 && walked == 0 && expect_walk[i]) begin
+        fail($sformatf("%s: page %09h of context %0d still hits, though it is in scope", what, probe_vpn[i], probe_ctx[i]));
+      end
+    end
+  endtask
+
+  function automatic void remap_probes(bit in_scope [$], int salt);
+    foreach (probe_ctx[i]) begin
+      if (in_scope[i]) begin
+        page_key_t key;
+        key = key_of(probe_ctx[i], probe_vpn[i]);
+        pt_remap(key, fresh_xlat(key, salt + i));
+      end
+    end
+  endfunction
+
+  // Wait until a context's local invalidation has ended
+  task automatic wait_hold_clear(int ctx, int polls, string what);
+    logic [31:0] hold;
+    hold = 32'h1;
+    for (int poll = 0; poll < polls && hold[0]; poll++) begin
+      cfg_read(16'h010c + 16'(16 * ctx), hold);
+    end
+    if (hold[0]) begin
+      fail($sformatf("%s: HOLD of context %0d stays set", what, ctx));
+    end
+  endtask
+
+  // Each scope drops exactly its own translations
+  task automatic test_scopes();
+    bit expect_walk [$];
+    int tag;
+    logic [35:0] set_a;
+    logic [35:0] set_b;
+    $display("[%0d] inval: every scope drops its own pages and keeps the rest", now);
+    smmu_rtt = 30;
+    program_context(7, 16'h0202, 1'b1, 20'h54321, 1'b1, 1'b0);
+    program_context(8, 16'h0202, 1'b0, 20'h0, 1'b1, 1'b0);
+
+    // Fill one set in each bank with four ways, and a second set with three
+    set_a = 36'h0_0007_8c40;
+    set_b = 36'h0_0007_8c44;
+    probe_ctx.delete();
+    probe_vpn.delete();
+    probe_walks.delete();
+    for (int k = 0; k < 4; k++) begin
+      add_probe(1, set_a + 36'(k));
+      add_probe(3, set_a + 36'(k));
+      add_probe(2, set_a + 36'(k));
+      add_probe(1, set_a + 36'(k) + 36'h400);
+      add_probe(2, set_b + 36'(k));
+      add_probe(7, set_b + 36'(k));
+      add_probe(8, set_b + 36'(k));
+    end
+    expect_walk.delete();
+    probe_pages("warm", expect_walk);
+    foreach (probe_ctx[i]) begin
+      expect_walk.push_back(1'b0);
+    end
+    probe_pages("warm", expect_walk);
+
+    // Page scope, once in each bank
+    for (int k = 0; k < 4; k++) begin
+      foreach (probe_ctx[i]) begin
+        expect_walk[i] = probe_ctx[i] == 1 && probe_vpn[i] == set_a + 36'(k);
+      end
+      remap_probes(expect_walk, 40 + k);
+      smmu_invalidate(2, 16'h0101, 20'h0, 1'b0, set_a + 36'(k));
+      tag = smmu_sync();
+      wait_sync(tag, 3000, "page scope");
+      probe_pages($sformatf("page scope in bank %0d", k), expect_walk);
+    end
+
+    // Stream scope, with and without a substream
+    foreach (probe_ctx[i]) begin
+      expect_walk[i] = probe_ctx[i] == 3;
+    end
+    remap_probes(expect_walk, 50);
+    smmu_invalidate(1, 16'h0303, 20'h0, 1'b0, 36'h0);
+    tag = smmu_sync();
+    wait_sync(tag, 3000, "stream scope");
+    probe_pages("stream scope", expect_walk);
+    foreach (probe_ctx[i]) begin
+      expect_walk[i] = probe_ctx[i] == 2;
+    end
+    remap_probes(expect_walk, 60);
+    smmu_invalidate(1, 16'h0202, 20'h12345, 1'b1, 36'h0);
+    tag = smmu_sync();
+    wait_sync(tag, 3000, "substream scope");
+    probe_pages("substream scope", expect_walk);
+    foreach (probe_ctx[i]) begin
+      expect_walk[i] = probe_ctx[i] == 2 || probe_ctx[i] == 7 || probe_ctx[i] == 8;
+    end
+    remap_probes(expect_walk, 70);
+    smmu_invalidate(1, 16'h0202, 20'h0, 1'b0, 36'h0);
+    tag = smmu_sync();
+    wait_sync(tag, 3000, "stream scope without substream");
+    probe_pages("stream scope without substream", expect_walk);
+
+    // A local invalidation right after a page invalidation still covers its whole context
+    $display("[%0d] inval: local invalidation after a page invalidation", now);
+    smmu_invalidate(2, 16'h0303, 20'h0, 1'b0, 36'h0_0007_9999);
+    wait_cycles(10);
+    cfg_write(16'h0110, 32'h0000_0101);
+    wait_hold_clear(1, 200, "local after page");
+    foreach (probe_ctx[i]) begin
+      expect_walk[i] = probe_ctx[i] == 1;
+    end
+    probe_pages("local invalidation after a page invalidation", expect_walk);
+
+    // A link invalidation right after a local one has the link's scope
+    $display("[%0d] inval: stream invalidation after a local invalidation", now);
+    cfg_write(16'h0130, 32'h0000_0303);
+    foreach (probe_ctx[i]) begin
+      expect_walk[i] = probe_ctx[i] == 1;
+    end
+    remap_probes(expect_walk, 80);
+    smmu_invalidate(1, 16'h0101, 20'h0, 1'b0, 36'h0);
+    tag = smmu_sync();
+    wait_hold_clear(3, 200, "link after local");
+    wait_sync(tag, 3000, "link after local");
+    foreach (probe_ctx[i]) begin
+      expect_walk[i] = probe_ctx[i] == 1 || probe_ctx[i] == 3;
+    end
+    probe_pages("stream invalidation after a local invalidation", expect_walk);
+  endtask
+
+  // Rewrites of a context while the engine waits on a sync
+  task automatic test_queued_rewrite();
+    int tag;
+    int serials [$];
+    $display("[%0d] inval: context rewrites queued behind a waiting sync", now);
+    resp_hold[0] = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      void'(send(0, page_addr(36'h0_0007_a000 + 36'(k), 0), 6'd3, 4'd1));
+    end
+    wait_cycles(100);
+    tag = smmu_sync();
+    wait_cycles(50);
+    cfg_write(16'h0124, 32'h8001_2345);
+    cfg_write(16'h0128, 32'h0000_0001);
+    wait_cycles(100);
+    if (sync_done_edge[tag] >= 0) begin
+      fail("queued rewrite: the sync completes while its transactions are held");
+    end
+    resp_hold[0] = 1'b0;
+    wait_sync(tag, 2000, "queued rewrite");
+    wait_hold_clear(2, 300, "queued rewrite");
+    for (int k = 0; k < 8; k++) begin
+      serials.push_back(send(2, page_addr(36'h0_0007_a100 + 36'(k), 0), 6'd4, 4'd2));
+    end
+    drain();
   endtask
 
   // Random traffic used around resets
@@ -2936,6 +3361,20 @@ module pipal_tbu_tb;
       cfg_expect(16'h0108 + 16'(16 * n), 32'h0);
     end
     setup_contexts();
+
+    // The SMMU restarts with the core, here with new tables, so no page cached before the reset may hit
+    $display("[%0d] resets: pages cached before the core reset are walked again", now);
+    for (int ctx = 1; ctx <= 2; ctx++) begin
+      for (int k = 0; k < 40; k++) begin
+        page_key_t key;
+        key = key_of(ctx, 36'h0_0008_0000 + 36'(k));
+        pt_remap(key, fresh_xlat(key, 90 + k));
+      end
+    end
+    retire_replaced();
+    random_traffic(120, 36'h0_0008_0000, 40);
+    drain(8000);
+
     smmu_rtt = 60;
     random_traffic(200, 36'h0_0008_1000, 80);
     drain(8000);
@@ -3150,10 +3589,15 @@ module pipal_tbu_tb;
   // Random mixed traffic with invalidations, syncs, faults and stalls
   task automatic test_stress();
     logic [35:0] pool [$];
-    int contexts [4];
+    int contexts [8];
     int tags [$];
     start_run();
-    contexts = '{1, 2, 3, 6};
+
+    // Give four more contexts random streams, one of them context 0
+    contexts = '{1, 2, 3, 6, 0, 9, 12, 15};
+    for (int i = 4; i < 8; i++) begin
+      program_context(contexts[i], 16'(rnd(65536)), chance(50), 20'(rnd(1 << 20)), 1'b1, 1'b0);
+    end
     resp_latency = 4 + rnd(30);
     resp_jitter = rnd(30);
     resp_gap_percent = rnd(30);
@@ -3167,6 +3611,9 @@ module pipal_tbu_tb;
     for (int k = 0; k < 40; k++) begin
       logic [35:0] vpn;
       vpn = 36'h0_000b_0000 + 36'(rnd(4096));
+      if (chance(40)) begin
+        vpn[31:12] = 20'(rnd(1 << 20));
+      end
       case (rnd(10))
         0: vpn[35:32] = 4'hf;
         1: vpn[35:32] = $test$plusargs("no_permission_pages") ? 4'h0 : 4'he;
@@ -3182,13 +3629,13 @@ module pipal_tbu_tb;
         int ctx;
         logic [47:0] addr;
         c = rnd(4);
-        ctx = contexts[rnd(4)];
+        ctx = contexts[rnd(8)];
         addr = page_addr(pool[rnd(pool.size())], 8 * rnd(512));
         if (chance(5)) begin
           ctx = chance(50) ? 4 : 5;
           addr = {8'(chance(80) ? 0 : 1 + rnd(200)), 40'(rnd(32'h7fff_ffff))};
         end
-        void'(send(c, addr, 6'(rnd(12)), 4'(ctx), chance(70) ? 0 : rnd(8), 8'(rnd(4)), !channel_writes(c) && chance(3)));
+        void'(send(c, addr, 6'(chance(80) ? rnd(12) : rnd(64)), 4'(ctx), chance(70) ? 0 : rnd(8), 8'(rnd(4)), !channel_writes(c) && chance(3)));
       end
       wait_cycles(40 + rnd(80));
       case (rnd(8))
@@ -3196,7 +3643,7 @@ module pipal_tbu_tb;
           page_key_t key;
           int ctx;
           logic [35:0] vpn;
-          ctx = contexts[rnd(4)];
+          ctx = contexts[rnd(8)];
           vpn = pool[rnd(pool.size())];
           key = key_of(ctx, vpn);
           pt_remap(key, fresh_xlat(key, round));
@@ -3206,7 +3653,7 @@ module pipal_tbu_tb;
         1: begin
           page_key_t key;
           int ctx;
-          ctx = contexts[rnd(4)];
+          ctx = contexts[rnd(8)];
           key = key_of(ctx, pool[rnd(pool.size())]);
           pt_remap(key, fresh_xlat(key, round));
           smmu_invalidate(chance(50) ? 0 : 1, ctx_cfg[ctx].sid, ctx_cfg[ctx].ssid, ctx_cfg[ctx].ssv, 36'h0);
@@ -3348,6 +3795,10 @@ module pipal_tbu_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
+
+    // Check that no retirement found a free remapped ID
+    $display("[%0d] checking the retirement error bits", now);
+    cfg_expect(16'h0004, 32'h0, 32'h3);
     finish_run();
   end
 

@@ -1,0 +1,14 @@
+# Detailed routing
+
+source flow/setup.tcl
+read_stage 5_1_global_route
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc $run/reports/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter $::env(DRT_END_ITER) \
+  -verbose 1
+
+check_antennas
+write_db $run/5_2_route.odb

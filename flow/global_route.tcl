@@ -1,0 +1,56 @@
+# Global routing
+
+set corners {SS FF}
+source flow/setup.tcl
+read_stage 4_2_repair
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Route signals on M2 to M7 and the clocks on M4 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Derate only M2, for pin access. At a quarter on every layer the global
+# router overflowed the horizontal layers by 185,000 over the miss queue and
+# over the bank 3 SRAMs, where M6 is the only horizontal layer above the
+# macros' M1 to M4 blockage, while M5 and M7 stayed under half used. The
+# upper layers therefore get the capacity that the detailed router has.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3-M7 0
+
+# GRT_ALLOW_CONGESTION=1 keeps the routes that still overflow after the
+# iterations, so that a first layout can be streamed and judged. Without it
+# the stage stops on any overflow.
+set congestion {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose {*}$congestion \
+  -congestion_report_file $run/reports/congestion.rpt
+
+# The kit has no antenna rules and no diode cell, so the check stands in for
+# a repair, and the stage stops on any violation it finds
+set violations [check_antennas]
+puts "Antenna violations: $violations"
+if {$violations} { error "$violations nets break the antenna rules" }
+
+write_db $run/5_1_global_route.odb
+
+# Timing at both corners from the global routes
+estimate_parasitics -global_routing
+set report $run/reports/global_route.rpt
+sta::redirect_file_begin $report
+report_design_area
+foreach corner $corners {
+  puts "Corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1
+sta::redirect_file_end
+puts "Wrote $report"
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,72 @@
+# Timing repair after the clock tree
+
+set corners {SS FF}
+source flow/setup.tcl
+read_stage 4_1_cts
+
+# Port budgets count from the built tree's mean arrival from here on
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Worst slack of each check at each corner, as one line
+proc slack_line {label} {
+  set line $label
+  foreach corner $::corners {
+    foreach side {max min} {
+      set slack [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] $side] 1]
+      append line [format "  %s %s %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+    }
+  }
+  puts $line
+  report_tns
+}
+slack_line "After the tree:"
+
+# Repair slew and capacitance on the data nets
+repair_design
+slack_line "After repair_design:"
+
+# No setup repair yet. The RTL still has a known path of over a nanosecond,
+# a pass with buffering ran for half an hour on this netlist without
+# finishing one endpoint, and a sizing-only pass (-skip_buffering with
+# -max_iterations) stopped on an assertion in odb's journal.
+
+# Repair hold at both corners, shift paths included, with a margin for the
+# difference between the placement estimate and extraction. HOLD_REPAIR=0
+# leaves it out: on this netlist it found 8,862 failing endpoints and had
+# not reported its first pass after 35 minutes.
+if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 15 -allow_setup_violations
+  slack_line "After hold repair:"
+}
+
+detailed_placement
+check_placement
+global_connect
+
+write_db $run/4_2_repair.odb
+
+# Reports at both corners
+estimate_parasitics -placement
+set report $run/reports/repair.rpt
+sta::redirect_file_begin $report
+report_design_area
+foreach corner $corners {
+  puts "Corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1
+sta::redirect_file_end
+puts "Wrote $report"
+slack_line "Placed with the tree:"
+report_design_area
