@@ -10,33 +10,34 @@ at 900 MHz, with nine SRAMs and a register port on its own 100 MHz clock.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the cell density of the placed database of run 03
+The picture is the cell density of the placed database of run 03 (the
+RTL before the park-path change)
 (`runs/r03_placement_depth16.rst`), made by `make image`, with the SRAMs
 along the south edge.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the Murphi
-models, the constraints and the flow through placement exist. Clock trees,
-routing, the GDS and the whole sign-off run (`make signoff`) are not built
-yet, so no figure below comes from sign-off, and no revision has passed.
-Open items stand in `signoff/pending`. The twelve bench runs pass on the
-RTL (sign-off bench check at commit 31149e2), and the mutant check is
-open. The placed worst path, from a result-buffer head through the miss
-queue's park grant in one cycle, misses the clock by 1.29 ns and needs an
-RTL change. The size is three times the planned 48,000 cells.
+models, the constraints, the flow through placement, and stages for scan
+chains, clock trees, repair, routing, streaming and `make signoff` exist.
+A first pass on the run 03 netlist stopped in detailed routing with 3,055
+global-route overflows, so there is no GDS and no whole sign-off run yet
+(`runs/r04_registered_park.rst`). The RTL now registers the park request
+and chain query. It places at -665 ps WNS at SS, and the bench run
+`+test=ordering` fails on it, not yet diagnosed. Open items stand in
+`signoff/pending`, the project's own checks among them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -1.290 ns | `runs/r03_placement_depth16.rst` (commit f856152) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | not routed yet | |
-| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | not routed yet | |
+| Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.665 ns | `runs/r04_registered_park.rst` (commit e0d6a67) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | not routed yet (-1.521 ns at global route of the run 03 netlist) | `runs/r04_registered_park.rst` |
+| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | not routed yet (-203 ps SS, -177 ps FF at global route, no hold repair) | `runs/r04_registered_park.rst` |
 | Data-net transition | 120 ps (A0), 90 ps (B0) | not routed yet | |
-| Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit f856152 |
-| Uncontended hit latency | <= 7 cycles | 7 cycles | bench `+test=latency`, commit f856152 |
-| Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.25 cycles | bench `+test=misses`, commit f856152 |
-| Planned size | about 48,000 cells | 155,979 cells (145,172 without buffers and ties) at MISS_DEPTH 16 | synthesis of commit 33aa8e7, `doc/spec.rst` |
-| SLVT share of cells | <= 32% | 15.3% after synthesis | synthesis of commit 33aa8e7 |
+| Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit e0d6a67 |
+| Uncontended hit latency | <= 7 cycles | 7 cycles | bench `+test=latency`, commit e0d6a67 |
+| Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.25 cycles | bench `+test=misses`, commit e0d6a67 |
+| Size (sign-off `size` check) | at most 144,000 cells | 116,000 cells | synthesis of commit e0d6a67 |
+| SLVT share of cells | <= 32% | 14.7% after repair of the run 03 netlist | `make layout-measures`, `runs/r04_registered_park.rst` |
 | Hold buffers in B0 | < 10% of cell area | B0 not built | |
 | Static IR drop per rail | <= 2% | not routed yet | |
 
@@ -62,6 +63,10 @@ The project needs these tools, installed as on the `chip` machine:
 | `make check-floorplan` | The placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | The two Murphi models, outside CI (a few minutes each) |
+| `make chains`, `make cts`, `make route`, `make final` | Scan stitching, clock trees and repair, routing, filler and the GDS |
+| `make signoff` | The design rebuilt to GDS, the whole sign-off run, then `make own-checks` |
+| `make own-checks` | The project's own checks: scan shift through every chain, a four-state run in Icarus, utilization, SLVT and hold-buffer shares, and the clock report; `make own-checks-selftest` shows each failing on a bad input |
+| `make shift-enable-free` | Shift timing with `scan_en` free on the routed layout at SS and FF |
 
 `build/` holds every generated file. Each stage reads the database of the
 stage before it.
@@ -73,10 +78,10 @@ stage before it.
 | `rtl/` | SystemVerilog, one module per file; `pipal_tbu.sv` is the top level |
 | `tb/` | The self-checking testbench and the SRAM simulation models |
 | `model/` | The Murphi models and the Python reference model |
-| `tests/` | Tests of the reference model |
+| `tests/` | Tests of the reference model, the scan and four-state benches, and the bad inputs of the own checks (`tests/cases/`) |
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's own SDC |
 | `flow/` | Synthesis settings and the project's Tcl stages |
-| `scripts/` | The floorplan check and the layout picture |
+| `scripts/` | The floorplan check, the layout picture and the own checks |
 | `signoff/` | The sign-off configuration, limits and open items |
 | `doc/` | Specification, interface, integration notes, design review, model checking |
 | `runs/` | The table of runs and a record of each run that decided something |
