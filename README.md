@@ -29,14 +29,14 @@ and chain query. It places at -665 ps WNS at SS, and the bench run
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.665 ns | `runs/r04_registered_park.rst` (commit e0d6a67) |
+| Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.665 ns | `runs/r04_registered_park.rst` (commit c1ea5fa) |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | not routed yet (-1.521 ns at global route of the run 03 netlist) | `runs/r04_registered_park.rst` |
 | Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | not routed yet (-203 ps SS, -177 ps FF at global route, no hold repair) | `runs/r04_registered_park.rst` |
 | Data-net transition | 120 ps (A0), 90 ps (B0) | not routed yet | |
-| Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit e0d6a67 |
-| Uncontended hit latency | <= 7 cycles | 7 cycles | bench `+test=latency`, commit e0d6a67 |
-| Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.25 cycles | bench `+test=misses`, commit e0d6a67 |
-| Size (sign-off `size` check) | at most 144,000 cells | 116,000 cells | synthesis of commit e0d6a67 |
+| Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit c1ea5fa |
+| Uncontended hit latency | <= 7 cycles | 7 cycles | bench `+test=latency`, commit c1ea5fa |
+| Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.25 cycles | bench `+test=misses`, commit c1ea5fa |
+| Size (sign-off `size` check) | at most 144,000 cells | 116,000 cells | synthesis of commit c1ea5fa |
 | SLVT share of cells | <= 32% | 14.7% after repair of the run 03 netlist | `make layout-measures`, `runs/r04_registered_park.rst` |
 | Hold buffers in B0 | < 10% of cell area | B0 not built | |
 | Static IR drop per rail | <= 2% | not routed yet | |
