@@ -434,7 +434,8 @@ Link
 
 The link carries 256-bit flits, each with two 128-bit message slots. Slot 0
 occupies bits [127:0] and slot 1 bits [255:128]. A flit carries messages of
-one credit class, slot 0 first; an unused slot has type 0. Credits count flits.
+one credit class, slot 0 first. The type is in bits [127:124] of the slot, and
+an unused slot has type 0. Credits count flits.
 
 =====  ===================  =========  =====  ==================================
 Type   Message              Direction  Class  Fields (bits of the slot)
