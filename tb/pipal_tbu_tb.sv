@@ -3121,6 +3121,10 @@ module pipal_tbu_tb;
     if (part_on("credits")) begin
       test_credits_withheld();
     end
+
+    if (part_on("race")) begin
+      test_fill_race();
+    end
   endtask
 
   // The unit stops at eight flits of a class until the SMMU returns credits
@@ -3163,6 +3167,120 @@ module pipal_tbu_tb;
     end
     credit_hold[0] = 1'b0;
     drain();
+  endtask
+
+  // Miss entry that the SMMU model is walking a page for, or -1
+  function automatic int walk_entry(page_key_t key);
+    for (int entry = 0; entry < 64; entry++) begin
+      if (walk_busy[entry] && walk_key[entry] == key) begin
+        return entry;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Race the fill of a walk against a page invalidation of its own page. The
+  // offset is the edge of the fill flit less that of the invalidation flit.
+  task automatic fill_race(logic [35:0] vpn, int offset, int salt, ref int raced [int]);
+    page_key_t key;
+    xlat_t fresh;
+    int first;
+    int probe;
+    int entry;
+    key = key_of(1, vpn);
+
+    // Park one miss on the page and let its walk come due
+    hold_page(key);
+    first = send(0, page_addr(vpn, 0), 6'd11, 4'd1);
+    wait_treq(key, 1, 200, "fill race");
+    entry = walk_entry(key);
+    wait_cycles(smmu_rtt + 1);
+
+    // Change the page, then send its old fill and the invalidation together
+    fresh = fresh_xlat(key, salt);
+    pt_remap(key, fresh);
+    if (offset < 0) begin
+      release_page(key);
+      wait_cycles(-offset);
+      smmu_invalidate(2, ctx_cfg[1].sid, 20'h0, 1'b0, vpn);
+    end else begin
+      smmu_invalidate(2, ctx_cfg[1].sid, 20'h0, 1'b0, vpn);
+      wait_cycles(offset);
+      release_page(key);
+    end
+
+    // Hold any walk after the cancel until the probe has been looked up
+    wait_cycles(2);
+    hold_page(key);
+    wait_cycles(40);
+    probe = send(0, page_addr(vpn, 64), 6'd11, 4'd1);
+    wait_cycles(16);
+    release_page(key);
+    wait_issued(probe, 400, "fill race");
+    wait_issued(first, 400, "fill race");
+    if (entry >= 0) begin
+      raced[entry] = raced.exists(entry) ? raced[entry] | (1 << page_bank(vpn)) : 1 << page_bank(vpn);
+    end
+
+    // A request accepted after the invalidation ended must see the walk made after the cancel
+    if (txns[probe].issued >= 0 && (txns[probe].fault || txns[probe].out_addr[39:12] != fresh.ppn)) begin
+      fail($sformatf("fill race: page %09h (entry %0d, fill %0d cycles after the invalidation) leaves as %010h fault %0d after the invalidation, expected page %07h",
+                     vpn, entry, offset, txns[probe].out_addr, txns[probe].fault, fresh.ppn));
+    end
+
+    // Let the entry free before the next page takes one
+    wait_cycles(20);
+  endtask
+
+  // Fills racing an invalidation of their page, with the page on every miss entry and bank
+  task automatic test_fill_race();
+    int offsets [4] = '{-2, -1, 2, 3};
+    int saved_rtt;
+    int raced [int];
+    int pairs;
+    int race;
+    int tag;
+    page_key_t filler_keys [$];
+    $display("[%0d] inval: fills racing an invalidation of their own page", now);
+    saved_rtt = smmu_rtt;
+    smmu_rtt = 2;
+    race = 0;
+
+    // Hold one more walk in each round, so that the next page takes the next entry
+    for (int round = 0; round < miss_depth; round++) begin
+      logic [35:0] filler;
+      for (int bank = 0; bank < 4; bank++) begin
+        fill_race(36'h0_000a_0000 + 36'(256 * race + bank), 1, 100 + race, raced);
+        race++;
+        if (round == 0) begin
+          foreach (offsets[i]) begin
+            fill_race(36'h0_000a_0000 + 36'(256 * race + bank), offsets[i], 100 + race, raced);
+            race++;
+          end
+        end
+      end
+      if (round + 1 < miss_depth) begin
+        filler = 36'h0_000b_0000 + 36'(4 * round);
+        filler_keys.push_back(key_of(1, filler));
+        hold_page(filler_keys[round]);
+        void'(send(2, page_addr(filler, 0), 6'd12, 4'd1));
+        wait_treq(filler_keys[round], 1, 200, "fill race filler");
+      end
+    end
+
+    // Report the entries and banks reached
+    pairs = 0;
+    foreach (raced[entry]) begin
+      pairs += $countones(raced[entry]);
+    end
+    $display("[%0d] inval: %0d fill races on %0d miss entries, %0d entry and bank pairs", now, race, raced.num(), pairs);
+    foreach (filler_keys[i]) begin
+      release_page(filler_keys[i]);
+    end
+    drain();
+    tag = smmu_sync();
+    wait_sync(tag, 3000, "fill race");
+    smmu_rtt = saved_rtt;
   endtask
 
   // Pages probed by the scope checks, with their contexts
