@@ -19,7 +19,7 @@ SIGNOFF ?= signoff
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts chains repair route final views signoff check-floorplan early image clean-flow
+.PHONY: all synth floorplan place cts chains repair gr_repair route final views signoff check-floorplan early image clean-flow
 all: final
 
 # Synthesis, by OpenROAD-flow-scripts
@@ -58,9 +58,11 @@ HOLD_REPAIR ?= 1
 GRT_ITERATIONS ?= 50
 GRT_ALLOW_CONGESTION ?= 0
 DRT_END_ITER ?= 64
+# Setup repair with the global routes' parasitics, 0 to leave it out
+GR_SETUP_REPAIR ?= 1
 STAGE_ENV := RUN_DIR=$(RUN) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
 	HOLD_REPAIR=$(HOLD_REPAIR) GRT_ITERATIONS=$(GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) \
-	DRT_END_ITER=$(DRT_END_ITER)
+	DRT_END_ITER=$(DRT_END_ITER) GR_SETUP_REPAIR=$(GR_SETUP_REPAIR)
 define stage
 	mkdir -p $(RUN)/logs $(RUN)/reports
 	$(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(1).tcl 2>&1 | tee $(RUN)/logs/$(1).log
@@ -107,10 +109,13 @@ $(RUN)/4_3_repair.odb: $(RUN)/4_2_chains.odb flow/repair.tcl flow/setup.tcl $(SD
 $(RUN)/5_1_global_route.odb: $(RUN)/4_3_repair.odb flow/global_route.tcl flow/setup.tcl $(SDC)
 	$(call stage,global_route)
 
-$(RUN)/5_2_route.odb: $(RUN)/5_1_global_route.odb flow/detail_route.tcl flow/setup.tcl
+$(RUN)/5_2_gr_repair.odb: $(RUN)/5_1_global_route.odb flow/gr_repair.tcl flow/setup.tcl $(SDC)
+	$(call stage,gr_repair)
+
+$(RUN)/5_3_route.odb: $(RUN)/5_2_gr_repair.odb flow/detail_route.tcl flow/setup.tcl
 	$(call stage,detail_route)
 
-$(RUN)/final/final.odb: $(RUN)/5_2_route.odb flow/final.tcl flow/setup.tcl $(SDC)
+$(RUN)/final/final.odb: $(RUN)/5_3_route.odb flow/final.tcl flow/setup.tcl $(SDC)
 	$(call stage,final)
 
 # Stream the layout. KLayout finds the LEFs of its technology file relative
@@ -147,7 +152,8 @@ views: $(RUN)/final/final.gds $(RUN)/views/pipal_tbu_FF.lib
 cts: $(RUN)/4_1_cts.odb
 chains: $(RUN)/4_2_chains.odb
 repair: $(RUN)/4_3_repair.odb
-route: $(RUN)/5_2_route.odb
+gr_repair: $(RUN)/5_2_gr_repair.odb
+route: $(RUN)/5_3_route.odb
 final: $(RUN)/final/final.gds
 
 # Checks of the placed design

@@ -81,6 +81,96 @@ foreach iterm $macro_pins {
   puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$distance / double($dbu)}]]
 }
 
+# Centre of an instance terminal, in database units
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halve a group of {x y iterm} sinks along its longer side until each part
+# spans at most the given length (half perimeter)
+proc split_sinks {sinks span} {
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $sinks] < 2} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $span] [split_sinks [lrange $sorted $half end] $span]]
+}
+
+# Place an instance with its centre on a point
+proc centre_on {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Bring each leaf buffer to its registers. The tree builder places the leaf
+# buffers of a small gated tree on a grid over the tree's whole area, so on
+# run 05 the leaves of bank 3's stage clock stood 45 to 70 um from their
+# registers, and 44 register clock pins were over 60 ps at TT. A leaf whose
+# registers spread over more than 30 um is split between copies of its
+# buffer, each at the centre of its part; the others move to the centre.
+set leaf_span [expr {30 * $dbu}]
+set split 0
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet* [$net getName]]} continue
+  set driver NULL
+  set sinks {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      lappend sinks [concat [pin_centre $iterm] [list $iterm]]
+    } elseif {[[$inst findITerm Y] getNet] eq "NULL"} {
+      lappend dummies $inst
+    } else {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {[llength $sinks] < 2} continue
+  set input [[$driver findITerm A] getNet]
+  set parts [split_sinks $sinks $leaf_span]
+  set index 0
+  foreach part $parts {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap sink $part { lindex $sink 0 }]] / double([llength $part]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / double([llength $part]))}]
+    if {$index == 0} {
+      lassign [pin_centre [$driver findITerm Y]] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > 5 * $dbu} {
+        centre_on $driver $x $y
+        foreach dummy $dummies { centre_on $dummy $x $y }
+        incr moved
+      }
+    } else {
+      set name "[$driver getName]_part$index"
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
+      $part_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $part_net
+      foreach sink $part {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      centre_on $copy $x $y
+      incr split
+    }
+    incr index
+  }
+}
+puts "Moved $moved leaf buffers to their registers and added $split for spread leaves"
+
 # Legalize the clock buffers
 detailed_placement
 check_placement

@@ -1,7 +1,7 @@
 # Detailed routing
 
 source flow/setup.tcl
-read_stage 5_1_global_route
+read_stage 5_2_gr_repair
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
@@ -11,4 +11,4 @@ detailed_route \
   -verbose 1
 
 check_antennas
-write_db $run/5_2_route.odb
+write_db $run/5_3_route.odb

@@ -2,7 +2,7 @@
 
 set corners {SS FF}
 source flow/setup.tcl
-read_stage 5_2_route
+read_stage 5_3_route
 
 # Fill the gaps in the rows with fillers of both flavours, since a gap next
 # to SLVT cells takes only an SLVT filler. Decap cells are left out because,

@@ -63,7 +63,13 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 # Put a buffer at each port, then buffer the long and high-fanout nets
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
+
+# Free test mode while repairing, since the flow holds it at 0 and repair
+# skips the nets that it makes constant. The reset bypass then kept a
+# 721 ps transition through every stage of run 05.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 global_connect
 
 # Legalize

@@ -27,8 +27,10 @@ proc slack_line {label} {
 }
 slack_line "After the tree:"
 
-# Repair slew and capacitance on the data nets
+# Repair slew and capacitance on the data nets, test mode free
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 slack_line "After repair_design:"
 
 # Repair setup in three passes over the worst tenth of the failing

@@ -1,0 +1,77 @@
+# Repair with the global routes
+
+set corners {SS FF}
+source flow/setup.tcl
+read_stage 5_1_global_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.1
+
+# Worst slack of each check at each corner, and the slew misses, as one line
+proc slack_line {label} {
+  set line $label
+  foreach corner $::corners {
+    foreach side {max min} {
+      set slack [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] $side] 1]
+      append line [format "  %s %s %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+    }
+  }
+  append line "  slew misses [sta::max_slew_violation_count]"
+  puts $line
+  report_tns
+}
+
+# Reroute the nets that repair and legalization changed
+proc reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+slack_line "From the global routes:"
+
+# Repair slew and capacitance. The routes run longer than the placement
+# estimate: on run 05 the routed layout had 9,745 pins over 120 ps at SS.
+# Test mode is free while it runs, as in the earlier stages.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+reroute
+slack_line "After repair_design:"
+
+# Repair setup in two passes, then hold at both corners with a margin for
+# the step from the global routes to extraction. GR_SETUP_REPAIR=0 leaves
+# setup out: on the run 05 netlist, 400 ps short, its first pass had not
+# reported after 13 minutes.
+if {![info exists ::env(GR_SETUP_REPAIR)] || $::env(GR_SETUP_REPAIR)} {
+  repair_timing -setup -skip_last_gasp -max_passes 2 -repair_tns 5
+}
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+reroute
+slack_line "After repair_timing:"
+
+check_placement
+global_connect
+
+set violations [check_antennas]
+if {$violations} { error "$violations nets break the antenna rules" }
+
+write_db $run/5_2_gr_repair.odb
+
+set report $run/reports/gr_repair.rpt
+sta::redirect_file_begin $report
+report_design_area
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1
+sta::redirect_file_end
+puts "Wrote $report"
