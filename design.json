@@ -5,6 +5,7 @@
     "rtl/tbu_clock_gate.sv",
     "rtl/tbu_sync.sv",
     "rtl/tbu_reset_sync.sv",
+    "rtl/tbu_reset_stage.sv",
     "rtl/tbu_sram_256x128.sv",
     "rtl/tbu_sram_128x64.sv",
     "rtl/tbu_context_table.sv",

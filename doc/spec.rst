@@ -62,9 +62,11 @@ added to this path.
 ======  ===============================================================
 Edge    Stage
 ======  ===============================================================
-0       Ingress skid buffer takes the request
-1       Context decode, last-translation compare, crossbar grant; bank
-        address register and result-buffer slot reserved
+0       Ingress skid buffer takes the request, and the class of the
+        request at its head (context decode, bank, bank request) is
+        registered
+1       Last-translation compare, crossbar grant; bank address register
+        and result-buffer slot reserved
 2       Tag and translation SRAMs read
 3       Four tag compares; hit vector and translation row registered
 4       Way select, permission check, physical page, epoch tag
@@ -99,14 +101,17 @@ A head whose context is held by a context-table write waits in the skid buffer
 until the local invalidation of that context has finished.
 
 Admission reads only flops of its own channel, apart from the result-slot and
-grant handshakes and the channel's last-translation register. Each ingress
-keeps its own copy of the valid, bypass and hold bits of the 16 contexts,
-loaded at every edge, so a change of valid or bypass reaches admission one
-edge after the context-table write. The table raises the hold of a written
-context already in the cycle of the write, so the copy holds that context from
-the edge at which its entry changes, and no request of it is admitted with the
-new entry before its local invalidation has ended. A request accepted after
-the write's ``cfg_ack`` always sees the new entry.
+grant handshakes and the channel's last-translation register. At every edge
+each ingress registers the class of the request that will be at the head of
+its skid buffer after that edge: whether its context is valid, in bypass or
+held, as the context table presents them in the cycle before the edge, its
+bank, and whether it asks the crossbar for that bank. A change of valid or
+bypass therefore reaches admission one edge after the context-table write.
+The table raises the hold of a written context already in the cycle of the
+write, so the registered class holds that context from the edge at which its
+entry changes, and no request of it is admitted with the new entry before its
+local invalidation has ended. A request accepted after the write's
+``cfg_ack`` always sees the new entry.
 
 The last-translation register holds the VPN, context and translation of the
 channel's latest bank hit. The egress clears it one edge after an invalidation
@@ -117,6 +122,16 @@ sync waits for it. The register is loaded only by a hit whose lookup was
 admitted while no invalidation was in progress, and only at a time when none
 is in progress, so no lookup admitted before a scan ended can load it.
 
+The bank request is decided with the class, one cycle ahead of admission. A
+head asks for its bank unless it matched the last-translation register on VPN
+and context in that earlier cycle, while ``ltr_block`` was low. A head that
+matches the register in the admission cycle is admitted without a bank, unless
+it asked for its bank and won it, in which case it takes the bank lookup. That
+can happen only in the cycle after the register was loaded. A head that
+matched the register in the earlier cycle but no longer matches it (the
+register was loaded with another page at that edge) waits one cycle and then
+asks for its bank.
+
 Request crossbar and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -124,7 +139,10 @@ The crossbar has a round-robin arbiter for each bank over the four channel
 heads. Grant and the lookup are combinational in the admission cycle and are
 registered in the bank's address register at edge 1. Each arbiter keeps its
 pointer one-hot, so the rank of the channels comes from flops and a grant
-waits only for the requests of the other channels. A bank's block of
+waits only for the requests of the other channels. A channel's request
+(``lookup_valid``) is its registered bank request gated by ``slot_free``, and
+its bank comes from the same register, so a grant depends only on flops and on
+the channels' ``slot_free``. A bank's block of
 admission, on the two edges before a read-modify-write, also comes from a
 flop.
 
@@ -189,9 +207,12 @@ waits for other chains to release theirs.
 
 The decision uses answers that were registered at the edge before it, so that
 no path runs from the head into the miss queue or the tracker and back in one
-cycle. In each cycle the channel sends the ID of the slot that it expects at
-the head in the next cycle: the next slot when the head is done and has fresh
-answers, else the head itself. The miss queue answers whether a chain of that
+cycle. In each cycle the channel sends, from a register, the ID of the slot
+that it expects at the head in the next cycle: the slot behind the head when
+the head is done and is either a miss or a hit with fresh answers and an empty
+release register, else the head itself. The channel settles that ID in the
+cycle before, and the outbound ready, a drop and a release arrival choose
+among the outcomes in the last gates. The miss queue answers whether a chain of that
 key exists and whether all of it waits on resolved entries, and the tracker
 returns the remapped ID and the count limit for that ID (see `Remapped IDs`_).
 An answer counts only for the slot that it was asked for, so a wrong guess
@@ -293,7 +314,9 @@ comes before the scan step of its set. The park stage
 parks nothing in the cycle in which the cancel applies, because the cancel
 borrowed its page comparators in the cycle before. A release chosen in that cycle leaves with the
 translation it had, which is safe because it carries the epoch tag of its
-lookup and the sync waits for it.
+lookup and the sync waits for it. No release starts in the cycle after the
+cancel applies, since the release candidates of that cycle were chosen before
+it.
 
 Parked-hit entries hold a translation, the epoch tag of the lookup and a count
 of waiting requests. They are never cancelled, because every request parked on
@@ -305,11 +328,14 @@ Chains and release
 
 A chain is identified by channel and ID (channel alone for a write channel),
 and links its parked slots in acceptance order with a head, a tail and an
-8-bit count. The head of a chain is released when its entry is resolved. One
-release per cycle reads the SRAM, chosen round robin among chains whose head
-is ready and whose channel's release register is free. The request joins its
-entry's translation and enters the release register on the next edge. A chain
-ends when its last request has been handed to the release register.
+8-bit count. The head of a chain is released when its entry is resolved. Each
+channel keeps a release candidate, chosen one cycle ahead and round robin
+among its chains whose head is ready. One release per cycle reads the SRAM,
+chosen round robin among the channels that have a candidate and whose release
+register is free. The request joins its entry's translation and enters the
+release register on the next edge, and the chain's head moves to the next
+slot one edge later. A chain ends when its last request has been handed to
+the release register.
 
 The miss queue sees each release register through a flop of its own, so that
 the choice starts from local registers. A channel stays closed in the cycle
@@ -352,9 +378,12 @@ are handled each cycle.
 Each channel asks the tracker one cycle ahead for the request that can issue
 next: its release register, an arriving release, whose ID the tracker takes
 straight from the miss queue, or the slot that it expects at the head. The
-tracker registers the mapping as it will be after that edge, with the edge's
-retirements and both channels' issues included, so the answer equals a lookup
-in the cycle of the issue. Only the last gates before these registers see the
+tracker registers the map entry as read for that ID, with flags for what the
+edge changes: the held issue, the edge's retirements and frees, and both
+channels' issues. It forms the mapping and counts after the edge from them in
+the next cycle, so the answer equals a lookup in the cycle of the issue. The
+miss queue releases at most one request a cycle, so each tracker reads the map
+once for an arriving release. Only the last gates before these registers see the
 issue itself, which depends on the outbound ready. The tracker writes an issue
 into its map one edge after it, and every reader of the map (the lookups, the
 response lookup, the retirement and the epoch report) adds the held issue
@@ -486,7 +515,10 @@ Clocks and resets
 register-port front end. Each reset is asserted asynchronously and released
 through its own two-flop synchronizer. The core logic takes its synchronous
 reset from that synchronizer, so every core flop can become a scan flop
-without a reset mux. ``test_mode`` bypasses both synchronizers.
+without a reset mux. Each core unit takes the reset through a register of
+its own, so that its reset tree starts among its own flops. The register
+asserts with the synchronized reset and releases one edge after it, on the
+same edge for every unit. ``test_mode`` bypasses both synchronizers.
 
 After a core reset the engine writes zero into every row of the tag SRAMs
 before any fabric channel raises ``ready``. The clear steps follow the bank's

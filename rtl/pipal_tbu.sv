@@ -187,6 +187,45 @@ module pipal_tbu
     .rst_n     (cfg_side_rst_n)
   );
 
+  // Register the core reset once for each unit
+  // The synchronized reset reaches some 25,000 flops across the die. Each
+  // unit takes it from a register of its own, which the placer puts among
+  // the unit's flops, so that no path carries the whole reset tree. The
+  // register asserts with the core reset and releases one edge after it, on
+  // the same edge for every unit.
+  logic context_rst_n;
+  logic xbar_rst_n;
+  logic [NUM_CH-1:0] ingress_rst_n;
+  logic [NUM_CH-1:0] egress_rst_n;
+  logic [NUM_BANKS-1:0] bank_rst_n;
+  logic miss_rst_n;
+  logic [1:0] tracker_rst_n;
+  logic link_tx_rst_n;
+  logic link_rx_rst_n;
+  logic inval_rst_n;
+  logic regs_rst_n;
+
+  tbu_reset_stage u_context_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(context_rst_n));
+  tbu_reset_stage u_xbar_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(xbar_rst_n));
+  tbu_reset_stage u_miss_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(miss_rst_n));
+  tbu_reset_stage u_link_tx_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(link_tx_rst_n));
+  tbu_reset_stage u_link_rx_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(link_rx_rst_n));
+  tbu_reset_stage u_inval_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(inval_rst_n));
+  tbu_reset_stage u_regs_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(regs_rst_n));
+
+  for (genvar ch = 0; ch < NUM_CH; ch++) begin : g_channel_reset
+    tbu_reset_stage u_ingress_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(ingress_rst_n[ch]));
+    tbu_reset_stage u_egress_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(egress_rst_n[ch]));
+  end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_reset
+    tbu_reset_stage u_bank_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(bank_rst_n[bank]));
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_tracker_reset
+    tbu_reset_stage u_tracker_reset (.clk(clk), .rst_in_n(core_rst_n), .rst_n(tracker_rst_n[port]));
+  end
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -255,7 +294,7 @@ module pipal_tbu
 
   tbu_context_table u_context_table (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (context_rst_n),
     .scan_en           (scan_en),
     .write_valid       (ctx_write_valid),
     .write_index       (ctx_write_index),
@@ -320,7 +359,7 @@ module pipal_tbu
 
   tbu_request_xbar u_request_xbar (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (xbar_rst_n),
     .lookup_valid (lookup_valid),
     .lookup       (lookup),
     .lookup_bank  (lookup_bank),
@@ -371,7 +410,7 @@ module pipal_tbu
       .CHANNEL (ch)
     ) u_ingress (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (ingress_rst_n[ch]),
       .accept_enable (init_done),
       .s_valid       (s_valid[ch]),
       .s_ready       (s_ready[ch]),
@@ -405,7 +444,7 @@ module pipal_tbu
       .CHANNEL (ch)
     ) u_egress (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (egress_rst_n[ch]),
       .scan_en        (scan_en),
       .slot_free      (slot_free[ch]),
       .slot_index     (slot_index[ch]),
@@ -469,7 +508,7 @@ module pipal_tbu
       .BANK (bank)
     ) u_bank (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (bank_rst_n[bank]),
       .scan_en       (scan_en),
       .lookup_valid  (bank_lookup_valid[bank]),
       .lookup_ch     (bank_lookup_ch[bank]),
@@ -504,7 +543,7 @@ module pipal_tbu
     .MISS_DEPTH (MISS_DEPTH)
   ) u_miss_queue (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (miss_rst_n),
     .scan_en         (scan_en),
     .query_id        (query_id),
     .chain_live      (chain_live),
@@ -541,7 +580,7 @@ module pipal_tbu
     .PORT (0)
   ) u_tracker0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (tracker_rst_n[0]),
     .scan_en       (scan_en),
     .look_id       (look_id[0:1]),
     .release_valid (release_valid[1:0]),
@@ -571,7 +610,7 @@ module pipal_tbu
     .PORT (1)
   ) u_tracker1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (tracker_rst_n[1]),
     .scan_en       (scan_en),
     .look_id       (look_id[2:3]),
     .release_valid (release_valid[3:2]),
@@ -609,7 +648,7 @@ module pipal_tbu
 
   tbu_link_tx u_link_tx (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (link_tx_rst_n),
     .treq_valid     (treq_valid),
     .treq           (treq),
     .treq_ready     (treq_ready),
@@ -625,7 +664,7 @@ module pipal_tbu
 
   tbu_link_rx u_link_rx (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (link_rx_rst_n),
     .lrx_flit       (lrx_flit),
     .lrx_valid      (lrx_valid),
     .lrx_credit     (lrx_credit),
@@ -641,7 +680,7 @@ module pipal_tbu
   // Invalidation engine
   tbu_inval_engine u_inval_engine (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (inval_rst_n),
     .inval_valid       (inval_valid),
     .inval             (inval),
     .inval_ready       (inval_ready),
@@ -700,7 +739,7 @@ module pipal_tbu
     .MISS_DEPTH (MISS_DEPTH)
   ) u_cfg_regs (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (regs_rst_n),
     .cross_req       (cross_req),
     .cross_we        (cross_we),
     .cross_addr      (cross_addr),

@@ -186,59 +186,116 @@ module tbu_egress
   assign release_permitted = WRITE_CHANNEL ? release_data.xlat.perm_write : release_data.xlat.perm_read;
 
   // Take a dropped hit from the park queue as it is, since its translation
-  // came from the bank with the permission already checked
+  // came from the bank with the permission already checked. A released
+  // request comes late from the SRAM, so it is steered in by the last gate,
+  // and the register takes it whenever it is empty and no hit drops.
   park_t park_first;
+  release_t release_kept;
+  release_t release_arriving;
 
-  always_ff @(posedge clk) begin
-    if (release_valid) begin
-      release_entry <= release_data;
-      release_entry.xlat.fault <= release_data.xlat.fault || !release_permitted;
-    end else if (park_drop) begin
-      release_entry.id <= park_first.id;
-      release_entry.offset <= park_first.offset;
-      release_entry.sideband <= park_first.sideband;
-      release_entry.epoch <= park_first.epoch;
-      release_entry.xlat <= park_first.xlat;
+  always_comb begin
+    release_arriving = release_data;
+    release_arriving.xlat.fault = release_data.xlat.fault || !release_permitted;
+    release_kept = release_entry;
+    if (!release_full) begin
+      release_kept.id = park_first.id;
+      release_kept.offset = park_first.offset;
+      release_kept.sideband = park_first.sideband;
+      release_kept.epoch = park_first.epoch;
+      release_kept.xlat = park_first.xlat;
     end
   end
 
-  // Head of the result buffer
+  always_ff @(posedge clk) begin
+    if (!release_full && !park_drop) begin
+      release_entry <= release_arriving;
+    end else begin
+      release_entry <= release_kept;
+    end
+  end
+
+  // Head of the result buffer, with its ID, done, hit and epoch in registers
   admit_t head_entry;
+  xlat_t head_xlat;
+  logic [ID_W-1:0] head_id;
   logic head_done;
   logic head_hit;
   logic head_epoch;
-  xlat_t head_xlat;
 
   assign head_entry = slot_admit[head_index];
-  assign head_done = slot_done[head_index];
-  assign head_hit = slot_hit[head_index];
-  assign head_epoch = slot_epoch[head_index];
   assign head_xlat = slot_xlat[head_index];
+
+  // Look at the head and the slots behind it as they will be after this
+  // edge, with this edge's results written. An admission at this edge is
+  // left out, since that slot cannot be done within the next three cycles.
+  logic [RB_W-1:0] near_index [3];
+  logic [ID_W-1:0] near_id [3];
+  logic [1:0] near_written;
+  logic [1:0] near_done;
+  logic [1:0] near_hit;
+  logic [1:0] near_epoch;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      near_index[k] = head_index + RB_W'(k);
+      near_id[k] = slot_admit[near_index[k]].id;
+    end
+    for (int k = 0; k < 2; k++) begin
+      near_written[k] = write_valid && written.slot == near_index[k];
+      near_done[k] = slot_done[near_index[k]] || near_written[k];
+      near_hit[k] = near_written[k] ? written.hit : slot_hit[near_index[k]];
+      near_epoch[k] = near_written[k] ? written.epoch : slot_epoch[near_index[k]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_id <= '0;
+      head_done <= 1'b0;
+      head_hit <= 1'b0;
+      head_epoch <= 1'b0;
+    end else if (head_pop) begin
+      head_id <= near_id[1];
+      head_done <= near_done[1];
+      head_hit <= near_hit[1];
+      head_epoch <= near_epoch[1];
+    end else begin
+      head_id <= near_id[0];
+      head_done <= near_done[0];
+      head_hit <= near_hit[0];
+      head_epoch <= near_epoch[0];
+    end
+  end
 
   // Park queue of two entries, which the miss queue takes one or more cycles
   // later. The miss queue can also drop the first entry into the release
   // register, when it is a hit whose key no longer has a chain.
   park_t park_stored [2];
-  logic [1:0] park_count;
   logic park_read;
   logic park_write;
   logic park_pop;
   logic head_park;
+  logic kept_one;
+  logic kept_two;
 
+  // Count the queue in two flags, so that the late take from the miss queue
+  // reaches only their last gates
   assign park_pop = park_ack || park_drop;
+  assign kept_one = park_valid || head_park;
+  assign kept_two = park_next_valid || (park_valid && head_park);
   assign park_first = park_stored[park_read];
-  assign park_valid = park_count != '0;
   assign park = park_first;
-  assign park_next_valid = park_count == 2'd2;
   assign park_next = park_stored[!park_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      park_count <= '0;
+      park_valid <= 1'b0;
+      park_next_valid <= 1'b0;
       park_read <= 1'b0;
       park_write <= 1'b0;
     end else begin
-      park_count <= park_count + 2'(head_park) - 2'(park_pop);
+      park_valid <= park_pop ? kept_two : kept_one;
+      park_next_valid <= !park_pop && kept_two;
       if (park_pop) begin
         park_read <= !park_read;
       end
@@ -260,7 +317,7 @@ module tbu_egress
     );
 
     always_ff @(posedge park_clk) begin
-      stored.id <= head_entry.id;
+      stored.id <= head_id;
       stored.vpn <= head_entry.vpn;
       stored.ctx <= head_entry.ctx;
       stored.offset <= head_entry.offset;
@@ -292,17 +349,11 @@ module tbu_egress
     taken_hit <= park_first.hit;
   end
 
-  // Tags of the answers registered at the last edge
-  logic chain_tag_valid;
-  logic [RB_W-1:0] chain_tag;
-  logic look_tag_head;
-  logic look_tag_release;
-  logic [RB_W-1:0] look_tag;
+  // Freshness of the answers registered at the last edge, for the head and
+  // for the release register
   logic chain_fresh;
   logic look_head_fresh;
-
-  assign chain_fresh = chain_tag_valid && chain_tag == head_index;
-  assign look_head_fresh = look_tag_head && look_tag == head_index;
+  logic look_tag_release;
 
   // Add the channel's own parks that the chain answer cannot show yet.
   // Only this channel creates chains of its key, so these two registers
@@ -312,9 +363,9 @@ module tbu_egress
   logic chain_found;
   logic chain_waiting;
 
-  assign park_same[0] = park_valid && (WRITE_CHANNEL || park_first.id == head_entry.id);
-  assign park_same[1] = park_next_valid && (WRITE_CHANNEL || park_next.id == head_entry.id);
-  assign taken_same = taken_valid && (WRITE_CHANNEL || taken_id == head_entry.id);
+  assign park_same[0] = park_valid && (WRITE_CHANNEL || park_first.id == head_id);
+  assign park_same[1] = park_next_valid && (WRITE_CHANNEL || park_next.id == head_id);
+  assign taken_same = taken_valid && (WRITE_CHANNEL || taken_id == head_id);
   assign chain_found = (chain_fresh && chain_live) || |park_same || taken_same;
   assign chain_waiting = (chain_fresh && chain_live && !chain_resolved) || (park_same[0] && !park_first.hit) || (park_same[1] && !park_next.hit) || (taken_same && !taken_hit);
 
@@ -339,41 +390,84 @@ module tbu_egress
   assign release_fire = track_fire && release_full;
   assign head_pop = head_park || (track_fire && !release_full);
 
-  // Query for the slot that is likely at the head in the next cycle. The
-  // guess looks only at local flops, never at the answers themselves, so no
-  // path crosses to the miss queue or the tracker and back. A wrong guess
-  // costs a cycle, since an answer counts only for its slot, and a head that
-  // waits gets a fresh answer every other cycle.
-  logic likely_pop;
-  logic [RB_W-1:0] next_index;
-  logic [RB_W-1:0] query_slot;
-  logic query_valid;
-  logic release_stays;
+  // Ask for the slot that is likely at the head in the next cycle: the one
+  // behind the head when the head is done and can leave, else the head. The
+  // query is settled a cycle early and held in registers, so that the miss
+  // queue and the tracker take it from flops. A wrong guess costs a cycle,
+  // since an answer counts only for its slot.
+  logic ask_leave;
+  logic ask_valid;
+  logic release_asks;
 
-  assign likely_pop = head_done && (head_hit ? !release_full && chain_fresh && look_head_fresh : !park_next_valid);
-  assign next_index = head_index + 1'b1;
-  assign query_slot = likely_pop ? next_index : head_index;
-  assign query_valid = likely_pop ? slot_count > (RB_W+1)'(1) : slot_count != '0;
-  assign query_id = likely_pop ? slot_admit[next_index].id : head_entry.id;
+  // Settle both outcomes of the late issue, and of a release or drop into
+  // the release register, and pick one in the last gates. A done miss at
+  // the head is taken to leave, since it parks without answers, so the slot
+  // behind it has fresh answers at the edge at which it parks.
+  logic ask_leave_next [2][2];
+  logic ask_valid_next [2][2];
+  logic [ID_W-1:0] ask_id_next [2][2];
+  logic chain_fresh_next [2];
+  logic above_zero;
+  logic above_one;
+  logic above_two;
+  logic arriving;
+  logic release_asks_next;
+  logic [ID_W-1:0] release_id_next;
 
-  // Look up the release register until it has a fresh answer, else the head.
-  // The tracker takes the ID of an arriving release itself.
-  assign release_stays = release_full && !look_tag_release;
-  assign look_id = release_stays ? release_entry.id : query_id;
+  assign above_zero = slot_count != '0;
+  assign above_one = slot_count > (RB_W+1)'(1);
+  assign above_two = slot_count > (RB_W+1)'(2);
+  assign arriving = release_valid || park_drop;
+
+  always_comb begin
+    for (int fire = 0; fire < 2; fire++) begin
+      logic pop;
+      logic fresh;
+      logic hit_leaves;
+
+      pop = head_park || (fire == 1 && !release_full);
+      fresh = ask_valid && ask_leave == pop;
+      hit_leaves = !(release_full && fire == 0) && fresh && !release_asks;
+      chain_fresh_next[fire] = fresh;
+
+      for (int arrive = 0; arrive < 2; arrive++) begin
+        logic leave;
+
+        leave = near_done[pop] && (!near_hit[pop] || (arrive == 0 && hit_leaves));
+        ask_leave_next[fire][arrive] = leave;
+        ask_id_next[fire][arrive] = near_id[2'(pop) + 2'(leave)];
+        if (pop) begin
+          ask_valid_next[fire][arrive] = leave ? above_two : above_one;
+        end else begin
+          ask_valid_next[fire][arrive] = leave ? above_one : above_zero;
+        end
+      end
+    end
+
+    // Look up the release register until it has a fresh answer
+    release_asks_next = !release_valid && !release_asks && (park_drop || (release_full && !track_fire));
+    release_id_next = park_drop ? park_first.id : release_entry.id;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chain_tag_valid <= 1'b0;
-      chain_tag <= '0;
-      look_tag_head <= 1'b0;
+      ask_leave <= 1'b0;
+      ask_valid <= 1'b0;
+      query_id <= '0;
+      release_asks <= 1'b0;
+      look_id <= '0;
+      chain_fresh <= 1'b0;
+      look_head_fresh <= 1'b0;
       look_tag_release <= 1'b0;
-      look_tag <= '0;
     end else begin
-      chain_tag_valid <= query_valid;
-      chain_tag <= query_slot;
-      look_tag_head <= query_valid && !release_valid && !release_stays;
-      look_tag_release <= release_valid || release_stays;
-      look_tag <= query_slot;
+      ask_leave <= ask_leave_next[track_fire][arriving];
+      ask_valid <= ask_valid_next[track_fire][arriving];
+      query_id <= ask_id_next[track_fire][arriving];
+      release_asks <= release_asks_next;
+      look_id <= release_asks_next ? release_id_next : ask_id_next[track_fire][arriving];
+      chain_fresh <= chain_fresh_next[track_fire];
+      look_head_fresh <= chain_fresh_next[track_fire] && !release_valid && !release_asks;
+      look_tag_release <= release_valid || release_asks;
     end
   end
 
@@ -393,7 +487,7 @@ module tbu_egress
       issue_fault = release_entry.xlat.fault;
       track_epoch = release_entry.epoch;
     end else begin
-      issue_id = head_entry.id;
+      issue_id = head_id;
       issue_offset = head_entry.offset;
       issue_sideband = head_entry.sideband;
       issue_ppn = head_xlat.ppn;
@@ -448,6 +542,8 @@ module tbu_egress
   one_release_source: assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && park_drop));
   take_only_from_queue: assert property (@(posedge clk) disable iff (!rst_n) !(park_pop && !park_valid));
   take_or_drop: assert property (@(posedge clk) disable iff (!rst_n) !(park_ack && park_drop));
+  head_copy: assert property (@(posedge clk) disable iff (!rst_n) head_done == slot_done[head_index] && (!head_done || (head_id == head_entry.id && head_hit == slot_hit[head_index] && head_epoch == slot_epoch[head_index])));
+  query_copy: assert property (@(posedge clk) disable iff (!rst_n) !ask_valid || query_id == slot_admit[head_index + RB_W'(ask_leave)].id);
   drop_only_hits: assert property (@(posedge clk) disable iff (!rst_n) !(park_drop && !park_first.hit));
 
 endmodule

@@ -46,33 +46,29 @@ module tbu_ingress
     sideband_t sideband;
   } request_t;
 
-  // Copy the context bits that admission needs
-  // Admission then reads flops of its own channel only, and the wires from
-  // the context table end in these copies. The table raises a hold in the
-  // cycle of its write, so a copied hold is set by the edge at which the
-  // entry changes.
+  // Class of each context as it stands after this edge
+  // A hold that the table raises in the cycle of its write is seen here, so
+  // no request of that context is admitted from the edge at which its entry
+  // changes.
   logic [NUM_CTX-1:0] ctx_lookup;
   logic [NUM_CTX-1:0] ctx_direct;
   logic [NUM_CTX-1:0] ctx_pass;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ctx_lookup <= '0;
-      ctx_direct <= '0;
-      ctx_pass <= '0;
-    end else begin
-      for (int n = 0; n < NUM_CTX; n++) begin
-        ctx_lookup[n] <= ctx_entries[n].valid && !ctx_entries[n].bypass && !ctx_hold[n];
-        ctx_direct[n] <= !(ctx_entries[n].valid && !ctx_entries[n].bypass) && !ctx_hold[n];
-        ctx_pass[n] <= ctx_entries[n].valid && ctx_entries[n].bypass;
-      end
+  always_comb begin
+    for (int n = 0; n < NUM_CTX; n++) begin
+      ctx_lookup[n] = ctx_entries[n].valid && !ctx_entries[n].bypass && !ctx_hold[n];
+      ctx_direct[n] = !(ctx_entries[n].valid && !ctx_entries[n].bypass) && !ctx_hold[n];
+      ctx_pass[n] = ctx_entries[n].valid && ctx_entries[n].bypass;
     end
   end
 
-  // Skid buffer, head in the first entry
+  // Skid buffer of two entries, read and written in turn
+  // An entry loads the pins whenever it is free, so that the wide load enables
+  // never wait for admission.
   request_t incoming;
-  request_t head;
-  request_t second;
+  request_t entry [2];
+  logic read_ptr;
+  logic write_ptr;
   logic head_valid;
   logic second_valid;
   logic head_valid_next;
@@ -101,57 +97,118 @@ module tbu_ingress
     if (!rst_n) begin
       head_valid <= 1'b0;
       second_valid <= 1'b0;
+      read_ptr <= 1'b0;
+      write_ptr <= 1'b0;
       s_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       second_valid <= second_valid_next;
+      if (pop) begin
+        read_ptr <= !read_ptr;
+      end
+      if (push) begin
+        write_ptr <= !write_ptr;
+      end
       s_ready <= accept_enable && !(head_valid_next && second_valid_next);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && second_valid) begin
-      head <= second;
-    end else if (push && (!head_valid || pop)) begin
-      head <= incoming;
-    end
-    if (push && head_valid && (second_valid || !pop)) begin
-      second <= incoming;
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (write_ptr == 1'(k) && !(head_valid && second_valid)) begin
+        entry[k] <= incoming;
+      end
     end
   end
 
-  // Decode the head context and compare with the last translation
+  // Classify each request that can be the head after this edge
+  // The bank request is decided here, from the last-translation register of
+  // this cycle, so that the crossbar sees flops only. A head that a register
+  // loaded at this edge would cover still asks for its bank, and takes the
+  // bank if it wins it.
+  typedef struct packed {
+    logic request;
+    logic paged;
+    logic direct;
+    logic pass;
+    logic [1:0] bank;
+  } head_class_t;
+
+  function automatic logic ltr_match(logic [VPN_W-1:0] vpn, logic [CTX_W-1:0] user);
+    return ltr_valid && ltr_vpn == vpn && ltr_ctx == user;
+  endfunction
+
+  function automatic head_class_t classify(logic [1:0] bank, logic [CTX_W-1:0] user, logic match);
+    head_class_t result;
+    result.request = ctx_lookup[user] && !(match && !ltr_block);
+    result.paged = ctx_lookup[user];
+    result.direct = ctx_direct[user];
+    result.pass = ctx_pass[user];
+    result.bank = bank;
+    return result;
+  endfunction
+
+  logic [1:0] entry_match;
+  logic incoming_match;
+  head_class_t entry_class [2];
+  head_class_t incoming_class;
+  head_class_t kept_class;
+  logic take_incoming;
+  head_class_t head_class;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      entry_match[k] = ltr_match(entry[k].addr[VA_W-1:OFF_W], entry[k].user);
+      entry_class[k] = classify(entry[k].addr[OFF_W+1:OFF_W], entry[k].user, entry_match[k]);
+    end
+    incoming_match = ltr_match(s_addr[VA_W-1:OFF_W], s_user);
+    incoming_class = push ? classify(s_addr[OFF_W+1:OFF_W], s_user, incoming_match) : '0;
+  end
+
+  // Select the entry first, so that the pins pass one mux only
+  assign kept_class = entry_class[read_ptr ^ pop];
+  assign take_incoming = pop ? !second_valid : !head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_class <= '0;
+    end else if (take_incoming) begin
+      head_class <= incoming_class;
+    end else begin
+      head_class <= kept_class;
+    end
+  end
+
+  // Compare the head with the last translation, both entries in parallel
   // The compare leaves out ltr_block, which comes from the far engine. The
   // egress clears the register one edge after an invalidation starts, so a
   // head admitted at that edge can still take the old translation, as a bank
   // lookup admitted then would.
+  request_t head;
   logic [VPN_W-1:0] head_vpn;
-  logic head_lookup;
-  logic head_direct;
-  logic head_pass;
   logic ltr_hit;
 
+  assign head = entry[read_ptr];
   assign head_vpn = head.addr[VA_W-1:OFF_W];
-  assign head_lookup = ctx_lookup[head.user];
-  assign head_direct = ctx_direct[head.user];
-  assign head_pass = ctx_pass[head.user];
-  assign ltr_hit = ltr_valid && ltr_vpn == head_vpn && ltr_ctx == head.user;
+  assign ltr_hit = entry_match[read_ptr];
 
-  // Choose the path
+  // Choose the path, with the grant as the last input
+  // A head that wins its bank takes it even when the last translation
+  // matches, since the bank has registered its lookup.
+  logic granted;
   logic direct_path;
-  logic offer;
 
-  assign direct_path = head_direct || (head_lookup && ltr_hit);
-  assign offer = head_valid && head_lookup && !ltr_hit;
-  assign lookup_valid = offer && slot_free;
-  assign admit_valid = slot_free && ((head_valid && direct_path) || (offer && lookup_grant));
+  assign granted = head_class.request && lookup_grant;
+  assign direct_path = head_class.direct || (head_class.paged && ltr_hit && !granted);
+  assign lookup_valid = slot_free && head_class.request;
+  assign admit_valid = slot_free && (head_class.direct || (head_class.paged && ltr_hit) || granted);
   assign pop = admit_valid;
 
   // Lookup towards the crossbar
   assign lookup.vpn = head_vpn;
   assign lookup.ctx = head.user;
   assign lookup.slot = slot_index;
-  assign lookup_bank = head_vpn[1:0];
+  assign lookup_bank = head_class.bank;
 
   // Static part of the result slot
   assign admit.id = head.id;
@@ -162,8 +219,6 @@ module tbu_ingress
   assign admit_clean = !ltr_block;
 
   // Translate without a bank
-  // Only a head that is not held is admitted, so ctx_lookup then stands for
-  // a valid context that is not in bypass.
   xlat_t direct_xlat;
   logic ltr_permitted;
 
@@ -171,7 +226,7 @@ module tbu_ingress
 
   always_comb begin
     direct_xlat = '0;
-    if (head_pass) begin
+    if (head_class.pass) begin
       direct_xlat.perm_read = 1'b1;
       direct_xlat.perm_write = 1'b1;
       if (head.addr[VA_W-1:PA_W] != '0) begin
@@ -179,7 +234,7 @@ module tbu_ingress
       end else begin
         direct_xlat.ppn = head.addr[PA_W-1:OFF_W];
       end
-    end else if (head_lookup) begin
+    end else if (head_class.paged) begin
       direct_xlat.perm_read = ltr_xlat.perm_read;
       direct_xlat.perm_write = ltr_xlat.perm_write;
       if (ltr_xlat.fault || !ltr_permitted) begin
@@ -202,7 +257,7 @@ module tbu_ingress
       delay_valid <= '0;
       direct_valid <= 1'b0;
     end else begin
-      delay_valid <= {delay_valid[DELAY_STAGES-2:0], slot_free && head_valid && direct_path};
+      delay_valid <= {delay_valid[DELAY_STAGES-2:0], slot_free && direct_path};
       direct_valid <= delay_valid[DELAY_STAGES-1];
     end
   end

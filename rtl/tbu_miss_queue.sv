@@ -181,6 +181,7 @@ module tbu_miss_queue
   // Release in flight
   logic release_busy;
   logic [NUM_CH-1:0] release_channel;
+  (* keep *) logic [NUM_CH-1:0] release_reading;
   logic [CHAINS-1:0] release_chain;
   logic [SLOT_W-1:0] release_slot;
   entry_ref_t release_ref;
@@ -188,6 +189,7 @@ module tbu_miss_queue
   // Translation request and bank write registers
   logic treq_busy;
   logic [MISS_IDX_W-1:0] treq_index;
+  logic [MISS_DEPTH-1:0] treq_entry;
   logic [VPN_W-1:0] treq_vpn;
   logic [CTX_W-1:0] treq_ctx;
   logic [NUM_BANKS-1:0] bank_busy;
@@ -199,7 +201,8 @@ module tbu_miss_queue
 
   // Arbitration masks
   logic [NUM_CH-1:0] park_mask;
-  logic [CHAINS-1:0] release_mask;
+  logic [CHAINS-1:0] release_mask [NUM_CH];
+  logic [NUM_CH-1:0] release_turn;
 
   always_comb begin
     entry_valid = entry_send | entry_wait | entry_resolved;
@@ -257,6 +260,8 @@ module tbu_miss_queue
     end
   end
 
+  logic park_fire;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -294,7 +299,7 @@ module tbu_miss_queue
   always_comb begin
     for (int e = 0; e < MISS_DEPTH; e++) begin
       fill_hit[e] = fill_valid && fill.index == MISS_IDX_W'(e) && entry_wait[e];
-      treq_sent[e] = treq_busy && treq_ready && treq_index == MISS_IDX_W'(e);
+      treq_sent[e] = treq_busy && treq_ready && treq_entry[e];
       entry_release[e] = release_busy && !release_ref.hit && release_ref.index == MISS_IDX_W'(e);
       bank_loaded[e] = 1'b0;
       bank_accepted[e] = 1'b0;
@@ -413,7 +418,6 @@ module tbu_miss_queue
   logic stage_chain_found;
   logic chain_room;
   logic entry_room;
-  logic park_fire;
   logic entry_needed;
   logic phit_needed;
   logic chain_needed;
@@ -499,28 +503,26 @@ module tbu_miss_queue
   // See each release register through a flop of its own. A channel stays
   // closed while its release is read and in the cycle after, when the
   // registered ready does not show the release register loaded yet, and
-  // likewise in the cycle after a drop.
-  logic [NUM_CH-1:0] release_empty;
-  logic [NUM_CH-1:0] release_landing;
+  // likewise in the cycle after a drop. The three terms are folded into one
+  // flop beside the release choice, since the copy of the grant stood 100 um
+  // away on the placed die.
   logic [NUM_CH-1:0] release_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_empty <= '0;
-      release_landing <= '0;
+      release_free <= '0;
     end else begin
-      release_empty <= release_ready;
-      release_landing <= release_channel | park_drop;
+      release_free <= release_ready & ~release_grant & ~release_reading & ~park_drop;
     end
   end
-
-  assign release_free = release_empty & ~release_channel & ~release_landing;
 
   // Drop a queued hit into its release register when no chain of its key is
   // left, so that it issues as it would have from the head. The check is
   // registered, which is safe because only this channel's own parks create
-  // chains of its key. The stage stops taking the channel once a drop is
-  // ready, and the drop waits for a stage that still holds the channel.
+  // chains of its key. A ready drop stays ready until its entry leaves,
+  // since the entry and its key can only change by a park or a drop of this
+  // channel. The stage stops taking the channel once a drop is ready, and
+  // the drop waits for a stage that still holds the channel.
   logic [NUM_CH-1:0] drop_check;
 
   always_comb begin
@@ -533,7 +535,7 @@ module tbu_miss_queue
           key_live = 1'b1;
         end
       end
-      drop_check[c] = park_valid[c] && park[c].hit && !key_live && !park_ack[c] && !park_drop[c];
+      drop_check[c] = park_valid[c] && park[c].hit && !key_live;
     end
   end
 
@@ -541,7 +543,7 @@ module tbu_miss_queue
     if (!rst_n) begin
       drop_ready <= '0;
     end else begin
-      drop_ready <= drop_check;
+      drop_ready <= (drop_check | drop_ready) & ~park_ack & ~park_drop;
     end
   end
 
@@ -560,39 +562,103 @@ module tbu_miss_queue
     end
   end
 
-  // Choose the chain to release
+  // Pick a release candidate for each channel from registered state, round
+  // robin among the channel's chains whose head is ready. A candidate is one
+  // cycle old when it is used. Its head can only have moved while its
+  // channel is closed, and it can only have lost its readiness to a cancel,
+  // so no release starts in the cycle after a cancel is applied.
+  logic [CHAINS-1:0] candidate_request [NUM_CH];
+  logic [CHAINS-1:0] candidate_pick [NUM_CH];
+  logic [SLOT_W-1:0] candidate_pick_slot [NUM_CH];
+  entry_ref_t candidate_pick_ref [NUM_CH];
+  logic [NUM_CH-1:0] candidate_valid;
+  logic [CHAINS-1:0] candidate_chain [NUM_CH];
+  logic [CHAIN_W-1:0] candidate_index [NUM_CH];
+  logic [SLOT_W-1:0] candidate_slot [NUM_CH];
+  entry_ref_t candidate_ref [NUM_CH];
+  logic cancel_applied;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CH; c++) begin
+      for (int k = 0; k < CHAINS; k++) begin
+        candidate_request[c][k] = chain_head_ready[k] && chain_channel[k] == CH_W'(c);
+      end
+      candidate_pick[c] = round_robin(candidate_request[c], release_mask[c]);
+      candidate_pick_slot[c] = '0;
+      candidate_pick_ref[c] = '0;
+      for (int k = 0; k < CHAINS; k++) begin
+        candidate_pick_slot[c] = candidate_pick_slot[c] | ({SLOT_W{candidate_pick[c][k]}} & chain_head[k]);
+        candidate_pick_ref[c] = candidate_pick_ref[c] | ({$bits(entry_ref_t){candidate_pick[c][k]}} & chain_head_ref[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= '0;
+      cancel_applied <= 1'b0;
+    end else begin
+      for (int c = 0; c < NUM_CH; c++) begin
+        candidate_valid[c] <= |candidate_request[c];
+      end
+      cancel_applied <= cancel_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CH; c++) begin
+      candidate_chain[c] <= candidate_pick[c];
+      candidate_index[c] <= CHAIN_W'(encode(SLOTS'(candidate_pick[c])));
+      candidate_slot[c] <= candidate_pick_slot[c];
+      candidate_ref[c] <= candidate_pick_ref[c];
+    end
+  end
+
+  // Choose among the open channels' candidates, round robin
   logic [NUM_CH-1:0] release_open;
-  logic [CHAINS-1:0] chain_ready;
-  logic [CHAINS-1:0] release_grant;
+  logic [NUM_CH-1:0] release_offer;
+  logic [NUM_CH-1:0] release_beaten_by [NUM_CH];
+  logic [NUM_CH-1:0] release_grant;
   logic release_start;
   logic [SLOT_W-1:0] release_start_slot;
   entry_ref_t release_start_ref;
-  logic [CH_W-1:0] release_start_channel;
+  logic [CHAINS-1:0] release_start_chain;
 
   always_comb begin
     for (int c = 0; c < NUM_CH; c++) begin
       release_open[c] = release_free[c] && !drop_ready[c];
+      release_offer[c] = candidate_valid[c] && release_open[c] && !cancel_applied;
     end
-    for (int k = 0; k < CHAINS; k++) begin
-      chain_ready[k] = chain_head_ready[k] && release_open[chain_channel[k]];
+    for (int c = 0; c < NUM_CH; c++) begin
+      for (int d = 0; d < NUM_CH; d++) begin
+        release_beaten_by[c][d] = d != c && ((release_turn[d] && !release_turn[c]) || (release_turn[d] == release_turn[c] && d < c));
+      end
     end
-    release_grant = round_robin(chain_ready, release_mask);
-    release_start = |chain_ready;
+    for (int c = 0; c < NUM_CH; c++) begin
+      release_grant[c] = release_offer[c] && !(|(release_offer & release_beaten_by[c]));
+    end
+    release_start = |release_offer;
     release_start_slot = '0;
     release_start_ref = '0;
-    release_start_channel = '0;
-    for (int k = 0; k < CHAINS; k++) begin
-      release_start_slot = release_start_slot | ({SLOT_W{release_grant[k]}} & chain_head[k]);
-      release_start_ref = release_start_ref | ({$bits(entry_ref_t){release_grant[k]}} & chain_head_ref[k]);
-      release_start_channel = release_start_channel | ({CH_W{release_grant[k]}} & chain_channel[k]);
+    release_start_chain = '0;
+    for (int c = 0; c < NUM_CH; c++) begin
+      release_start_slot = release_start_slot | ({SLOT_W{release_grant[c]}} & candidate_slot[c]);
+      release_start_ref = release_start_ref | ({$bits(entry_ref_t){release_grant[c]}} & candidate_ref[c]);
+      release_start_chain = release_start_chain | ({CHAINS{release_grant[c]}} & candidate_chain[c]);
     end
   end
 
-  // Read the successor of the released slot
+  // Read the successor of the released slot, and take a link that is still
+  // pending from its register. The chain's head moves to the successor one
+  // edge later. Its channel cannot see that, because a channel stays closed
+  // for three cycles after its release starts.
   logic [SLOT_W-1:0] release_next;
   entry_ref_t release_next_ref;
+  logic [SLOT_W-1:0] head_next;
+  entry_ref_t head_next_ref;
+  logic [CHAINS-1:0] head_moving;
   logic [(1 << MISS_IDX_W)-1:0] resolved_lookup;
-  logic release_next_ready;
+  logic head_next_ready;
 
   always_comb begin
     release_next = '0;
@@ -601,15 +667,28 @@ module tbu_miss_queue
       release_next = release_next | ({SLOT_W{slot_release[s]}} & slot_next[s]);
       release_next_ref = release_next_ref | ({$bits(entry_ref_t){slot_release[s]}} & slot_next_ref[s]);
     end
-
-    // Take a link that is still pending from its register
     if (link_pending && link_pending_tail == release_slot) begin
       release_next = link_pending_next;
       release_next_ref = link_pending_ref;
     end
+  end
 
+  always_ff @(posedge clk) begin
+    head_next <= release_next;
+    head_next_ref <= release_next_ref;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_moving <= '0;
+    end else begin
+      head_moving <= head_advance & ~last_release;
+    end
+  end
+
+  always_comb begin
     resolved_lookup = (1 << MISS_IDX_W)'(entry_resolved_kept);
-    release_next_ready = release_next_ref.hit || resolved_lookup[release_next_ref.index];
+    head_next_ready = head_next_ref.hit || resolved_lookup[head_next_ref.index];
   end
 
   // Parked request SRAM
@@ -637,17 +716,42 @@ module tbu_miss_queue
     .wdata  ({{(64 - PAYLOAD_W){1'b0}}, park_payload})
   );
 
-  // Join the payload with the translation of its entry
+  // Join the payload with the translation of its entry, which is read in
+  // the start cycle. A resolved entry keeps its translation until a cancel
+  // and a new walk, far longer than one cycle.
+  xlat_t start_xlat;
   xlat_t release_xlat;
 
+  // Read each candidate's translation from its registered reference, and let
+  // the grant pick one of the four at the end, so that the entry select does
+  // not wait for the choice
+  xlat_t candidate_xlat [NUM_CH];
+
   always_comb begin
-    release_xlat = '0;
-    for (int e = 0; e < MISS_DEPTH; e++) begin
-      release_xlat = release_xlat | ({$bits(xlat_t){entry_release[e]}} & entry_xlat[e]);
+    for (int c = 0; c < NUM_CH; c++) begin
+      candidate_xlat[c] = '0;
+      for (int e = 0; e < MISS_DEPTH; e++) begin
+        if (!candidate_ref[c].hit && candidate_ref[c].index == MISS_IDX_W'(e)) begin
+          candidate_xlat[c] = candidate_xlat[c] | entry_xlat[e];
+        end
+      end
+      for (int h = 0; h < PHIT_DEPTH; h++) begin
+        if (candidate_ref[c].hit && candidate_ref[c].index == MISS_IDX_W'(h)) begin
+          candidate_xlat[c] = candidate_xlat[c] | phit_xlat[h];
+        end
+      end
     end
-    for (int h = 0; h < PHIT_DEPTH; h++) begin
-      release_xlat = release_xlat | ({$bits(xlat_t){phit_release[h]}} & phit_xlat[h]);
+    start_xlat = '0;
+    for (int c = 0; c < NUM_CH; c++) begin
+      start_xlat = start_xlat | ({$bits(xlat_t){release_grant[c]}} & candidate_xlat[c]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    release_xlat <= start_xlat;
+  end
+
+  always_comb begin
     for (int c = 0; c < NUM_CH; c++) begin
       release_valid[c] = release_channel[c];
       release_data[c].id = release_payload.id;
@@ -852,10 +956,10 @@ module tbu_miss_queue
         // Keep the head's readiness in a flop, so the release choice starts from registers
         if (head_from_park[k]) begin
           chain_head_ready[k] <= park_head_ready;
-        end else if (last_release[k]) begin
-          chain_head_ready[k] <= 1'b0;
         end else if (head_advance[k]) begin
-          chain_head_ready[k] <= release_next_ready;
+          chain_head_ready[k] <= 1'b0;
+        end else if (head_moving[k]) begin
+          chain_head_ready[k] <= head_next_ready;
         end else begin
           chain_head_ready[k] <= chain_valid[k] && (chain_head_ref[k].hit || resolved_lookup[chain_head_ref[k].index]);
         end
@@ -890,7 +994,7 @@ module tbu_miss_queue
 
     tbu_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (head_from_park[k] || head_advance[k]),
+      .enable      (head_from_park[k] || head_moving[k]),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
@@ -905,8 +1009,8 @@ module tbu_miss_queue
     end
 
     always_ff @(posedge head_clk) begin
-      head <= head_from_park[k] ? slot_pick_index : release_next;
-      head_ref <= head_from_park[k] ? park_ref : release_next_ref;
+      head <= head_from_park[k] ? slot_pick_index : head_next;
+      head_ref <= head_from_park[k] ? park_ref : head_next_ref;
     end
 
     assign chain_channel[k] = channel;
@@ -940,12 +1044,29 @@ module tbu_miss_queue
     end
   end
 
-  // Update parked slots
+  // Mark a parked slot valid one edge after its park, to keep the park off
+  // the 128 slot flops. The picks leave it out in the cycle in between.
+  logic slot_taken;
+  logic [SLOTS-1:0] slot_pick_last;
+  logic [SLOTS-1:0] slot_taken_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_taken <= 1'b0;
+      slot_pick_last <= '0;
+    end else begin
+      slot_taken <= park_fire;
+      slot_pick_last <= slot_pick;
+    end
+  end
+
+  assign slot_taken_mask = slot_pick_last & {SLOTS{slot_taken}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
-      slot_valid <= (slot_valid | (slot_pick & {SLOTS{park_fire}})) & ~slot_release;
+      slot_valid <= (slot_valid | slot_taken_mask) & ~slot_release;
     end
   end
 
@@ -1010,8 +1131,8 @@ module tbu_miss_queue
     chain_free_now = ~chain_valid;
     chain_free_later = ~chain_valid & ~chain_pick;
 
-    slot_pick_now = lowest_one(~slot_valid);
-    slot_pick_later = lowest_one(~slot_valid & ~slot_pick);
+    slot_pick_now = lowest_one(~slot_valid & ~slot_taken_mask);
+    slot_pick_later = lowest_one(~slot_valid & ~slot_taken_mask & ~slot_pick);
     entry_pick_now = MISS_DEPTH'(lowest_one(SLOTS'(entry_free_now)));
     entry_pick_later = MISS_DEPTH'(lowest_one(SLOTS'(entry_free_later)));
     phit_pick_now = PHIT_DEPTH'(lowest_one(SLOTS'(phit_free_now)));
@@ -1020,7 +1141,15 @@ module tbu_miss_queue
     chain_pick_later = CHAINS'(lowest_one(SLOTS'(chain_free_later)));
   end
 
-  // Encode both candidates, so the late park signals only select
+  // Skip the current picks whenever the stage could take them, so that the
+  // choice comes from flops and not from the park decision. A pick that the
+  // stage did not take is free again one cycle later.
+  logic miss_staged;
+  logic hit_staged;
+
+  assign miss_staged = stage_valid && !stage.hit;
+  assign hit_staged = stage_valid && stage.hit;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_pick <= '0;
@@ -1035,60 +1164,82 @@ module tbu_miss_queue
       chain_pick <= '0;
       chain_available <= 1'b0;
     end else begin
-      slot_pick <= park_fire ? slot_pick_later : slot_pick_now;
-      slot_pick_index <= park_fire ? encode(slot_pick_later) : encode(slot_pick_now);
-      slot_available <= park_fire ? |slot_pick_later : |slot_pick_now;
-      entry_pick <= entry_needed ? entry_pick_later : entry_pick_now;
-      entry_pick_index <= entry_needed ? MISS_IDX_W'(encode(SLOTS'(entry_pick_later))) : MISS_IDX_W'(encode(SLOTS'(entry_pick_now)));
-      entry_available <= entry_needed ? |entry_pick_later : |entry_pick_now;
-      phit_pick <= phit_needed ? phit_pick_later : phit_pick_now;
-      phit_pick_index <= phit_needed ? PHIT_W'(encode(SLOTS'(phit_pick_later))) : PHIT_W'(encode(SLOTS'(phit_pick_now)));
-      phit_available <= phit_needed ? |phit_pick_later : |phit_pick_now;
-      chain_pick <= chain_needed ? chain_pick_later : chain_pick_now;
-      chain_available <= chain_needed ? |chain_pick_later : |chain_pick_now;
+      slot_pick <= stage_valid ? slot_pick_later : slot_pick_now;
+      slot_pick_index <= stage_valid ? encode(slot_pick_later) : encode(slot_pick_now);
+      slot_available <= stage_valid ? |slot_pick_later : |slot_pick_now;
+      entry_pick <= miss_staged ? entry_pick_later : entry_pick_now;
+      entry_pick_index <= miss_staged ? MISS_IDX_W'(encode(SLOTS'(entry_pick_later))) : MISS_IDX_W'(encode(SLOTS'(entry_pick_now)));
+      entry_available <= miss_staged ? |entry_pick_later : |entry_pick_now;
+      phit_pick <= hit_staged ? phit_pick_later : phit_pick_now;
+      phit_pick_index <= hit_staged ? PHIT_W'(encode(SLOTS'(phit_pick_later))) : PHIT_W'(encode(SLOTS'(phit_pick_now)));
+      phit_available <= hit_staged ? |phit_pick_later : |phit_pick_now;
+      chain_pick <= stage_valid ? chain_pick_later : chain_pick_now;
+      chain_available <= stage_valid ? |chain_pick_later : |chain_pick_now;
     end
   end
 
   // Move the arbitration masks
   logic [NUM_CH-1:0] park_mask_next;
-  logic [CHAINS-1:0] release_mask_next;
+  logic [NUM_CH-1:0] release_turn_next;
+  logic [CHAINS-1:0] release_mask_next [NUM_CH];
 
   always_comb begin
     park_mask_next = NUM_CH'(round_robin_mask(CHAINS'(stage_request), CHAINS'(park_mask)));
-    release_mask_next = round_robin_mask(chain_ready, release_mask);
+    release_turn_next = NUM_CH'(round_robin_mask(CHAINS'(release_offer), CHAINS'(release_turn)));
+    for (int c = 0; c < NUM_CH; c++) begin
+      for (int k = 0; k < CHAINS; k++) begin
+        release_mask_next[c][k] = CHAIN_W'(k) > candidate_index[c];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_mask <= '0;
-      release_mask <= '0;
+      release_turn <= '0;
+      for (int c = 0; c < NUM_CH; c++) begin
+        release_mask[c] <= '0;
+      end
     end else begin
       if (|stage_request) begin
         park_mask <= park_mask_next;
       end
 
       if (release_start) begin
-        release_mask <= release_mask_next;
+        release_turn <= release_turn_next;
+      end
+
+      for (int c = 0; c < NUM_CH; c++) begin
+        if (release_grant[c]) begin
+          release_mask[c] <= release_mask_next[c];
+        end
       end
     end
   end
 
-  // Start a release
+  // Start a release. The closing of the channel has its own copy of the
+  // grant, so that the output flops can sit near the egress.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_busy <= 1'b0;
       release_channel <= '0;
     end else begin
       release_busy <= release_start;
-      for (int c = 0; c < NUM_CH; c++) begin
-        release_channel[c] <= release_start && release_start_channel == CH_W'(c);
-      end
+      release_channel <= release_grant;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_reading <= '0;
+    end else begin
+      release_reading <= release_grant;
     end
   end
 
   // Load these in every cycle, since they are read only while release_busy is set
   always_ff @(posedge clk) begin
-    release_chain <= release_grant;
+    release_chain <= release_start_chain;
     release_slot <= release_start_slot;
     release_ref <= release_start_ref;
   end
@@ -1104,9 +1255,7 @@ module tbu_miss_queue
   logic treq_load;
 
   always_comb begin
-    for (int e = 0; e < MISS_DEPTH; e++) begin
-      treq_held[e] = treq_busy && treq_index == MISS_IDX_W'(e);
-    end
+    treq_held = treq_entry & {MISS_DEPTH{treq_busy}};
     treq_candidate = entry_send & ~treq_held;
     treq_pick = MISS_DEPTH'(lowest_one(SLOTS'(treq_candidate)));
     treq_load = !treq_busy || treq_ready;
@@ -1129,6 +1278,7 @@ module tbu_miss_queue
   always_ff @(posedge clk) begin
     if (treq_load && |treq_pick) begin
       treq_index <= MISS_IDX_W'(encode(SLOTS'(treq_pick)));
+      treq_entry <= treq_pick;
       treq_vpn <= treq_pick_vpn;
       treq_ctx <= treq_pick_ctx;
     end
@@ -1141,26 +1291,46 @@ module tbu_miss_queue
     treq.ctx = treq_ctx;
   end
 
-  // Load one bank write per cycle from the pending entries
+  // Stage one bank write per cycle from the pending entries
   logic [MISS_DEPTH-1:0] bank_candidate;
   logic [MISS_DEPTH-1:0] bank_pick;
-  bank_fill_t bank_pick_data;
-  logic [1:0] bank_pick_bank;
+  logic [NUM_BANKS-1:0] bank_pick_bank;
   logic [NUM_BANKS-1:0] bank_withdraw;
+  logic bank_stage_valid;
+  logic [MISS_DEPTH-1:0] bank_stage_entry;
+  logic [NUM_BANKS-1:0] bank_stage_bank;
+  logic [NUM_BANKS-1:0] bank_move;
+  logic bank_stage_load;
+  logic bank_stage_cancel;
+  bank_fill_t bank_move_data;
 
   always_comb begin
     // Load nothing in a cancel cycle, which keeps the scope compare off this path
     for (int e = 0; e < MISS_DEPTH; e++) begin
-      bank_candidate[e] = entry_bank_pending[e] && !bank_loaded[e] && !bank_busy[entry_vpn[e][1:0]] && !cancel_active;
+      bank_candidate[e] = entry_bank_pending[e] && !bank_loaded[e] && !(bank_stage_valid && bank_stage_entry[e]) && !bank_busy[entry_vpn[e][1:0]] && !cancel_active;
     end
     bank_pick = MISS_DEPTH'(lowest_one(SLOTS'(bank_candidate)));
-    bank_pick_data = '0;
-    for (int e = 0; e < MISS_DEPTH; e++) begin
-      bank_pick_data.vpn = bank_pick_data.vpn | ({VPN_W{bank_pick[e]}} & entry_vpn[e]);
-      bank_pick_data.ctx = bank_pick_data.ctx | ({CTX_W{bank_pick[e]}} & entry_ctx[e]);
-      bank_pick_data.xlat = bank_pick_data.xlat | ({$bits(xlat_t){bank_pick[e]}} & entry_xlat[e]);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_pick_bank[b] = 1'b0;
+      for (int e = 0; e < MISS_DEPTH; e++) begin
+        if (bank_pick[e] && entry_vpn[e][1:0] == 2'(b)) begin
+          bank_pick_bank[b] = 1'b1;
+        end
+      end
     end
-    bank_pick_bank = bank_pick_data.vpn[1:0];
+
+    // Move the staged write into its bank register once the bank is free
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_move[b] = bank_stage_valid && bank_stage_bank[b] && !bank_busy[b] && !cancel_active;
+    end
+    bank_stage_load = !bank_stage_valid || |bank_move;
+    bank_stage_cancel = |(bank_stage_entry & cancel_hit);
+    bank_move_data = '0;
+    for (int e = 0; e < MISS_DEPTH; e++) begin
+      bank_move_data.vpn = bank_move_data.vpn | ({VPN_W{bank_stage_entry[e]}} & entry_vpn[e]);
+      bank_move_data.ctx = bank_move_data.ctx | ({CTX_W{bank_stage_entry[e]}} & entry_ctx[e]);
+      bank_move_data.xlat = bank_move_data.xlat | ({$bits(xlat_t){bank_stage_entry[e]}} & entry_xlat[e]);
+    end
 
     // Withdraw a write that the bank has not taken when its entry is cancelled
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -1173,6 +1343,24 @@ module tbu_miss_queue
     end
   end
 
+  // Drop a staged write whose entry is cancelled
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_stage_valid <= 1'b0;
+    end else if (bank_stage_load) begin
+      bank_stage_valid <= |bank_pick;
+    end else if (bank_stage_cancel) begin
+      bank_stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_stage_load) begin
+      bank_stage_entry <= bank_pick;
+      bank_stage_bank <= bank_pick_bank;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_busy <= '0;
@@ -1181,7 +1369,7 @@ module tbu_miss_queue
         if (bank_busy[b]) begin
           bank_busy[b] <= !(bank_fill_ready[b] || bank_withdraw[b]);
         end else begin
-          bank_busy[b] <= |bank_pick && bank_pick_bank == 2'(b);
+          bank_busy[b] <= bank_move[b];
         end
       end
     end
@@ -1189,9 +1377,9 @@ module tbu_miss_queue
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (!bank_busy[b] && |bank_pick && bank_pick_bank == 2'(b)) begin
-        bank_entry[b] <= MISS_IDX_W'(encode(SLOTS'(bank_pick)));
-        bank_data[b] <= bank_pick_data;
+      if (bank_move[b]) begin
+        bank_entry[b] <= MISS_IDX_W'(encode(SLOTS'(bank_stage_entry)));
+        bank_data[b] <= bank_move_data;
       end
     end
   end
@@ -1202,6 +1390,9 @@ module tbu_miss_queue
       bank_fill[b] = bank_data[b];
     end
   end
+
+  // Check that a chain head never moves and takes a park on one edge
+  head_move_alone: assert property (@(posedge clk) disable iff (!rst_n) !(|(head_moving & head_from_park)));
 
   // Check that a head issues only while no older request of its chain key
   // is parked, in its park register or on the way to its release register

@@ -178,10 +178,53 @@ module tbu_tracker
     end
   end
 
-  // Read the retired entry once per direction, with the pending issue added
-  logic [1:0] retire_valid;
+  // Read the counts of each response's remapped ID one edge ahead, as they
+  // will be after that edge, so that the retirement starts from flops and
+  // the count writes decode only registered state
+  logic [1:0] collide;
+  logic [COUNT_W-1:0] issue_value [2];
+  logic [COUNT_W-1:0] retire_value [2];
+  logic [1:0] retires;
   logic [ID_W-1:0] retire_oid [2];
-  logic [COUNT_W-1:0] retire_pair [2][2];
+  logic [1:0] retire_epoch;
+  logic [COUNT_W-1:0] pin_count [2][2];
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      logic [ID_W-1:0] oid;
+
+      oid = pin_rid[d][ID_W-1:0];
+      for (int e = 0; e < 2; e++) begin
+        pin_count[d][e] = count[oid][d][e];
+        if (!rst_n) begin
+          pin_count[d][e] = '0;
+        end else if (pend_valid[d] && !collide[d] && pend_id[d] == oid && pend_epoch[d] == e[0]) begin
+          pin_count[d][e] = issue_value[d];
+        end else if (retires[d] && !collide[d] && retire_oid[d] == oid && retire_epoch[d] == e[0]) begin
+          pin_count[d][e] = retire_value[d];
+        end
+      end
+    end
+  end
+
+  logic [1:0] retire_nonzero [2];
+  logic [1:0] retire_single [2];
+  logic [COUNT_W-1:0] retire_lowered [2][2];
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      for (int e = 0; e < 2; e++) begin
+        retire_nonzero[d][e] <= pin_count[d][e] != '0;
+        retire_single[d][e] <= pin_count[d][e] == COUNT_W'(1);
+        retire_lowered[d][e] <= pin_count[d][e] - 1'b1;
+      end
+    end
+  end
+
+  // Add the pending issue to the counts read for the retirement
+  logic [1:0] retire_valid;
+  logic [1:0] pair_nonzero [2];
+  logic [1:0] pair_single [2];
   logic [1:0] retire_other_live;
   logic [1:0] retire_exclusive;
 
@@ -192,32 +235,30 @@ module tbu_tracker
     retire_oid[1] = b_look_oid;
     for (int d = 0; d < 2; d++) begin
       for (int e = 0; e < 2; e++) begin
-        retire_pair[d][e] = count[retire_oid[d]][d][e];
-        if (pend_valid[d] && pend_id[d] == retire_oid[d] && pend_epoch[d] == e[0]) begin
-          retire_pair[d][e] = retire_pair[d][e] + 1'b1;
-        end
+        logic adds;
+
+        adds = pend_valid[d] && pend_id[d] == retire_oid[d] && pend_epoch[d] == e[0];
+        pair_nonzero[d][e] = retire_nonzero[d][e] || adds;
+        pair_single[d][e] = adds ? !retire_nonzero[d][e] : retire_single[d][e];
       end
       retire_other_live[d] = direction_nonzero[1 - d][retire_oid[d]] || (pend_valid[1 - d] && pend_id[1 - d] == retire_oid[d]);
       retire_exclusive[d] = exclusive[retire_oid[d]];
     end
   end
 
-  // Retire the older epoch first
-  logic [1:0] retire_epoch;
-  logic [COUNT_W-1:0] retire_current [2];
+  // Retire the older epoch first. A count that the pending issue also
+  // changes is left alone, so its lowered value is never needed.
   logic [COUNT_W-1:0] retire_decrement [2];
-  logic [1:0] retires;
   logic [1:0] retire_empties;
   logic retire_same;
   logic [1:0] retire_frees;
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      retire_epoch[d] = retire_pair[d][!epoch_copy] != '0 ? !epoch_copy : epoch_copy;
-      retire_current[d] = retire_pair[d][retire_epoch[d]];
-      retire_decrement[d] = retire_current[d] - 1'b1;
-      retires[d] = retire_valid[d] && retire_current[d] != '0;
-      retire_empties[d] = retire_current[d] == COUNT_W'(1) && retire_pair[d][!retire_epoch[d]] == '0;
+      retire_epoch[d] = pair_nonzero[d][!epoch_copy] ? !epoch_copy : epoch_copy;
+      retires[d] = retire_valid[d] && (pair_nonzero[d][0] || pair_nonzero[d][1]);
+      retire_empties[d] = pair_single[d][retire_epoch[d]] && !pair_nonzero[d][!retire_epoch[d]];
+      retire_decrement[d] = retire_lowered[d][retire_epoch[d]];
     end
 
     // A retirement frees its mapping when it takes the last count and no exclusive read holds it
@@ -227,88 +268,153 @@ module tbu_tracker
     end
   end
 
-  // Look up the request that can issue in the next cycle, one per channel, and register the
-  // state that the map will have after this edge: the pending issue and this edge's
-  // retirement, issues and frees included. The ready of the outbound channel reaches only
-  // the last gates before these registers.
-  logic [ID_W-1:0] look_query [2];
+  // Look up the request that can issue in the next cycle, one per channel. The registers hold
+  // the map as read, with flags for what this edge changes, and the mapping and counts after
+  // the edge are formed from them in the next cycle, so no adder follows the read. An
+  // arriving release, whose ID comes late from the SRAM, is read apart and picked in the last
+  // gates, together with the issues, which depend on the outbound ready.
   logic [ID_W-1:0] look_held [2];
-  logic [1:0] look_held_upper;
-  logic [COUNT_W-1:0] look_held_count [2][2];
+  logic [ID_W-1:0] release_query;
+  logic [ID_W-1:0] query [2][2];
+  logic [IDS-1:0] query_hot [2][2];
+  logic query_live [2][2];
+  logic query_upper [2][2];
+  logic [COUNT_W-1:0] query_count [2][2][2];
+
+  assign release_query = release_valid[1] ? release_id[1] : release_id[0];
+
+  // Decode each query in two groups of three bits and read the map through and-or trees, so
+  // that the query bits, which arrive over long wires, drive few gates
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      query[c][0] = look_id[c];
+      query[c][1] = release_query;
+      for (int source = 0; source < 2; source++) begin
+        logic [7:0] low;
+        logic [7:0] high;
+
+        for (int k = 0; k < 8; k++) begin
+          low[k] = query[c][source][2:0] == 3'(k);
+          high[k] = query[c][source][5:3] == 3'(k);
+        end
+        for (int o = 0; o < IDS; o++) begin
+          query_hot[c][source][o] = low[o % 8] && high[o / 8];
+        end
+
+        query_live[c][source] = |(query_hot[c][source] & live);
+        query_upper[c][source] = |(query_hot[c][source] & upper);
+        for (int e = 0; e < 2; e++) begin
+          query_count[c][source][e] = '0;
+          for (int o = 0; o < IDS; o++) begin
+            query_count[c][source][e] = query_count[c][source][e] | ({COUNT_W{query_hot[c][source][o]}} & count[o][c][e]);
+          end
+        end
+      end
+    end
+  end
+
+  // Compare each query with the changes of this edge, beside the read
+  logic query_pending [2][2];
+  logic query_pending_upper [2][2];
+  logic query_freed [2][2];
+  logic [1:0] query_adds [2][2];
+  logic [1:0] query_drops [2][2];
+  logic own_match [2][2];
+  logic other_match [2][2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      look_query[c] = release_valid[c] ? release_id[c] : look_id[c];
+      for (int source = 0; source < 2; source++) begin
+        logic [ID_W-1:0] q;
+
+        q = query[c][source];
+        query_pending[c][source] = 1'b0;
+        query_pending_upper[c][source] = 1'b0;
+        for (int other = 0; other < 2; other++) begin
+          if (pend_valid[other] && pend_id[other] == q) begin
+            query_pending[c][source] = 1'b1;
+            query_pending_upper[c][source] = pend_upper[other];
+          end
+        end
+        query_freed[c][source] = (retire_frees[0] && retire_oid[0] == q) || (retire_frees[1] && retire_oid[1] == q);
+        for (int e = 0; e < 2; e++) begin
+          query_adds[c][source][e] = pend_valid[c] && pend_id[c] == q && pend_epoch[c] == e[0];
+          query_drops[c][source][e] = retires[c] && retire_oid[c] == q && retire_epoch[c] == e[0];
+        end
+        own_match[c][source] = look_held[c] == q;
+        other_match[c][source] = look_held[1 - c] == q;
+      end
     end
   end
+
+  logic [COUNT_W-1:0] look_read [2][2];
+  logic [1:0] look_read_live;
+  logic [1:0] look_read_upper;
+  logic [1:0] look_pending;
+  logic [1:0] look_pending_upper;
+  logic [1:0] look_freed;
+  logic [1:0] look_adds [2];
+  logic [1:0] look_drops [2];
+  logic [1:0] look_issued [2];
+  logic [1:0] look_forced;
+  logic [1:0] look_forced_upper;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      logic [ID_W-1:0] q;
-      logic pending;
-      logic pending_upper;
-      logic freed;
-      logic idle_live;
-      logic idle_upper;
-      logic own_match;
-      logic other_match;
+      logic source;
       logic own_issue;
       logic other_issue;
 
-      q = look_query[c];
+      source = release_valid[c];
+      own_issue = track_fire[c] && own_match[c][source];
+      other_issue = track_fire[1 - c] && other_match[c][source];
 
-      // Find the pending issue of either channel on this original ID
-      pending = 1'b0;
-      pending_upper = 1'b0;
-      for (int other = 0; other < 2; other++) begin
-        if (pend_valid[other] && pend_id[other] == q) begin
-          pending = 1'b1;
-          pending_upper = pend_upper[other];
-        end
-      end
-
-      // Settle the mapping as if nothing issued at this edge
-      freed = (retire_frees[0] && retire_oid[0] == q) || (retire_frees[1] && retire_oid[1] == q);
-      idle_live = (live[q] && !freed) || pending;
-      idle_upper = pending ? pending_upper : upper[q];
-
-      // Add this edge's issues in the last gates, since their fire is late
-      own_match = look_held[c] == q;
-      other_match = look_held[1 - c] == q;
-      own_issue = track_fire[c] && own_match;
-      other_issue = track_fire[1 - c] && other_match;
-
-      look_held[c] <= q;
-      if (own_issue) begin
-        look_held_upper[c] <= look_held_upper[c];
-      end else if (other_issue) begin
-        look_held_upper[c] <= look_held_upper[1 - c];
-      end else begin
-        look_held_upper[c] <= idle_live ? idle_upper : !idle_upper;
-      end
-
+      look_held[c] <= query[c][source];
+      look_read[c] <= query_count[c][source];
+      look_read_live[c] <= query_live[c][source];
+      look_read_upper[c] <= query_upper[c][source];
+      look_pending[c] <= query_pending[c][source];
+      look_pending_upper[c] <= query_pending_upper[c][source];
+      look_freed[c] <= query_freed[c][source];
+      look_adds[c] <= query_adds[c][source];
+      look_drops[c] <= query_drops[c][source];
       for (int e = 0; e < 2; e++) begin
-        logic [COUNT_W-1:0] idle_count;
-        logic [COUNT_W-1:0] issued_count;
-
-        idle_count = count[q][c][e];
-        if (pend_valid[c] && pend_id[c] == q && pend_epoch[c] == e[0]) begin
-          idle_count = idle_count + 1'b1;
-        end
-        if (retires[c] && retire_oid[c] == q && retire_epoch[c] == e[0]) begin
-          idle_count = idle_count - 1'b1;
-        end
-        issued_count = idle_count + 1'b1;
-        look_held_count[c][e] <= own_issue && track_epoch[c] == e[0] ? issued_count : idle_count;
+        look_issued[c][e] <= own_issue && track_epoch[c] == e[0];
       end
+
+      // An issue at this edge keeps the mapping that the issuing channel sees now
+      look_forced[c] <= own_issue || other_issue;
+      look_forced_upper[c] <= own_issue ? look_upper[c] : look_upper[1 - c];
     end
   end
 
+  // Form the mapping and the counts after the edge of the lookup
+  logic [COUNT_W-1:0] look_count [2][2];
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      look_upper[c] = look_held_upper[c];
-      look_full[c][0] = &look_held_count[c][0];
-      look_full[c][1] = &look_held_count[c][1];
+      logic idle_live;
+      logic idle_upper;
+
+      idle_live = (look_read_live[c] && !look_freed[c]) || look_pending[c];
+      idle_upper = look_pending[c] ? look_pending_upper[c] : look_read_upper[c];
+      if (look_forced[c]) begin
+        look_upper[c] = look_forced_upper[c];
+      end else begin
+        look_upper[c] = idle_live ? idle_upper : !idle_upper;
+      end
+
+      for (int e = 0; e < 2; e++) begin
+        logic [1:0] raise;
+        logic [COUNT_W-1:0] limit;
+
+        raise = 2'(look_adds[c][e]) + 2'(look_issued[c][e]);
+        look_count[c][e] = look_read[c][e] + COUNT_W'(raise) - COUNT_W'(look_drops[c][e]);
+
+        // Compare the read count with the value that reaches 63 after the changes
+        limit = COUNT_W'(63) - COUNT_W'(raise) + COUNT_W'(look_drops[c][e]);
+        look_full[c][e] = look_read[c][e] == limit;
+      end
     end
   end
 
@@ -325,13 +431,13 @@ module tbu_tracker
     for (int c = 0; c < 2; c++) begin
       logic [COUNT_W-1:0] issued;
 
-      issued = look_held_count[c][track_epoch[c]];
+      issued = look_count[c][track_epoch[c]];
       if (!(retires[c] && retire_oid[c] == look_held[c] && retire_epoch[c] == track_epoch[c])) begin
         issued = issued + 1'b1;
       end
       pend_id[c] <= look_held[c];
       pend_epoch[c] <= track_epoch[c];
-      pend_upper[c] <= look_held_upper[c];
+      pend_upper[c] <= look_upper[c];
       pend_value[c] <= issued;
     end
     pend_lock <= track_lock[0];
@@ -340,9 +446,6 @@ module tbu_tracker
   // Steer the count writes by direction and epoch. A pending issue and a retirement on one
   // count cancel, so that each count takes at most one of the two new values. The new values
   // are zero in reset, when every count is written.
-  logic [1:0] collide;
-  logic [COUNT_W-1:0] issue_value [2];
-  logic [COUNT_W-1:0] retire_value [2];
   logic [IDS-1:0] issue_hot [2];
   logic [IDS-1:0] retire_hot [2];
 
@@ -422,6 +525,10 @@ module tbu_tracker
       epoch_pending[e] = |count_nonzero[0][e] || |count_nonzero[1][e] || (pend_valid[0] && pend_epoch[0] == e[0]) || (pend_valid[1] && pend_epoch[1] == e[0]);
     end
   end
+
+  // Check that a port has at most one release at a time, since both channels share the
+  // release lookup
+  one_release: assert property (@(posedge clk) disable iff (!rst_n) !(release_valid[0] && release_valid[1]));
 
   // Check that an issue is the request looked up for it, within the count limit
   for (genvar c = 0; c < 2; c++) begin : g_check
