@@ -88,7 +88,6 @@ module tbu_cfg_regs
   logic access_error;
   logic [31:0] read_data;
   logic [1:0] sticky_error;
-  context_t ctx_entry;
 
   always_comb begin
     is_info = access_addr == ADDR_INFO;
@@ -96,8 +95,32 @@ module tbu_cfg_regs
     is_ctx = access_addr[15:8] == CTX_PAGE && access_addr[1:0] == 2'b00;
     ctx_index = access_addr[7:4];
     ctx_field = access_addr[3:2];
-    ctx_entry = ctx_entries[ctx_index];
+  end
 
+  // Sample the read sources in the access cycle, and answer one edge later
+  // The context table stands far from this unit, so its entry is registered
+  // here before the read data is formed. The address holds until the next
+  // request, and every source is sampled at the same edge as before.
+  context_t ctx_entry;
+  logic ctx_entry_hold;
+  logic [5:0] status;
+  logic answer;
+
+  always_ff @(posedge clk) begin
+    ctx_entry <= ctx_entries[ctx_index];
+    ctx_entry_hold <= ctx_hold[ctx_index];
+    status <= {epoch, inval_busy, init_done, link_up, sticky_error};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer <= 1'b0;
+    end else begin
+      answer <= access;
+    end
+  end
+
+  always_comb begin
     access_error = 1'b1;
     if (is_info) begin
       access_error = access_we;
@@ -111,13 +134,13 @@ module tbu_cfg_regs
     if (is_info) begin
       read_data = {INFO_MAGIC, 8'(NUM_CTX), 8'(MISS_DEPTH)};
     end else if (is_status) begin
-      read_data[5:0] = {epoch, inval_busy, init_done, link_up, sticky_error};
+      read_data[5:0] = status;
     end else begin
       case (ctx_field)
         2'd0: read_data[SID_W-1:0] = ctx_entry.sid;
         2'd1: read_data = {ctx_entry.ssid_valid, 11'b0, ctx_entry.ssid};
         2'd2: read_data[1:0] = {ctx_entry.bypass, ctx_entry.valid};
-        default: read_data[0] = ctx_hold[ctx_index];
+        default: read_data[0] = ctx_entry_hold;
       endcase
     end
     if (access_we || access_error) begin
@@ -152,7 +175,7 @@ module tbu_cfg_regs
       cross_ack <= 1'b0;
       cross_err <= 1'b0;
       cross_rdata <= '0;
-    end else if (access) begin
+    end else if (answer) begin
       cross_ack <= 1'b1;
       cross_err <= access_error;
       cross_rdata <= read_data;
