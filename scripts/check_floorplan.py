@@ -208,13 +208,15 @@ unpowered = [inst.getName() for inst in block.getInsts()
 check(not unpowered, f"every supply pin is connected ({len(unpowered)} not)")
 
 # Scan: every flop is a scan flop on scan_en, except the reset synchronizers
+# and the units' reset registers, which reset asynchronously
 flops = [inst for inst in block.getInsts() if re.match(r"^(SDF|DFF)", inst.getMaster().getName())]
 scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDFH")]
 plain = [inst for inst in flops if not inst.getMaster().getName().startswith("SDFH")]
 check(len(scan) > 0, f"{len(scan)} scan flops")
 odd = [inst.getName() for inst in plain
-       if not (inst.getMaster().getName().startswith("DFFASRHQN") and "reset_sync" in inst.getName())]
-check(not odd, f"plain flops are only reset synchronizer stages ({len(plain)} plain, {len(odd)} others)")
+       if not (inst.getMaster().getName().startswith("DFFASRHQN")
+               and ("reset_sync" in inst.getName() or re.search(r"_reset\.", inst.getName())))]
+check(not odd, f"plain flops are only reset synchronizer stages and unit reset registers ({len(plain)} plain, {len(odd)} others)")
 scan_enable = block.findBTerm("scan_en").getNet()
 traced = {scan_enable.getName(): True}
 
