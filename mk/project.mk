@@ -15,9 +15,15 @@ unit-test:
 model:
 	sh model/run_models.sh $(abspath $(BUILD))/model
 
-# Everything that CI runs
-test: bench unit-test check-floorplan early
+# Everything that CI runs, the bench half and the flow half side by side
+.PHONY: test-bench test-flow
+test:
+	$(MAKE) --no-print-directory -j2 test-bench test-flow
 	@echo "test: bench, model tests, flow through global placement, floorplan check and early sign-off done"
+
+test-bench: bench unit-test
+
+test-flow: check-floorplan early
 
 # Shift timing with scan enable free, on the routed layout at SS and FF. The
 # sign-off shift mode holds scan_en at 1, which leaves the shift paths of the
