@@ -10,15 +10,7 @@ set_propagated_clock [all_clocks]
 # Route signals on M2 to M7 and the clocks on M4 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Derate the lower layers most, so that the global router moves long routes
-# up. With M2 at 0.15 and no derating above, M5 to M7 carried 7%, 11% and 0.2%
-# of their capacity, and the first pass of detailed routing left 88,888
-# violations, 10,807 of them shorts on M2. These values cut the M2 demand by
-# a third for 5% more wire.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5-M7 0.1
+set_layer_adjustments
 
 # GRT_ALLOW_CONGESTION=1 keeps the routes that still overflow after the
 # iterations, so that a first layout can be streamed and judged. Without it

@@ -8,24 +8,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5-M7 0.1
+set_layer_adjustments
 
-# Worst slack of each check at each corner, and the slew misses, as one line
-proc slack_line {label} {
-  set line $label
-  foreach corner $::corners {
-    foreach side {max min} {
-      set slack [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] $side] 1]
-      append line [format "  %s %s %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
-    }
-  }
-  append line "  slew misses [sta::max_slew_violation_count]"
-  puts $line
-  report_tns
-}
 
 # Reroute the nets that repair and legalization changed
 proc reroute {} {

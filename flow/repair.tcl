@@ -13,18 +13,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Worst slack of each check at each corner, as one line
-proc slack_line {label} {
-  set line $label
-  foreach corner $::corners {
-    foreach side {max min} {
-      set slack [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] $side] 1]
-      append line [format "  %s %s %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
-    }
-  }
-  puts $line
-  report_tns
-}
 slack_line "After the tree:"
 
 # Repair slew and capacitance on the data nets, test mode free

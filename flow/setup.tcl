@@ -57,3 +57,29 @@ proc read_constraints {} {
   }
   if {$failed} { error $message }
 }
+
+# Derate the lower layers most, so that the global router moves long routes
+# up. With M2 at 0.15 and no derating above, M5 to M7 carried 7%, 11% and 0.2%
+# of their capacity, and the first pass of detailed routing left 88,888
+# violations, 10,807 of them shorts on M2. These values cut the M2 demand by
+# a third for 5% more wire.
+proc set_layer_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4 0.3
+  set_global_routing_layer_adjustment M5-M7 0.1
+}
+
+# Worst slack of each check at each corner, and the slew misses, as one line
+proc slack_line {label} {
+  set line $label
+  foreach corner $::corners {
+    foreach side {max min} {
+      set slack [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] $side] 1]
+      append line [format "  %s %s %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+    }
+  }
+  append line "  slew misses [sta::max_slew_violation_count]"
+  puts $line
+  report_tns
+}
