@@ -300,7 +300,9 @@ cancelled while waiting: the fill is then discarded and the entry returns to
 SEND. A fill for an entry in any other state is dropped. A resolved entry
 without a fault is also written into its bank. An entry is freed when it is
 resolved, its last waiting request has been released and no bank write of it
-is pending.
+is pending. A bank write first waits in a one-entry staging register, which
+moves it into its bank's write register when that register is free and no
+cancel is active.
 
 An invalidation cancels every miss entry in its scope at once: WAIT entries
 are marked to discard their next fill, RESOLVED entries return to SEND, and a
@@ -310,7 +312,10 @@ applies it one cycle later, with the page compare made in the cycle before.
 That is safe because a bank takes fills ahead of
 scan steps and accepts no step in the two edges after a scan step, so every
 fill that it accepts before the cancel has withdrawn the bank writes still
-comes before the scan step of its set. The park stage
+comes before the scan step of its set. A cancel drops a staged write and
+withdraws one from a bank's write register that the bank has not taken. The
+withdraw is what keeps out a write that entered the register in the cycle in
+which the bank took the scan step of its set. The park stage
 parks nothing in the cycle in which the cancel applies, because the cancel
 borrowed its page comparators in the cycle before. A release chosen in that cycle leaves with the
 translation it had, which is safe because it carries the epoch tag of its

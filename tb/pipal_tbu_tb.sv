@@ -3181,12 +3181,16 @@ module pipal_tbu_tb;
 
   // Race the fill of a walk against a page invalidation of its own page. The
   // offset is the edge of the fill flit less that of the invalidation flit.
-  task automatic fill_race(logic [35:0] vpn, int offset, int salt, ref int raced [int]);
+  // A fill sent behind another in its flit reaches the miss queue one cycle
+  // later, which no offset of a flit of its own can give, so that flit leads
+  // with a fill for an index beyond MISS_DEPTH, which the unit drops.
+  task automatic fill_race(logic [35:0] vpn, int offset, bit behind, int salt, ref int raced [int]);
     page_key_t key;
     xlat_t fresh;
     int first;
     int probe;
     int entry;
+    int saved_pack;
     key = key_of(1, vpn);
 
     // Park one miss on the page and let its walk come due
@@ -3199,6 +3203,11 @@ module pipal_tbu_tb;
     // Change the page, then send its old fill and the invalidation together
     fresh = fresh_xlat(key, salt);
     pt_remap(key, fresh);
+    saved_pack = pack_percent;
+    if (behind) begin
+      smmu_tx_queue[0].push_back(message_fill(63, fresh));
+      pack_percent = 100;
+    end
     if (offset < 0) begin
       release_page(key);
       wait_cycles(-offset);
@@ -3211,6 +3220,7 @@ module pipal_tbu_tb;
 
     // Hold any walk after the cancel until the probe has been looked up
     wait_cycles(2);
+    pack_percent = saved_pack;
     hold_page(key);
     wait_cycles(40);
     probe = send(0, page_addr(vpn, 64), 6'd11, 4'd1);
@@ -3224,20 +3234,34 @@ module pipal_tbu_tb;
 
     // A request accepted after the invalidation ended must see the walk made after the cancel
     if (txns[probe].issued >= 0 && (txns[probe].fault || txns[probe].out_addr[39:12] != fresh.ppn)) begin
-      fail($sformatf("fill race: page %09h (entry %0d, fill %0d cycles after the invalidation) leaves as %010h fault %0d after the invalidation, expected page %07h",
-                     vpn, entry, offset, txns[probe].out_addr, txns[probe].fault, fresh.ppn));
+      fail($sformatf("fill race: page %09h (entry %0d, fill %0d cycles after the invalidation%s) leaves as %010h fault %0d after the invalidation, expected page %07h",
+                     vpn, entry, offset, behind ? ", second in its flit" : "", txns[probe].out_addr, txns[probe].fault, fresh.ppn));
     end
 
     // Let the entry free before the next page takes one
     wait_cycles(20);
   endtask
 
+  // Count the entry and bank pairs that one kind of race reached
+  function automatic void check_race_pairs(string window, int raced [int]);
+    int pairs;
+    pairs = 0;
+    foreach (raced[entry]) begin
+      pairs += $countones(raced[entry]);
+    end
+    $display("[%0d] inval: %s race on %0d miss entries, %0d entry and bank pairs", now, window, raced.num(), pairs);
+    if (pairs != 4 * miss_depth) begin
+      fail($sformatf("fill race: the %s race reached %0d of the %0d entry and bank pairs", window, pairs, 4 * miss_depth));
+    end
+  endfunction
+
   // Fills racing an invalidation of their page, with the page on every miss entry and bank
   task automatic test_fill_race();
     int offsets [4] = '{-2, -1, 2, 3};
     int saved_rtt;
     int raced [int];
-    int pairs;
+    int staged [int];
+    int others [int];
     int race;
     int tag;
     page_key_t filler_keys [$];
@@ -3250,11 +3274,17 @@ module pipal_tbu_tb;
     for (int round = 0; round < miss_depth; round++) begin
       logic [35:0] filler;
       for (int bank = 0; bank < 4; bank++) begin
-        fill_race(36'h0_000a_0000 + 36'(256 * race + bank), 1, 100 + race, raced);
+        // Move the bank write into the bank register as the bank takes the
+        // scan step, so that only the cancel's withdraw keeps it out
+        fill_race(36'h0_000a_0000 + 36'(256 * race + bank), -1, 1'b1, 100 + race, raced);
+        race++;
+
+        // Meet the cancel with the write still in the staging register
+        fill_race(36'h0_000a_0000 + 36'(256 * race + bank), 1, 1'b0, 100 + race, staged);
         race++;
         if (round == 0) begin
           foreach (offsets[i]) begin
-            fill_race(36'h0_000a_0000 + 36'(256 * race + bank), offsets[i], 100 + race, raced);
+            fill_race(36'h0_000a_0000 + 36'(256 * race + bank), offsets[i], 1'b0, 100 + race, others);
             race++;
           end
         end
@@ -3268,12 +3298,10 @@ module pipal_tbu_tb;
       end
     end
 
-    // Report the entries and banks reached
-    pairs = 0;
-    foreach (raced[entry]) begin
-      pairs += $countones(raced[entry]);
-    end
-    $display("[%0d] inval: %0d fill races on %0d miss entries, %0d entry and bank pairs", now, race, raced.num(), pairs);
+    // Check that both windows were raced on every entry and bank
+    $display("[%0d] inval: %0d fill races", now, race);
+    check_race_pairs("bank register", raced);
+    check_race_pairs("staging register", staged);
     foreach (filler_keys[i]) begin
       release_page(filler_keys[i]);
     end
