@@ -121,3 +121,11 @@ take back 177 ps of it. Hold after the tree was -100.6 ps at SS and
 -52.9 ps in run 05, and repair needed 9,261 hold buffers against 7,758. The
 hold paths have not been read yet, so the part that the leaf split plays in
 this is not known.
+
+Global routing of run 07c with the adjustments of run 06 ran alongside the
+other work of the session, with more threads busy than the machine has
+cores. It was still in its extra congestion iterations after twenty of the
+fifty (about 105 minutes, against 12 minutes for the whole run 06 global
+route) and was stopped at the end of the session. Its overflow during the
+iterations is not printed, so whether the run 07c placement routes without
+overflow is not known yet.

@@ -25,7 +25,10 @@ Commit 7669d81 rebuilt the decisions on the worst placed paths so that they
 start from registers (the release choice of the miss queue, the egress head
 query into the trackers, ingress admission through the crossbar) and gave
 each unit a reset register of its own, and commit 4e9f015 registers the
-register-port read. All twelve bench runs pass with the figures unchanged.
+register-port read. All twelve bench runs pass with the figures unchanged,
+coverage reaches 100% of lines and 99.8% of branches, and the mutant check
+passes with two survivors that are equivalent by reasoning (listed in
+`signoff/pending`, with no proof run).
 Placed at SS, WNS went from -416 ps (run 05b) to -207 ps and TNS from
 -181 ns to -9.0 ns, with 119 failing endpoints left (run 07d,
 `runs/r07_registered_decisions.rst`). The worst of them cross twice between
@@ -81,7 +84,7 @@ The project needs these tools, installed as on the `chip` machine:
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the sign-off command's lock, design, bench and mutant checks on the RTL, the reference model's tests, the flow through global placement with its floorplan check, and the early sign-off of the placed database |
+| `make test` | What CI runs, in two halves side by side: the sign-off command's lock, design, bench and mutant checks on the RTL with the reference model's tests, and the flow through global placement with its floorplan check and the early sign-off of the placed database |
 | `make synth` | Synthesis with OpenROAD-flow-scripts into `build/pipal_tbu/synth` |
 | `make place` | Floorplan, macros, taps, power grid, pins, scan flop swap and placement, one database a stage |
 | `make check-floorplan` | The placed design against the floorplan and scan targets |
