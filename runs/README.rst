@@ -19,7 +19,7 @@ Run    Stage        Cells      WNS (ps)    TNS (ns)  Hold (ps)    Overflow  DRC 
 05c    detail route 118,431    -526        -652      -3.6         31        43,330     31,930      r05_first_layout.rst
 06a    global route 118,431    -552        -634      -5.8         0         not run    not read    r06_routes_and_tree.rst
 06b    GR repair    118,431    -552        -615      +9.7         0         not run    32,096      r06_routes_and_tree.rst
-06c    detail route 118,431    not read    not read  not read     0         7,599      not read    r06_routes_and_tree.rst
+06c    detail route 118,431    not read    not read  not read     0         414        not read    r06_routes_and_tree.rst
 07a    placement    130,458    -722        -38       +27.4        not run   not run    not read    r07_registered_decisions.rst
 07b    placement    134,116    -275        -5.9      +27.4        not run   not run    32,117      r07_registered_decisions.rst
 07c    repair       134,116    -234        -2.4      +11.3        not run   not run    34,225      r07_registered_decisions.rst
@@ -32,6 +32,6 @@ figure is the router's violation count at that point. Run 05a had no hold
 repair. Run 05c ran one pass of detailed routing, and its timing figures are
 from global routing (SS setup, FF hold) and its DRC figure is the router's
 count after that pass. Run 06 used the run 05 placement, tree and hold repair,
-and run 06c was stopped after three passes of detailed routing, with its DRC
-figure the router's count after the third. Run 07c is the tree, the chains
+and run 06c was stopped after four passes of detailed routing, with its DRC
+figure the router's count after the fourth. Run 07c is the tree, the chains
 and repair of run 07b, timed with placement parasitics.

@@ -77,13 +77,18 @@ Iteration   Violations  Time       Memory
 0           48,935      33.5 min   21.8 GB
 1           9,242       33.4 min   23.2 GB
 2           7,599       24.7 min   23.2 GB
+3           414         8.6 min    23.2 GB
 ==========  ==========  =========  =======
 
 The third pass gained only 18%, with the violations spread over M2 to M4
 (2,007 end-of-line keep-outs on M2, 1,025 spacing violations on M3, 822
-shorts). The run was stopped there, since its netlist was already replaced
-by the RTL of run 07 and the passes that remain would not have ended within
-the session. No GDS was streamed from it, and sign-off did not run on it.
+shorts). The fourth pass then took them to 414 (128 end-of-line keep-outs,
+87 spacing, 82 shorts), and the run was stopped 39 s into the fifth, since
+its netlist was already replaced by the RTL of run 07. An earlier version of
+this record read the log only to the third pass. The figures show that the
+router converges on this placement: about 2 hours to the fourth pass at 8
+threads, pin access (14.8 min) included. No GDS was streamed from it, and
+sign-off did not run on it.
 
 Structure
 ---------

@@ -42,8 +42,8 @@ routing (`runs/r05_first_layout.rst`). Its sign-off found 240 shorts in LVS,
 9,745 pins over the 120 ps transition and 44 register clock pins over the
 60 ps clock slew at TT. Run 06 took that netlist through the new repair
 with the global routes (slew misses from 3,972 to 68, hold +18.6 ps at SS
-and +9.7 ps at FF) and three passes of detailed routing (48,935, 9,242 and
-7,599 violations), and a trial of the new clock leaf split took the clock
+and +9.7 ps at FF) and four passes of detailed routing (48,935, 9,242, 7,599
+and 414 violations), and a trial of the new clock leaf split took the clock
 pins over 60 ps at TT from 82 to 1 in the placement estimate
 (`runs/r06_routes_and_tree.rst`). No layout of the current RTL has been
 routed yet. Open items stand in `signoff/pending`, the project's own checks
