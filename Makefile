@@ -8,8 +8,10 @@ BUILD ?= build
 DESIGN := pipal_tbu
 RUN := $(abspath $(BUILD))/$(DESIGN)
 
-# Runs repeat exactly only at a fixed thread count
+# Runs repeat exactly only at a fixed thread count. Detailed routing, the
+# longest stage, takes more.
 NUM_CORES := 8
+ROUTE_CORES := 12
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -65,7 +67,7 @@ STAGE_ENV := RUN_DIR=$(RUN) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_TIMING_DRIVEN=$(P
 	DRT_END_ITER=$(DRT_END_ITER) GR_SETUP_REPAIR=$(GR_SETUP_REPAIR)
 define stage
 	mkdir -p $(RUN)/logs $(RUN)/reports
-	$(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(1).tcl 2>&1 | tee $(RUN)/logs/$(1).log
+	$(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(or $(2),$(NUM_CORES)) flow/$(1).tcl 2>&1 | tee $(RUN)/logs/$(1).log
 endef
 
 $(RUN)/2_1_floorplan.odb: $(RUN)/synth/1_synth.v flow/floorplan.tcl flow/setup.tcl
@@ -113,7 +115,7 @@ $(RUN)/5_2_gr_repair.odb: $(RUN)/5_1_global_route.odb flow/gr_repair.tcl flow/se
 	$(call stage,gr_repair)
 
 $(RUN)/5_3_route.odb: $(RUN)/5_2_gr_repair.odb flow/detail_route.tcl flow/setup.tcl
-	$(call stage,detail_route)
+	$(call stage,detail_route,$(ROUTE_CORES))
 
 $(RUN)/final/final.odb: $(RUN)/5_3_route.odb flow/final.tcl flow/setup.tcl $(SDC)
 	$(call stage,final)

@@ -61,12 +61,16 @@ proc read_constraints {} {
 # Derate the lower layers most, so that the global router moves long routes
 # up. With M2 at 0.15 and no derating above, M5 to M7 carried 7%, 11% and 0.2%
 # of their capacity, and the first pass of detailed routing left 88,888
-# violations, 10,807 of them shorts on M2. These values cut the M2 demand by
-# a third for 5% more wire.
+# violations, 10,807 of them shorts on M2. Derating M2 to M4 by 0.5, 0.35 and
+# 0.3 then cut the M2 demand by a third for 5% more wire, but on the run 07
+# placement the horizontal layers overflowed by 11,401 after five iterations,
+# all at x 120 to 160 um, where about 4,500 nets cross from the channels in
+# the west to the miss queue and trackers in the east. These values left
+# 2,774 there.
 proc set_layer_adjustments {} {
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4 0.3
+  set_global_routing_layer_adjustment M2 0.35
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4 0.2
   set_global_routing_layer_adjustment M5-M7 0.1
 }
 
