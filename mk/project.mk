@@ -2,10 +2,11 @@
 
 .PHONY: test bench unit-test model
 
-# Run the bench checks of the sign-off command on the RTL
+# Run the bench checks of the sign-off command on the RTL, coverage among
+# them since the RTL freeze
 SIGNOFF_OUT := $(abspath $(BUILD))/signoff
 bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(DESIGN).bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(DESIGN).bench
 
 # Test the reference model
 unit-test:

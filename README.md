@@ -19,7 +19,8 @@ south edge.
 
 The design is **not signed off**. The RTL, the testbench, the Murphi
 models, the constraints and every stage of the flow to a streamed layout
-exist. RTL freeze is not declared, because placed timing still misses.
+exist. The RTL is frozen at commit 4e9f015 (see RTL freeze below), although
+placed timing still misses.
 
 Commit 7669d81 rebuilt the decisions on the worst placed paths so that they
 start from registers (the release choice of the miss queue, the egress head
@@ -68,6 +69,14 @@ among them.
 The layout figures (SLVT share, hold buffers) are of run 05, whose RTL is
 older than the current one.
 
+## RTL freeze
+
+The RTL is frozen at commit 4e9f015, the RTL of run 08. A later change to
+`rtl/` needs a reason from a report, a review finding or a failing test, and
+its commit message names that reason. CI runs the sign-off command's
+coverage check beside the bench and the mutant check. The setup misses of
+run 08 are such reasons.
+
 ## Tools
 
 The project needs these tools, installed as on the `chip` machine:
@@ -84,7 +93,7 @@ The project needs these tools, installed as on the `chip` machine:
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs, in two halves side by side: the sign-off command's lock, design, bench and mutant checks on the RTL with the reference model's tests, and the flow through global placement with its floorplan check and the early sign-off of the placed database |
+| `make test` | What CI runs, in two halves side by side: the sign-off command's lock, design, bench, coverage and mutant checks on the RTL with the reference model's tests, and the flow through global placement with its floorplan check and the early sign-off of the placed database |
 | `make synth` | Synthesis with OpenROAD-flow-scripts into `build/pipal_tbu/synth` |
 | `make place` | Floorplan, macros, taps, power grid, pins, scan flop swap and placement, one database a stage |
 | `make check-floorplan` | The placed design against the floorplan and scan targets |
