@@ -139,7 +139,24 @@ foreach net [$block getNets] {
   if {!$leaf || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
   if {[llength $sinks] < 2} continue
   set input [[$driver findITerm A] getNet]
-  set parts [split_sinks $sinks $leaf_span]
+
+  # Give the SRAM clock pins of a leaf a buffer of their own. At 25 fF each,
+  # an SRAM's two pins on a BUFx8 leaf with nine registers took those
+  # registers to 68 ps at TT on run 08.
+  set sram_sinks {}
+  set register_sinks {}
+  foreach sink $sinks {
+    if {[[[[lindex $sink 2] getInst] getMaster] isBlock]} {
+      lappend sram_sinks $sink
+    } else {
+      lappend register_sinks $sink
+    }
+  }
+  if {[llength $sram_sinks] && [llength $register_sinks]} {
+    set parts [concat [split_sinks $register_sinks $leaf_span] [list $sram_sinks]]
+  } else {
+    set parts [split_sinks $sinks $leaf_span]
+  }
   set index 0
   foreach part $parts {
     set x [expr {round([::tcl::mathop::+ {*}[lmap sink $part { lindex $sink 0 }]] / double([llength $part]))}]
@@ -153,7 +170,9 @@ foreach net [$block getNets] {
       }
     } else {
       set name "[$driver getName]_part$index"
-      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set master [$driver getMaster]
+      if {[lindex $part 0] in $sram_sinks} { set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] }
+      set copy [odb::dbInst_create $block $master $name]
       set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
       $part_net setSigType CLOCK
       [$copy findITerm A] connect $input
@@ -169,7 +188,7 @@ foreach net [$block getNets] {
     incr index
   }
 }
-puts "Moved $moved leaf buffers to their registers and added $split for spread leaves"
+puts "Moved $moved leaf buffers to their registers and added $split for spread leaves and SRAM clock pins"
 
 # Legalize the clock buffers
 detailed_placement
