@@ -60,8 +60,10 @@ HOLD_REPAIR ?= 1
 GRT_ITERATIONS ?= 50
 GRT_ALLOW_CONGESTION ?= 0
 DRT_END_ITER ?= 64
-# Setup repair with the global routes' parasitics, 0 to leave it out
-GR_SETUP_REPAIR ?= 1
+# Setup repair with the global routes' parasitics, 1 to take it. It is left
+# out because it does not end within a session: on run 06 its first pass had
+# not reported after 13 minutes, and run 08 went into it at -445 ps.
+GR_SETUP_REPAIR ?= 0
 STAGE_ENV := RUN_DIR=$(RUN) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
 	HOLD_REPAIR=$(HOLD_REPAIR) GRT_ITERATIONS=$(GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) \
 	DRT_END_ITER=$(DRT_END_ITER) GR_SETUP_REPAIR=$(GR_SETUP_REPAIR)
