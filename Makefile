@@ -60,6 +60,10 @@ HOLD_REPAIR ?= 1
 GRT_ITERATIONS ?= 50
 GRT_ALLOW_CONGESTION ?= 0
 DRT_END_ITER ?= 64
+# Repair with the global routes' parasitics, 0 to route without it. Run 08
+# left it out: its hold repair, from -98.6 ps at FF over 6,278 endpoints, had
+# not ended after 40 minutes.
+GR_REPAIR ?= 1
 # Setup repair with the global routes' parasitics, 1 to take it. It is left
 # out because it does not end within a session: on run 06 its first pass had
 # not reported after 13 minutes, and run 08 went into it at -445 ps.
@@ -114,7 +118,7 @@ $(RUN)/5_1_global_route.odb: $(RUN)/4_3_repair.odb flow/global_route.tcl flow/se
 	$(call stage,global_route)
 
 $(RUN)/5_2_gr_repair.odb: $(RUN)/5_1_global_route.odb flow/gr_repair.tcl flow/setup.tcl $(SDC)
-	$(call stage,gr_repair)
+	$(if $(filter 0,$(GR_REPAIR)),cp $< $@,$(call stage,gr_repair))
 
 $(RUN)/5_3_route.odb: $(RUN)/5_2_gr_repair.odb flow/detail_route.tcl flow/setup.tcl
 	$(call stage,detail_route,$(ROUTE_CORES))
@@ -170,13 +174,18 @@ early: $(RUN)/3_2_legal.odb
 image: $(RUN)/3_2_legal.odb
 	$(OPENROAD) -python -exit -no_init scripts/layout_image.py $< $(RUN)/reports/placed.png
 
-# Whole sign-off from a clean checkout, then the project's own checks. The
-# checks run even when the command fails, so that every miss is listed.
+# Whole sign-off from a clean checkout, then the project's own checks on the
+# parasitics that the command extracted. The checks run even when the command
+# fails, so that every miss is listed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
 signoff: $(RUN)/final/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(abspath $(BUILD)) -j $(NUM_CORES) \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(abspath $(BUILD)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(abspath $(BUILD))/signoff/$(DESIGN) || status=$$?; \
-	$(MAKE) --no-print-directory own-checks BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(BUILD) \
+	  CLOCK_SPEF=$(abspath $(BUILD))/signoff/$(DESIGN)/parasitics/{corner}.spef || status=1; \
 	exit $$status
 
 clean-flow:
