@@ -29,7 +29,7 @@ test-flow: check-floorplan early
 # Shift timing with scan enable free, on the routed layout at SS and FF. The
 # sign-off shift mode holds scan_en at 1, which leaves the shift paths of the
 # flops behind clock gates untimed.
-SHIFT_DATABASE ?= $(RUN)/6_final.odb
+SHIFT_DATABASE ?= $(RUN)/final/final.odb
 .PHONY: shift-enable-free
 shift-enable-free:
 	mkdir -p $(RUN)/reports

@@ -4,27 +4,30 @@ Runs
 Each row is one run of the flow. The record named in the last column gives
 its cause, the tool's lines and what followed.
 
-=====  ===========  =========  ==========  ========  ===========  ========  =========  ==========  =========================
-Run    Stage        Cells      WNS (ps)    TNS (ns)  Hold (ps)    Overflow  DRC        Area um2    Record
-=====  ===========  =========  ==========  ========  ===========  ========  =========  ==========  =========================
-01a    synthesis    174,775    not timed   not timed not timed    n/a       n/a        33,067      r01_first_synthesis.rst
-01b    synthesis    166,400    not timed   not timed not timed    n/a       n/a        32,349      r01_first_synthesis.rst
-01c    synthesis    167,028    not timed   not timed not timed    n/a       n/a        31,072      r01_first_synthesis.rst
-02     placement    174,775    -1,976      -13,067   +28.8        not run   not run    38,443      r02_first_placement.rst
-03     placement    156,054    -1,290      -7,373    +33.3        not run   not run    36,033      r03_placement_depth16.rst
-04a    detail route 156,054    -1,521      -9,614    -203         3,055     138,347    37,011      r04_registered_park.rst
-04b    placement    116,000    -665        -1,063    +29.3        not run   not run    not read    r04_registered_park.rst
-05a    global route 116,000    -764        -1,654    -70.0        0         not run    30,902      r05_first_layout.rst
-05b    placement    118,431    -416        -181      +27.3        not run   not run    not read    r05_first_layout.rst
-05c    detail route 118,431    -526        -652      -3.6         31        43,330     31,930      r05_first_layout.rst
-06a    global route 118,431    -552        -634      -5.8         0         not run    not read    r06_routes_and_tree.rst
-06b    GR repair    118,431    -552        -615      +9.7         0         not run    32,096      r06_routes_and_tree.rst
-06c    detail route 118,431    not read    not read  not read     0         414        not read    r06_routes_and_tree.rst
-07a    placement    130,458    -722        -38       +27.4        not run   not run    not read    r07_registered_decisions.rst
-07b    placement    134,116    -275        -5.9      +27.4        not run   not run    32,117      r07_registered_decisions.rst
-07c    repair       134,116    -234        -2.4      +11.3        not run   not run    34,225      r07_registered_decisions.rst
-07d    placement    133,624    -207        -9.0      +28.4        not run   not run    not read    r07_registered_decisions.rst
-=====  ===========  =========  ==========  ========  ===========  ========  =========  ==========  =========================
+===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
+Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      Area um2  Record
+===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
+01a  synthesis     174,775  not timed  not timed  not timed  n/a       n/a      33,067    r01_first_synthesis.rst
+01b  synthesis     166,400  not timed  not timed  not timed  n/a       n/a      32,349    r01_first_synthesis.rst
+01c  synthesis     167,028  not timed  not timed  not timed  n/a       n/a      31,072    r01_first_synthesis.rst
+02   placement     174,775  -1,976     -13,067    +28.8      not run   not run  38,443    r02_first_placement.rst
+03   placement     156,054  -1,290     -7,373     +33.3      not run   not run  36,033    r03_placement_depth16.rst
+04a  detail route  156,054  -1,521     -9,614     -203       3,055     138,347  37,011    r04_registered_park.rst
+04b  placement     116,000  -665       -1,063     +29.3      not run   not run  not read  r04_registered_park.rst
+05a  global route  116,000  -764       -1,654     -70.0      0         not run  30,902    r05_first_layout.rst
+05b  placement     118,431  -416       -181       +27.3      not run   not run  not read  r05_first_layout.rst
+05c  detail route  118,431  -526       -652       -3.6       31        43,330   31,930    r05_first_layout.rst
+06a  global route  118,431  -552       -634       -5.8       0         not run  not read  r06_routes_and_tree.rst
+06b  GR repair     118,431  -552       -615       +9.7       0         not run  32,096    r06_routes_and_tree.rst
+06c  detail route  118,431  not read   not read   not read   0         414      not read  r06_routes_and_tree.rst
+07a  placement     130,458  -722       -38        +27.4      not run   not run  not read  r07_registered_decisions.rst
+07b  placement     134,116  -275       -5.9       +27.4      not run   not run  32,117    r07_registered_decisions.rst
+07c  repair        134,116  -234       -2.4       +11.3      not run   not run  34,225    r07_registered_decisions.rst
+07d  placement     133,624  -207       -9.0       +28.4      not run   not run  not read  r07_registered_decisions.rst
+08a  repair        133,624  -198       -8.1       +14.8      not run   not run  34,143    r08_first_full_pass.rst
+08b  global route  133,624  -445       -58.3      -97.6      0         not run  34,143    r08_first_full_pass.rst
+08c  detail route  133,624  not read   not read   -110.2     0         0        34,143    r08_first_full_pass.rst
+===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
 include the nine SRAMs. Run 04a stopped in the first pass of detailed routing, and its DRC
@@ -34,4 +37,7 @@ from global routing (SS setup, FF hold) and its DRC figure is the router's
 count after that pass. Run 06 used the run 05 placement, tree and hold repair,
 and run 06c was stopped after four passes of detailed routing, with its DRC
 figure the router's count after the fourth. Run 07c is the tree, the chains
-and repair of run 07b, timed with placement parasitics.
+and repair of run 07b, timed with placement parasitics. Run 08c was routed
+without the repair with the global routes, its hold figure is from the
+sign-off command's report of func at FF, and its DRC figure is the router's
+count; setup at SS had not been reported when the session closed.

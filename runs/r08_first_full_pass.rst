@@ -1,0 +1,212 @@
+Run 08: the frozen RTL to GDS
+=============================
+
+Run 08 is the first layout of the frozen RTL (commit 4e9f015), taken from
+the run 07d placement (flow of commit 80f04a0) through the tree, the chains,
+repair, global and detailed routing, filler and the GDS, and then through the
+whole sign-off run. The tree, the chains and repair ran with the flow of
+commit e6d4f31, and global routing and the stages after it with the flow of
+commit 486d7cd, whose changes to those stages are the layer adjustments and
+the default of ``GR_SETUP_REPAIR``.
+
+Tree and repair
+---------------
+
+::
+
+   After the tree:  SS setup -288.9  SS hold -76.3  FF setup 206.4  FF hold -62.7  slew misses 1289
+   [INFO RSZ-0038] Inserted 553 buffers in 266 nets.
+   After repair_design:  SS setup -288.9  SS hold -76.3  FF setup 206.4  FF hold -62.7  slew misses 1
+   [INFO RSZ-0040] Inserted 12 buffers.
+   After setup repair:  SS setup -197.8  SS hold -76.3  FF setup 226.5  FF hold -62.7  slew misses 17
+   [INFO RSZ-0032] Inserted 8771 hold buffers.
+   After hold repair:  SS setup -197.8  SS hold 26.1  FF setup 215.6  FF hold 15.0  slew misses 17
+   Placed with the tree:  SS setup -197.8  SS hold 25.7  FF setup 215.5  FF hold 14.8  slew misses 17
+   Design area 34143 um^2 63% utilization.
+
+The tree leaves 3,612 endpoints short of hold at FF in the placement
+estimate. Most are data pins of the channels' registers (1,648) and the
+write-data pins of the bank SRAMs (773). The channels' share follows from the
+registered head and the skid buffer of run 07, which move data from register
+to register with no logic between. The count was read from
+``find_timing_paths`` on ``4_2_chains.odb``; the paths themselves were not
+read.
+
+The placement estimate of the tree at TT had nine register clock pins over
+the 60 ps limit, worst 69.9 ps, all on one BUFx8 leaf that drives nine
+miss-queue registers and both 25 fF clock pins of the slot SRAM. Commit
+938b996 gives such SRAM pins a BUFx12 of their own; on the same placement
+the estimate then has no register clock pin over 45 ps (worst 33.9 ps). That
+change came after run 08 and is not in its layout.
+
+Global routing
+--------------
+
+With the adjustments of run 06 (0.5, 0.35 and 0.3 on M2 to M4), the run 07c
+database overflowed by 11,401 after five iterations, all on the horizontal
+layers (M2 3,105, M4 3,488, M6 4,733) and all at x 120 to 160 um, y 40 to
+180 um. About 4,500 nets cross the line x = 140 um there, against 2,664 in
+run 06. Traced to their registers, the crossing nets of the run 08 placement
+are mostly inside the units that the line cuts: the miss queue (975), tracker
+0 (399) and tracker 1 (366), which the placer spread in bands 137 um wide
+along the north edge, then the trackers to the invalidation engine (328) and
+the miss queue to the trackers (212). Fewer than 400 belong to the channels.
+
+Lighter adjustments (0.35, 0.25 and 0.2) left 2,774 after five iterations on
+the same database, and are now the flow's. Run 08 then routed without
+overflow after 33 iterations and 71 minutes:
+
+::
+
+   M2 58.71%  M3 51.32%  M4 51.51%  M5 27.02%  M6 27.65%  M7 8.24%
+   Total overflow 0, wirelength 1,938,121 um, 164,161 nets
+   From the global routes:  SS setup -445.1  SS hold -67.7  FF setup 144.1  FF hold -97.6  slew misses 7886
+
+Denser placements were tried on the run 08 netlist and judged by five
+iterations of global routing without the tree: density 0.55 (the flow's)
+left 392, 0.65 left 561 and 0.75 left 781, so density is not the remedy.
+
+Repair with the global routes
+-----------------------------
+
+With setup left out (``GR_SETUP_REPAIR=0``), ``flow/gr_repair.tcl`` spent
+30 minutes in ``repair_design``:
+
+::
+
+   From the global routes:  SS setup -445.1  SS hold -67.7  FF setup 144.1  FF hold -97.6  slew misses 7886
+   [INFO RSZ-0034] Found 1730 slew violations.
+   [INFO RSZ-0039] Resized 597 instances.
+   [INFO RSZ-0038] Inserted 3142 buffers in 1728 nets.
+   After repair_design:  SS setup -467.8  SS hold -77.2  FF setup 132.3  FF hold -98.6  slew misses 129
+   [INFO RSZ-0046] Found 6278 endpoints with hold violations.
+
+Its hold repair had not ended after 40 minutes, while the whole repair stage
+with placement parasitics, its hold repair of 6,917 endpoints included, took
+14 minutes. The stage was stopped, so its repairs are lost. Run 08 is routed
+from the global routes directly (``make route GR_REPAIR=0``). Its layout therefore keeps the
+slew and hold misses that the global routes show, and the sign-off figures
+below include them.
+
+The global routes read hold 80 to 110 ps worse than placement (FF -97.6
+against +14.8 ps), and setup 250 ps worse (-445.1 against -197.8). The worst
+hold endpoint with the global routes is a scan input of bank 3
+(``stage2_tag[14]``), which suggests that skew between neighbouring leaves
+grows once the clock nets are routed. That was not traced further.
+
+Detailed routing
+----------------
+
+Detailed routing at 12 threads took 2 hours 23 minutes and 26.9 GB at its
+peak, with 9.5 minutes of pin access, and ended with no violation and no
+antenna violation:
+
+==========  ==========  =========
+Iteration   Violations  Time
+==========  ==========  =========
+0           75,496      27.0 min
+1           23,594      28.2 min
+2           22,498      26.8 min
+3           2,891       14.1 min
+4           915         4.3 min
+5 to 12     359 to 24   15.4 min
+13          1           12.3 min
+14 to 16    1 to 0      1.9 min
+==========  ==========  =========
+
+The first pass left half again as many violations as run 06 (48,935), most
+of them end-of-line keep-outs and shorts on M2 (19,623 and 6,521), from the
+lighter M2 derating.
+
+Filler, GDS and sign-off
+------------------------
+
+``flow/final.tcl`` and the GDS took 3 minutes. ``make layout-measures`` on
+``final/final.odb``:
+
+::
+
+   core 53934.3 um2, 9 macros 11516.7 um2, 164056 cells 22439.8 um2, 6378 taps 186.0 um2
+   utilization with macros      63.30%  (cells, taps and macros over the core)
+   SLVT cells                   11.42%  (18739 of 164056, at most 32.0%)  ok
+   hold buffers                  2.85%  (8771 named hold*, 639.4 um2, under 10.0%)  ok
+
+The sign-off command ran on the layout in parts, each with its own
+``--only`` set, ``--out`` folder and ``--record``, so that each part
+recorded its figures as it ended. The bench, coverage, mutant, size and
+design checks had run on the same RTL before, in their own part. Each line
+below is the command's verdict for one check; a part that had not ended
+when the session closed is marked so.
+
+===========  ==========================================================================
+Check        Verdict on run 08
+===========  ==========================================================================
+lock         pass (the part on the RTL)
+design       pass (the part on the RTL)
+size         pass, 133,615 cells (the part on the RTL)
+bench        pass, 16 of 16 (the part on the RTL, and again with goals)
+coverage     pass, lines 100% (1,796 of 1,796), branches 99.8% (515 of 516)
+mutants      pass, 28 of 30 caught (93.3%), 20 of 20 in control logic
+goals        pass
+equiv        pass, 6 of 6
+structure    pass, 7 of 7
+crossings    pass, 6 of 6
+placement    pass, 4 of 4
+grid         pass, 7 of 7
+macros       pass, 11 of 11
+lvs          pass, 7 of 7 items (the eighth was the old pending row, now removed)
+antenna      not applicable, the kit has no antenna rules
+frozen       not applicable, nothing is frozen
+rebuilt      not applicable, no view is listed
+levels       not applicable, no hardened block
+faults       not applicable, no project fault is listed
+routing      not ended when the session closed
+drc          not ended when the session closed
+slack        not ended; its reports of func at TT and FF are read below
+electrical   not ended; its reports of func at TT and FF are read below
+corners      not ended when the session closed
+parasitics   not ended when the session closed
+sdc          not ended when the session closed
+constrained  not ended when the session closed
+exceptions   not ended when the session closed
+clocks       not ended when the session closed
+gatesim      not ended when the session closed
+rtl          not ended when the session closed
+power        not ended when the session closed
+ir           not ended when the session closed
+record       each part that ended recorded its figures in ``runs/signoff.csv``
+===========  ==========================================================================
+
+The timing part had written its reports for func at TT and FF when the
+session closed (``timing/timing/func/CORNER/sta.tsv``), and SS and the shift
+mode were still running. Read from those reports:
+
+==========  ======================  ======================  ==================
+Corner      Setup (ps, endpoints)   Hold (ps, endpoints)    Slew over 120 ps
+==========  ======================  ======================  ==================
+TT          -115.6 (39)             -104.5 (2,252)          3,202 pins, worst 845
+FF          +93.5                   -110.2 (5,234)          1,814 pins, worst 819
+==========  ======================  ======================  ==================
+
+These are the misses that the left-out repair with the global routes would
+have worked on. The worst slew pin (``_157187_/A1``) is among the worst of the
+global-route report as well. The paths behind these figures were not read.
+
+The project's own checks on the same layout: ``make scan-shift`` passed
+(16 chains, 22,181 flops, 361 s in Icarus) and ``make xprop`` passed on the
+synthesized and the final netlist. ``make clock-report`` with the
+command's extracted parasitics fails: at SS, 30 pins of the clk tree are
+over the 120 ps transition limit, all inputs of tree buffers, worst the
+root buffer ``clkbuf_0_clk`` at 369 ps, then the trunks of the egress park
+clocks and the miss-queue stage clock (225 to 252 ps). Insertion delay at
+SS runs from 575 to 828 ps, a skew of 253 ps, and cfg_clk has 4.2 ps.
+
+What follows
+------------
+
+The hold and slew misses of run 08 come from the repair that was left out.
+A repair of the routed database as a scripted stage, or a faster hold repair
+with the global routes, comes next, with the SRAM clock-pin buffers of
+commit 938b996 in the tree. The crossing at x 120 to 160 um also spreads the
+trackers and the miss queue into long bands, which lengthens their own
+paths; keeping those units compact in placement is not tried yet.

@@ -8,66 +8,58 @@ to the SMMU on the I/O die, and remaps each 6-bit AXI ID to a 7-bit ID while
 its transactions are in flight. It is one flat block, `pipal_tbu`, on ASAP7
 at 900 MHz, with nine SRAMs and a register port on its own 100 MHz clock.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the cell density of run 07c after the clock tree, the chains
-and repair (`runs/r07_registered_decisions.rst`, commit 7669d81), drawn by
-`scripts/layout_image.py` from `4_3_repair.odb`, with the SRAMs along the
+The picture is the cell density of run 08 after detailed routing
+(`runs/r08_first_full_pass.rst`, RTL of commit 4e9f015), drawn by
+`scripts/layout_image.py` from `5_3_route.odb`, with the SRAMs along the
 south edge.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the Murphi
-models, the constraints and every stage of the flow to a streamed layout
-exist. The RTL is frozen at commit 4e9f015 (see RTL freeze below), although
-placed timing still misses.
+models, the constraints and every stage of the flow to the GDS exist, and
+the RTL is frozen at commit 4e9f015 (see RTL freeze below), although timing
+still misses.
 
-Commit 7669d81 rebuilt the decisions on the worst placed paths so that they
-start from registers (the release choice of the miss queue, the egress head
-query into the trackers, ingress admission through the crossbar) and gave
-each unit a reset register of its own, and commit 4e9f015 registers the
-register-port read. All twelve bench runs pass with the figures unchanged,
-coverage reaches 100% of lines and 99.8% of branches, and the mutant check
-passes with two survivors that are equivalent by reasoning (listed in
-`signoff/pending`, with no proof run).
-Placed at SS, WNS went from -416 ps (run 05b) to -207 ps and TNS from
--181 ns to -9.0 ns, with 119 failing endpoints left (run 07d,
-`runs/r07_registered_decisions.rst`). The worst of them cross twice between
-the egress and the miss queue through the one-cycle park handshake, or run
-through the miss queue's park stage. After the tree and three setup passes,
-run 07c (commit 7669d81) stood at -234 ps with placement parasitics.
+Run 08 took the frozen RTL from its placement through the tree, the chains,
+repair, global and detailed routing, filler and the GDS. Global routing
+ended without overflow after lighter derating of M2 to M4, and detailed
+routing without a violation after 16 passes. The repair with the global
+routes did not end within the session and was left out (`GR_REPAIR=0`), so
+the layout keeps the slew and hold misses that the global routes showed:
+setup -445 ps at SS, hold -97.6 ps at FF and 7,886 pins over the transition
+limit. The sign-off command then ran on the layout in parts, each with its
+own `--only` set. Its figures are in the table below and in
+`signoff/pending`, and `runs/signoff.csv` holds those that it recorded.
 
-The last layout is run 05 (RTL of e204ef2), with one pass of detailed
-routing (`runs/r05_first_layout.rst`). Its sign-off found 240 shorts in LVS,
-13 failing DRC rules, setup at SS short by 552 ps, hold at FF by 8.6 ps,
-9,745 pins over the 120 ps transition and 44 register clock pins over the
-60 ps clock slew at TT. Run 06 took that netlist through the new repair
-with the global routes (slew misses from 3,972 to 68, hold +18.6 ps at SS
-and +9.7 ps at FF) and four passes of detailed routing (48,935, 9,242, 7,599
-and 414 violations), and a trial of the new clock leaf split took the clock
-pins over 60 ps at TT from 82 to 1 in the placement estimate
-(`runs/r06_routes_and_tree.rst`). No layout of the current RTL has been
-routed yet. Open items stand in `signoff/pending`, the project's own checks
-among them.
+Of the checks that ended on run 08, these pass: lock, design, size, bench,
+coverage, mutants, goals, equiv, structure, crossings, placement, grid,
+macros and lvs. Routing, drc, the timing checks, clocks, gatesim, rtl, power
+and ir had not ended when the session closed. The timing part's reports for
+func at TT and FF read setup -115.6 ps at TT, hold -104.5 ps at TT and
+-110.2 ps at FF, and 3,202 pins over the transition limit at TT. The
+project's scan shift and four-state checks pass on the final netlist, and the
+clock report fails on 30 clk tree pins over 120 ps at SS.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.207 ns (119 endpoints, TNS -9.0 ns) | run 07d, commit 4e9f015 (`runs/r07_registered_decisions.rst`) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | -0.552 ns (5,800 endpoints), no setup repair | sign-off `slack` on the extracted run 05 layout, commit e204ef2 |
-| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | -8.6 ps at FF (11 endpoints) | sign-off `slack` on the extracted run 05 layout, commit e204ef2 |
-| Data-net transition | 120 ps (A0), 90 ps (B0) | 9,745 pins over at SS, worst 758 ps | sign-off `electrical` on the extracted run 05 layout, commit e204ef2 |
-| Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 103 ps at 44 of 21,433 pins | sign-off `clocks` on the extracted run 05 layout, commit e204ef2 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | -0.445 ns with the global routes; -115.6 ps at TT (39 endpoints) from sign-off's reports, SS not ended | run 08 global route, and sign-off `slack` reports of run 08 (func, TT) |
+| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | -110.2 ps at FF (5,234 endpoints), repair with the global routes left out | sign-off `slack` reports of run 08 (func, FF), commit 4e9f015 |
+| Data-net transition | 120 ps (A0), 90 ps (B0) | 3,202 pins over at TT, worst 845 ps; SS not ended | sign-off `electrical` reports of run 08 (func, TT) |
+| Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | not ended on run 08; the own clock report finds 30 clk tree pins over 120 ps at SS, worst 369 ps at the root buffer | `make clock-report` on run 08 with sign-off's parasitics |
 | Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit 4e9f015 |
 | Uncontended hit latency | <= 7 cycles | 7 cycles | bench `+test=latency`, commit 4e9f015 |
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.31 cycles | bench `+test=misses`, commit 4e9f015 |
 | Line and branch coverage | >= 90% | lines 100% (1,796 of 1,796), branches 99.8% (515 of 516) | sign-off `coverage`, commit 4e9f015 |
-| Size (sign-off `size` check) | at most 144,000 cells | 134,116 cells | synthesis of commit 7669d81 (run 07b) |
-| SLVT share of cells | <= 32% | 14.42% (20,788 of 144,196 cells) | `make layout-measures` on the run 05 final database |
-| Hold buffers in B0 | < 10% of cell area | B0 not built (A0: 7,758 hold buffers, 2.80% of cell area) | `make layout-measures` on the run 05 final database |
-| Static IR drop per rail | <= 2% | not run yet | |
+| Size (sign-off `size` check) | at most 144,000 cells | 133,615 cells | sign-off `size`, commit 4e9f015 |
+| SLVT share of cells | <= 32% | 11.42% (18,739 of 164,056 cells) | `make layout-measures` on the run 08 final database |
+| Hold buffers in B0 | < 10% of cell area | B0 not built (A0: 8,771 hold buffers, 2.85% of cell area) | `make layout-measures` on the run 08 final database |
+| Static IR drop per rail | <= 2% | not ended on run 08 | |
 
-The layout figures (SLVT share, hold buffers) are of run 05, whose RTL is
-older than the current one.
+The layout figures are of run 08, the frozen RTL, routed without the repair
+with the global routes.
 
 ## RTL freeze
 
