@@ -170,7 +170,7 @@ sdc          not ended when the session closed
 constrained  not ended when the session closed
 exceptions   not ended when the session closed
 clocks       not ended when the session closed
-gatesim      not ended when the session closed
+gatesim      pass, 24 of 24
 rtl          not ended when the session closed
 power        not ended when the session closed
 ir           not ended when the session closed
@@ -195,10 +195,11 @@ global-route report as well. The paths behind these figures were not read.
 The project's own checks on the same layout: ``make scan-shift`` passed
 (16 chains, 22,181 flops, 361 s in Icarus) and ``make xprop`` passed on the
 synthesized and the final netlist. ``make clock-report`` with the
-command's extracted parasitics fails: at SS, 30 pins of the clk tree are
-over the 120 ps transition limit, all inputs of tree buffers, worst the
-root buffer ``clkbuf_0_clk`` at 369 ps, then the trunks of the egress park
-clocks and the miss-queue stage clock (225 to 252 ps). Insertion delay at
+command's extracted parasitics fails in both modes at every corner: 30, 22
+and 20 pins of the clk tree are over the 120 ps transition limit at SS, TT
+and FF, all inputs of tree buffers, worst the root buffer ``clkbuf_0_clk``
+(369, 338 and 323 ps), then at SS the trunks of the egress park clocks and
+the miss-queue stage clock (225 to 252 ps). Insertion delay at
 SS runs from 575 to 828 ps, a skew of 253 ps, and cfg_clk has 4.2 ps.
 
 What follows

@@ -35,12 +35,13 @@ own `--only` set. Its figures are in the table below and in
 
 Of the checks that ended on run 08, these pass: lock, design, size, bench,
 coverage, mutants, goals, equiv, structure, crossings, placement, grid,
-macros and lvs. Routing, drc, the timing checks, clocks, gatesim, rtl, power
+macros, lvs and gatesim. Routing, drc, the timing checks, clocks, rtl, power
 and ir had not ended when the session closed. The timing part's reports for
 func at TT and FF read setup -115.6 ps at TT, hold -104.5 ps at TT and
 -110.2 ps at FF, and 3,202 pins over the transition limit at TT. The
 project's scan shift and four-state checks pass on the final netlist, and the
-clock report fails on 30 clk tree pins over 120 ps at SS.
+clock report fails on 30 clk tree pins over 120 ps at SS (20 at FF), all
+inputs of tree buffers, worst the root buffer.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
