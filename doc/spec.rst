@@ -557,6 +557,43 @@ responses on ``rsp0_*`` and ``rsp1_*`` must be reset with it. A reset of
 the core side completes there, and the front end waits for the acknowledge to
 fall before it starts the next one.
 
+Clock trees
+-----------
+
+Both clocks enter on the west edge, between the register port's pins and the
+resets (``flow/pins.tcl``), and ``flow/cts.tcl`` builds both trees in these
+steps:
+
+1. The nine SRAMs' ten clock pins are taken off ``clk``, so that the tree
+   builder does not give them a macro tree of their own, clocked well ahead
+   of the registers that they talk to.
+2. The tree builder clusters the register clock pins and clock gates and
+   buffers the branches with BUFx4, BUFx8 and BUFx12 cells, with clock wires
+   estimated on M5. It builds the branch behind each ``ICGx1`` clock gate
+   from the gate's output, and puts the root buffer at the centre of the
+   sinks.
+3. The root is driven from the pin on the west edge: a BUFx12 beside the pin,
+   then BUFx12 repeaters at most 40 um apart up to the root buffer, so that
+   no trunk wire is longer than 40 um. Delay buffers that the tree builder
+   hung from the pin itself move behind the trunk, so that every branch
+   keeps the same trunk delay.
+4. Each SRAM clock pin joins the leaf of the nearest register that no clock
+   gate drives, so that the SRAM is clocked with the bank logic beside it.
+5. Each leaf buffer moves to the centre of its loads. A leaf whose registers
+   span more than 30 um (half perimeter) is split among copies of its
+   buffer, and the SRAM clock pins of a leaf get a BUFx12 of their own.
+
+The port registers take no branch of their own. The port budgets of
+``doc/interface.rst`` count from the mean clock arrival at the port
+registers, and the sign-off ``clocks`` check holds each port register within
+30 ps or 5% of the period of that mean. Clock nets are routed on M4 to M7.
+
+The limits are those of ``constraints/common.sdc``: 120 ps of transition at
+every pin, clock tree included, at every corner. The sign-off ``clocks`` check
+adds 60 ps at the register clock pins at TT. ``make clock-report`` reads the
+slew at every pin of both trees in both modes at each corner, with the
+sign-off parasitics, and fails where one is over.
+
 Test
 ----
 

@@ -33,6 +33,99 @@ clock_tree_synthesis \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# Drive each tree from its pin on the west edge. The tree builder puts the
+# root buffer at the centre of the sinks, and on run 08 the wire from the clk
+# pin to it, 150 um long and driven only by the port's BUFx4, reached the
+# root buffer at 369 ps at SS against the 120 ps limit. A BUFx12 beside the
+# pin and repeaters at most 40 um apart now carry the clock to the root. The
+# pin's other loads, delay buffers that the tree builder chained from the pin
+# to branches that would otherwise be clocked early, move behind the trunk
+# too, so that every branch keeps the delay of the same trunk. Each such
+# chain is laid out again between the trunk's end and the sink that it feeds.
+set trunk_step [expr {40 * $dbu}]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins $iterm }
+  }
+  return $pins
+}
+# Place an instance with its centre on a point
+proc centre_on {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+foreach clock {clk cfg_clk} {
+  set bterm [$block findBTerm $clock]
+  set net [$bterm getNet]
+  set pin_box [$bterm getBBox]
+  set pin_x [$pin_box xMax]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # The root buffers, and the delay chains that start at the pin
+  set roots {}
+  set chains {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      set chain [list $inst]
+      while 1 {
+        set loads [input_pins [[[lindex $chain end] findITerm Y] getNet]]
+        if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} break
+        lappend chain [[lindex $loads 0] getInst]
+      }
+      if {![llength $loads]} { error "delay chain from [$inst getName] ends without a load" }
+      lassign [centre_of [[lindex $loads 0] getInst]] sink_x sink_y
+      lappend chains [list $chain $sink_x $sink_y]
+    } else {
+      lappend roots $inst
+    }
+  }
+  set root_x [expr {round([::tcl::mathop::+ {*}[lmap inst $roots { lindex [centre_of $inst] 0 }]] / double([llength $roots]))}]
+  set root_y [expr {round([::tcl::mathop::+ {*}[lmap inst $roots { lindex [centre_of $inst] 1 }]] / double([llength $roots]))}]
+
+  # The trunk: a buffer beside the pin, then repeaters towards the root
+  set length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+  set count [expr {max(1, int(ceil($length / double($trunk_step))))}]
+  set start_x [expr {$pin_x + 2 * $dbu}]
+  set loads [input_pins $net]
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $trunk_master "${clock}_trunk_$index"]
+    set output [odb::dbNet_create $block "${clock}_trunk_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set fraction [expr {$index / double($count)}]
+    centre_on $buffer [expr {$start_x + $fraction * ($root_x - $start_x)}] [expr {$pin_y + $fraction * ($root_y - $pin_y)}]
+    set input $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  lassign [centre_of $buffer] trunk_x trunk_y
+  foreach entry $chains {
+    lassign $entry chain sink_x sink_y
+    set steps [expr {[llength $chain] + 1}]
+    set index 0
+    foreach inst $chain {
+      incr index
+      set fraction [expr {$index / double($steps)}]
+      centre_on $inst [expr {$trunk_x + $fraction * ($sink_x - $trunk_x)}] [expr {$trunk_y + $fraction * ($sink_y - $trunk_y)}]
+    }
+  }
+  puts [format "%s: trunk of %d BUFx12 over %.1f um to %d root buffers, %d delay chains laid out behind it" \
+    $clock $count [expr {$length / double($dbu)}] [llength $roots] [llength $chains]]
+}
+
 # A clock net that reaches its port through buffers alone, with no clock
 # gate on the way
 proc ungated {net} {
@@ -101,13 +194,6 @@ proc split_sinks {sinks span} {
   return [concat [split_sinks [lrange $sorted 0 $half-1] $span] [split_sinks [lrange $sorted $half end] $span]]
 }
 
-# Place an instance with its centre on a point
-proc centre_on {inst x y} {
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-  $inst setPlacementStatus PLACED
-}
 
 # Bring each leaf buffer to its registers. The tree builder places the leaf
 # buffers of a small gated tree on a grid over the tree's whole area, so on
