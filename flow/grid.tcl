@@ -26,8 +26,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Widen the cut pitch above M6, where pdngen's default via arrays break the
-# deck's cut spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# deck's cut spacing. The stack from M5 up to M8 leaves an M6 pad as tall as
+# its via array, and the deck allows M6 no more than 0.64 um across its
+# direction (M6.W.2): with eleven rows under the 1.2 um M8 strap the pad was
+# 1.194 um, and the run 08 GDS had 428 such markers in the deck's 114
+# windows. Five rows make the pad 0.51 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins on M4, joined to the M5 straps that cross them
