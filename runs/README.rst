@@ -26,7 +26,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 07d  placement     133,624  -207       -9.0       +28.4      not run   not run  not read  r07_registered_decisions.rst
 08a  repair        133,624  -198       -8.1       +14.8      not run   not run  34,143    r08_first_full_pass.rst
 08b  global route  133,624  -445       -58.3      -97.6      0         not run  34,143    r08_first_full_pass.rst
-08c  detail route  133,624  not read   not read   -110.2     0         0        34,143    r08_first_full_pass.rst
+08c  detail route  133,624  -478       -87.3      -110.2     0         0        34,143    r08_first_full_pass.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -38,6 +38,6 @@ count after that pass. Run 06 used the run 05 placement, tree and hold repair,
 and run 06c was stopped after four passes of detailed routing, with its DRC
 figure the router's count after the fourth. Run 07c is the tree, the chains
 and repair of run 07b, timed with placement parasitics. Run 08c was routed
-without the repair with the global routes, its hold figure is from the
-sign-off command's report of func at FF, and its DRC figure is the router's
-count; setup at SS had not been reported when the session closed.
+without the repair with the global routes, its timing figures are the
+sign-off command's (setup at SS, hold at FF), and its DRC figure is the
+router's count.

@@ -134,9 +134,10 @@ Filler, GDS and sign-off
 The sign-off command ran on the layout in parts, each with its own
 ``--only`` set, ``--out`` folder and ``--record``, so that each part
 recorded its figures as it ended. The bench, coverage, mutant, size and
-design checks had run on the same RTL before, in their own part. Each line
-below is the command's verdict for one check; a part that had not ended
-when the session closed is marked so.
+design checks had run on the same RTL before, in their own part. The parts
+that had not ended when the first session closed (routing, drc, the timing
+group, clocks, rtl, power and ir) ran again from the start in the next one.
+Each line below is the command's verdict for one check.
 
 ===========  ==========================================================================
 Check        Verdict on run 08
@@ -154,43 +155,82 @@ crossings    pass, 6 of 6
 placement    pass, 4 of 4
 grid         pass, 7 of 7
 macros       pass, 11 of 11
+routing      pass, 6 of 6 items, 1,608,700 um of wire (the seventh was its pending row)
 lvs          pass, 7 of 7 items (the eighth was the old pending row, now removed)
+drc          fail, 3 of 4 items: M6.W.2, 428 markers in the 114 windows that the deck ran on
+power        pass, 4 of 4, 76.0 mW
+ir           pass, 2 of 2 items, 1.04% at most (the third was its pending row)
+corners      pass, 11 of 11
+parasitics   pass, 3 of 3
+slack        fail, 37 of 45 items: setup at SS and TT, hold at every corner in both modes
+electrical   fail, 1 of 13 items: slew and capacitance at every corner in both modes
+sdc          pass, 23 of 23
+constrained  pass, 19 of 19 (the resets are timed by set_max_delay alone)
+exceptions   pass, 3 of 3, 14 exceptions over 536 endpoints
+clocks       fail, 11 of 16 items: port-register skew at every corner, clock-pin slew at TT
+gatesim      pass, 24 of 24
+rtl          fail, 4 of 6 items: outputs and registers
 antenna      not applicable, the kit has no antenna rules
 frozen       not applicable, nothing is frozen
 rebuilt      not applicable, no view is listed
 levels       not applicable, no hardened block
 faults       not applicable, no project fault is listed
-routing      not ended when the session closed
-drc          not ended when the session closed
-slack        not ended; its reports of func at TT and FF are read below
-electrical   not ended; its reports of func at TT and FF are read below
-corners      not ended when the session closed
-parasitics   not ended when the session closed
-sdc          not ended when the session closed
-constrained  not ended when the session closed
-exceptions   not ended when the session closed
-clocks       not ended when the session closed
-gatesim      pass, 24 of 24
-rtl          not ended when the session closed
-power        not ended when the session closed
-ir           not ended when the session closed
-record       each part that ended recorded its figures in ``runs/signoff.csv``
+record       each part recorded its figures in ``runs/signoff.csv``
 ===========  ==========================================================================
 
-The timing part had written its reports for func at TT and FF when the
-session closed (``timing/timing/func/CORNER/sta.tsv``), and SS and the shift
-mode were still running. Read from those reports:
+The whole verdict of run 08 is therefore a failure, with every failing item
+in ``signoff/pending``. The timing figures, from the command's reports in
+both modes (the shift mode has the same hold misses as func):
 
-==========  ======================  ======================  ==================
-Corner      Setup (ps, endpoints)   Hold (ps, endpoints)    Slew over 120 ps
-==========  ======================  ======================  ==================
-TT          -115.6 (39)             -104.5 (2,252)          3,202 pins, worst 845
-FF          +93.5                   -110.2 (5,234)          1,814 pins, worst 819
-==========  ======================  ======================  ==================
+==========  ========================  ========================  =========================
+Corner      Setup (ps, endpoints)     Hold (ps, endpoints)      Slew over 120 ps
+==========  ========================  ========================  =========================
+SS          -478.4 (653, -87.3 ns)    -87.1 (239)               19,061 pins, worst 1,019
+TT          -115.6 (39)               -104.5 (2,252)            3,201 pins, worst 845
+FF          +93.5                     -110.2 (5,234)            1,813 pins, worst 819
+==========  ========================  ========================  =========================
 
 These are the misses that the left-out repair with the global routes would
-have worked on. The worst slew pin (``_157187_/A1``) is among the worst of the
-global-route report as well. The paths behind these figures were not read.
+have worked on. The worst setup path at SS runs from the egress park queue
+(``g_park[1].stored[110]``) into ``query_id``. The worst hold paths at FF
+launch on the register tree and capture behind a clock gate. In the FF
+report the clk pin's line reads 118 ps on the path to the root buffer of the
+gated branch, 150 um from the pin, and 30 ps on the path to the first delay
+buffer of the register tree, since only the port's BUFx4 drives that wire;
+the gated branch's ``clkbuf_5_12__f_clk`` then adds 110 ps behind a 57.6 fF
+net. Commit 553d988 buffers the wire from the pin.
+
+The clocks check fails on two counts. The port registers of clk spread too
+far from their mean arrival: 111 of 1,575 are more than 55.6 ps (5% of the
+period) from it at SS and TT, and 2 at FF, worst
+``g_channel[0].u_egress.query_id[0]`` at 66.8 ps early at SS. Nine register
+clock pins are over 60 ps at TT, worst ``u_miss_queue.chain_count[1][91]`` at
+79.2 ps: the leaf that the slot SRAM's clock pins share with miss-queue
+registers, which commit 938b996 gives a buffer of its own, after run 08.
+
+Five pins are over their capacitance limit at every corner, worst
+``_157367_/Y`` at 66.5 fF for 46.1 fF.
+
+The drc markers of M6.W.2 (M6 at most 0.64 um across its direction) are all
+on the M6 pads of the supply via stacks from M5 to M8, 0.054 um wide and
+1.194 um tall, since the stack has eleven cut rows under the 1.2 um M8 strap.
+The deck's other markers (82,097 in 18 rules) are in rules that stock blocks
+break too, and are not judged. Commit a431b44 limits the stack to five rows.
+
+The rtl check compares the final netlist with the RTL register by register.
+703 registers of the RTL have no partner in the netlist and 715 of the
+netlist keep no RTL name, and the check could not compare 7,489 registers
+whose next states read them. Of the others, 31 differ and 18 are undecided,
+and three outputs differ: ``cfg_rdata[22]``, ``[26]`` and ``[28]``. Those
+three were traced: synthesis merged the registers of bits 22, 26 and 28 of
+``cross_rdata`` and ``cfg_rdata`` into those of bits 17 and 30, which carry
+the same bit of INFO, so that the netlist has no register of their own. The
+trackers' ``look_adds``, ``look_drops`` and ``look_held``, unpacked arrays in
+the RTL, come out of synthesis under other bit names
+(``look_adds[0][0]`` to ``look_adds[0][3]``). The other differing registers
+were not traced. On the same layout equiv, which compares the synthesized
+and the final netlist, passes, and so does gatesim with all 24 bench runs on
+the final netlist.
 
 The project's own checks on the same layout: ``make scan-shift`` passed
 (16 chains, 22,181 flops, 361 s in Icarus) and ``make xprop`` passed on the

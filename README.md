@@ -26,30 +26,42 @@ Run 08 took the frozen RTL from its placement through the tree, the chains,
 repair, global and detailed routing, filler and the GDS. Global routing
 ended without overflow after lighter derating of M2 to M4, and detailed
 routing without a violation after 16 passes. The repair with the global
-routes did not end within the session and was left out (`GR_REPAIR=0`), so
-the layout keeps the slew and hold misses that the global routes showed:
-setup -445 ps at SS, hold -97.6 ps at FF and 7,886 pins over the transition
-limit. The sign-off command then ran on the layout in parts, each with its
-own `--only` set. Its figures are in the table below and in
-`signoff/pending`, and `runs/signoff.csv` holds those that it recorded.
+routes did not end within a session and was left out (`GR_REPAIR=0`), so
+the layout keeps the slew and hold misses that the routes show.
 
-Of the checks that ended on run 08, these pass: lock, design, size, bench,
+The whole sign-off run on run 08 fails. It ran in parts, each with its own
+`--only` set, and each part recorded its figures in `runs/signoff.csv`
+(`runs/r08_first_full_pass.rst`). These pass: lock, design, size, bench,
 coverage, mutants, goals, equiv, structure, crossings, placement, grid,
-macros, lvs and gatesim. Routing, drc, the timing checks, clocks, rtl, power
-and ir had not ended when the session closed. The timing part's reports for
-func at TT and FF read setup -115.6 ps at TT, hold -104.5 ps at TT and
--110.2 ps at FF, and 3,202 pins over the transition limit at TT. The
-project's scan shift and four-state checks pass on the final netlist, and the
-clock report fails on 30 clk tree pins over 120 ps at SS (20 at FF), all
-inputs of tree buffers, worst the root buffer.
+macros, routing, lvs, power, ir, corners, parasitics, sdc, constrained,
+exceptions and gatesim. These fail, each with its figures in
+`signoff/pending`:
+
+* slack: setup -478 ps at SS, hold -110 ps at FF;
+* electrical: 19,061 pins over the transition limit at SS;
+* clocks: port-register skew at every corner, and nine clock pins over
+  60 ps at TT;
+* drc: M6.W.2 on the M6 pads of the supply via stacks;
+* rtl: registers that synthesis merged or renamed, which the check cannot
+  pair with the RTL.
+
+Of the project's own checks on run 08, scan shift, the four-state run and the
+layout measures pass. The clock report fails on 30 clk tree pins over 120 ps
+at SS, worst the root buffer. Shift timing with `scan_en` free fails at SS
+by 26.6 ps.
+
+Three flow changes come after run 08 and are not in its layout. The clock
+stage buffers the wire from each clock pin to its root buffer (commit
+553d988). The SRAM clock pins of a leaf get a buffer of their own (938b996).
+The supply via stacks keep their M6 pads under 0.64 um (a431b44).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.207 ns (119 endpoints, TNS -9.0 ns) | run 07d, commit 4e9f015 (`runs/r07_registered_decisions.rst`) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | -0.445 ns with the global routes; -115.6 ps at TT (39 endpoints) from sign-off's reports, SS not ended | run 08 global route, and sign-off `slack` reports of run 08 (func, TT) |
-| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | -110.2 ps at FF (5,234 endpoints), repair with the global routes left out | sign-off `slack` reports of run 08 (func, FF), commit 4e9f015 |
-| Data-net transition | 120 ps (A0), 90 ps (B0) | 3,202 pins over at TT, worst 845 ps; SS not ended | sign-off `electrical` reports of run 08 (func, TT) |
-| Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | not ended on run 08; the own clock report finds 30 clk tree pins over 120 ps at SS, worst 369 ps at the root buffer | `make clock-report` on run 08 with sign-off's parasitics |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | -478.4 ps (653 endpoints, TNS -87.3 ns); -115.6 ps at TT | sign-off `slack` on run 08 (func) |
+| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | -110.2 ps at FF (5,234 endpoints), -87.1 ps at SS (239), in both modes | sign-off `slack` on run 08, repair with the global routes left out |
+| Data-net transition | 120 ps (A0), 90 ps (B0) | 19,061 pins over at SS (worst 1,019 ps), 3,201 at TT, 1,813 at FF | sign-off `electrical` on run 08 |
+| Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 79.2 ps, 9 of 22,206 pins over | sign-off `clocks` on run 08 |
 | Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit 4e9f015 |
 | Uncontended hit latency | <= 7 cycles | 7 cycles | bench `+test=latency`, commit 4e9f015 |
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.31 cycles | bench `+test=misses`, commit 4e9f015 |
@@ -57,7 +69,8 @@ inputs of tree buffers, worst the root buffer.
 | Size (sign-off `size` check) | at most 144,000 cells | 133,615 cells | sign-off `size`, commit 4e9f015 |
 | SLVT share of cells | <= 32% | 11.42% (18,739 of 164,056 cells) | `make layout-measures` on the run 08 final database |
 | Hold buffers in B0 | < 10% of cell area | B0 not built (A0: 8,771 hold buffers, 2.85% of cell area) | `make layout-measures` on the run 08 final database |
-| Static IR drop per rail | <= 2% | not ended on run 08 | |
+| Static IR drop per rail | <= 2% | VDD 1.03%, VSS 1.04% (7.3 mV), ideal supplies on the M9 pins | sign-off `ir` on run 08 |
+| Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 66.8 ps at SS, 111 of 1,575 clk port registers over | sign-off `clocks` on run 08 |
 
 The layout figures are of run 08, the frozen RTL, routed without the repair
 with the global routes.
@@ -92,7 +105,7 @@ The project needs these tools, installed as on the `chip` machine:
 | `make check-floorplan` | The placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | The two Murphi models, outside CI (a few minutes each) |
-| `make cts`, `make chains`, `make repair`, `make gr_repair`, `make route`, `make final` | Clock trees with the leaf split, scan stitching by clock leaf, setup and hold repair, global routing and repair with its parasitics, detailed routing, filler and the GDS |
+| `make cts`, `make chains`, `make repair`, `make gr_repair`, `make route`, `make final` | Clock trees with the trunk from the west edge and the leaf split, scan stitching by clock leaf, setup and hold repair, global routing and repair with its parasitics, detailed routing, filler and the GDS |
 | `make signoff` | The design rebuilt to GDS, the whole sign-off run, then `make own-checks` |
 | `make own-checks` | The project's own checks: scan shift through every chain, a four-state run in Icarus, utilization, SLVT and hold-buffer shares, and the clock report; `make own-checks-selftest` shows each failing on a bad input |
 | `make shift-enable-free` | Shift timing with `scan_en` free on the routed layout at SS and FF |
