@@ -643,18 +643,18 @@ synthesis that gave a core of 321.8 x 200.9 um, larger than the plan's
 256 x 160 um. The long north edge then carries the 1,220 wide-interface pins
 at one pin per 0.53 um on each of M5 and M7.
 
-=========  ==============  ================================================
-Band       y from south    Contents
-=========  ==============  ================================================
-South      0 to 84 um      four bank pairs from x = 0, each a tag SRAM
-                           mirrored (pins east), a 16 um channel for the
-                           bank logic and a translation SRAM (pins west),
-                           then the 128x64 SRAM east of bank 3
-Middle     above the SRAMs ingress, crossbar, egress, trackers, miss
-                           queue, link and engine, placed by the tool
-North      under the pins  port registers, with room left beside them and
-                           beside the SRAM input drivers for the B0 change
-=========  ==============  ================================================
+=========  ================  ================================================
+Band       y from south      Contents
+=========  ================  ================================================
+South      0 to 84 um        four bank pairs from x = 0, each a tag SRAM
+                             mirrored (pins east), a 16 um channel for the
+                             bank logic and a translation SRAM (pins west),
+                             then the 128x64 SRAM east of bank 3
+Middle     above the SRAMs   ingress, crossbar, egress, trackers, miss
+                             queue, link and engine, placed by the tool
+North      under the pins    port registers, with room left beside them and
+                             beside the SRAM input drivers for the B0 change
+=========  ================  ================================================
 
 Main margins:
 

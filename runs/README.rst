@@ -27,6 +27,10 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 08a  repair        133,624  -198       -8.1       +14.8      not run   not run  34,143    r08_first_full_pass.rst
 08b  global route  133,624  -445       -58.3      -97.6      0         not run  34,143    r08_first_full_pass.rst
 08c  detail route  133,624  -478       -87.3      -110.2     0         0        34,143    r08_first_full_pass.rst
+09a  placement     133,624  -205       -13.9      +27.7      not run   not run  32,058    r09_clock_trunk.rst
+09b  repair        133,624  -175       -9.4       +14.0      not run   not run  34,114    r09_clock_trunk.rst
+09c  global route  133,624  -315       -21.3      -23.5      0         not run  34,114    r09_clock_trunk.rst
+09d  GR repair     133,624  -356       -23.7      +9.2       0         not run  34,405    r09_clock_trunk.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas

@@ -245,9 +245,23 @@ SS runs from 575 to 828 ps, a skew of 253 ps, and cfg_clk has 4.2 ps.
 What follows
 ------------
 
-The hold and slew misses of run 08 come from the repair that was left out.
-A repair of the routed database as a scripted stage, or a faster hold repair
-with the global routes, comes next, with the SRAM clock-pin buffers of
-commit 938b996 in the tree. The crossing at x 120 to 160 um also spreads the
-trackers and the miss queue into long bands, which lengthens their own
-paths; keeping those units compact in placement is not tried yet.
+The hold and slew misses of run 08 come from the repair that was left out,
+and much of the hold miss from the clock wire between the clk pin and the
+gated branch. Three flow changes follow from this run and are in run 09
+(``runs/r09_clock_trunk.rst``): the trunk from each clock pin (commit
+553d988), the SRAM clock-pin buffers of the leaves (938b996) and the supply
+via stacks with M6 pads under 0.64 um (a431b44).
+
+A repair of the routed run 08 database with its extracted parasitics was
+tried as a stage of its own, outside the flow. Its ``repair_design`` took the
+slew misses from 19,061 to 1,879 and its hold repair took FF hold from
+-110.2 to +10.0 ps with 7,332 buffers, both seeing the new nets without wire,
+in under half an hour together. The incremental global route of the 22,176
+nets that it changed then took about 95 minutes, and detailed routing began
+again on every net: it counted 1,862,484 violations 30% into its first pass
+and was stopped. That stage is therefore not in the flow; a repair of the
+routed database needs a routing step that keeps the unchanged wires.
+
+The crossing at x 120 to 160 um also spreads the trackers and the miss queue
+into long bands, which lengthens their own paths; keeping those units
+compact in placement is not tried yet.

@@ -53,7 +53,11 @@ by 26.6 ps.
 Three flow changes come after run 08 and are not in its layout. The clock
 stage buffers the wire from each clock pin to its root buffer (commit
 553d988). The SRAM clock pins of a leaf get a buffer of their own (938b996).
-The supply via stacks keep their M6 pads under 0.64 um (a431b44).
+The supply via stacks keep their M6 pads under 0.64 um (a431b44). Run 09
+carries all three (`runs/r09_clock_trunk.rst`). Its global routes read
+setup -315 ps at SS and hold -23 ps at FF, against -445 and -98 ps for run
+08, and its repair with the global routes now ends, at -356 ps and +9.2 ps.
+Its detailed routing and sign-off are not done yet.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
