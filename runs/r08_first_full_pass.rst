@@ -252,6 +252,18 @@ gated branch. Three flow changes follow from this run and are in run 09
 553d988), the SRAM clock-pin buffers of the leaves (938b996) and the supply
 via stacks with M6 pads under 0.64 um (a431b44).
 
+The spread of the tree grows from the placement estimate (skew 124.3 ps at
+SS) to the extracted layout (253.2 ps), and the port registers of clk, within 20 ps of their mean arrival in the
+estimate (508.0 to 540.9 ps at SS, 1,564 registers counted by an own script
+from the port paths), spread past 55.6 ps. Of 6,385 clock
+nets driven by tree buffers, delay buffers and clock gates, the extracted
+capacitance of the median net is 1.08 times the placement estimate, but 17
+carry more than 10 fF over their estimate, all but one of them upper-level
+nets of the main tree or of a gated tree: ``clknet_4_6_0_clk`` has 54.8 fF against 7.4 fF, routed over 96 um
+(44 um of it on M7) for a 44 um span, and ``clknet_0_clk`` and
+``clknet_0_clk_regs`` 30.1 and 32.4 fF against 12.1 fF. A wider, spaced
+routing rule for the trunk nets is not tried yet.
+
 A repair of the routed run 08 database with its extracted parasitics was
 tried as a stage of its own, outside the flow. Its ``repair_design`` took the
 slew misses from 19,061 to 1,879 and its hold repair took FF hold from
