@@ -31,6 +31,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 09b  repair        133,624  -175       -9.4       +14.0      not run   not run  34,114    r09_clock_trunk.rst
 09c  global route  133,624  -315       -21.3      -23.5      0         not run  34,114    r09_clock_trunk.rst
 09d  GR repair     133,624  -356       -23.7      +9.2       0         not run  34,405    r09_clock_trunk.rst
+09e  detail route  133,624  not read   not read   not read   0         1,663    not read  r09_clock_trunk.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -44,4 +45,5 @@ figure the router's count after the fourth. Run 07c is the tree, the chains
 and repair of run 07b, timed with placement parasitics. Run 08c was routed
 without the repair with the global routes, its timing figures are the
 sign-off command's (setup at SS, hold at FF), and its DRC figure is the
-router's count.
+router's count. Run 09e was stopped after ten passes of detailed routing,
+and its DRC figure is the router's count after the tenth.

@@ -91,5 +91,30 @@ buffers: seven in the gated trees of the banks' stage-2 clocks, worst
 in those of the egress park clocks. The placement estimate had no tree pin
 over 104 ps. The wires behind them were not read.
 
-Detailed routing of this database started with the flow's 12 threads; its
-result is not recorded here yet.
+Detailed routing
+----------------
+
+Detailed routing of ``5_2_gr_repair.odb`` at the flow's 12 threads took 9.4
+minutes of pin access and then ten passes in about 2 hours 20 minutes, at
+27.1 GB at its peak, and was stopped in its eleventh pass, since it would not
+have ended before the session closed:
+
+==========  ==========  =========
+Iteration   Violations  Time
+==========  ==========  =========
+0           98,709      31.9 min
+1           38,104      32.0 min
+2           35,931      24.5 min
+3           10,947      16.0 min
+4           6,571       7.6 min
+5           4,800       5.5 min
+6           3,534       4.3 min
+7           2,831       4.1 min
+8           2,110       5.9 min
+9           1,663       8.5 min
+==========  ==========  =========
+
+Run 08 was at 915 violations after its fifth pass and ended after 16. The
+first pass leaves a third more violations than run 08's (75,496); they were
+not sorted by rule. Run 09 has no routed layout and no sign-off yet; the
+next step is to route ``5_2_gr_repair.odb`` again.

@@ -57,7 +57,8 @@ The supply via stacks keep their M6 pads under 0.64 um (a431b44). Run 09
 carries all three (`runs/r09_clock_trunk.rst`). Its global routes read
 setup -315 ps at SS and hold -23 ps at FF, against -445 and -98 ps for run
 08, and its repair with the global routes now ends, at -356 ps and +9.2 ps.
-Its detailed routing and sign-off are not done yet.
+Its detailed routing was stopped after ten passes, at 1,663 violations, and
+it has no sign-off yet.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
