@@ -261,8 +261,8 @@ capacitance of the median net is 1.08 times the placement estimate, but 17
 carry more than 10 fF over their estimate, all but one of them upper-level
 nets of the main tree or of a gated tree: ``clknet_4_6_0_clk`` has 54.8 fF against 7.4 fF, routed over 96 um
 (44 um of it on M7) for a 44 um span, and ``clknet_0_clk`` and
-``clknet_0_clk_regs`` 30.1 and 32.4 fF against 12.1 fF. A wider, spaced
-routing rule for the trunk nets is not tried yet.
+``clknet_0_clk_regs`` 30.1 and 32.4 fF against 12.1 fF. A routing rule with double spacing for
+the trunk nets is not tried yet.
 
 A repair of the routed run 08 database with its extracted parasitics was
 tried as a stage of its own, outside the flow. Its ``repair_design`` took the
