@@ -101,7 +101,15 @@ define stage
 	echo "$(1): $$(( $$(date +%s) - start )) s at $(or $(2),$(NUM_CORES)) threads" | tee -a $(RUN)/logs/times.txt
 endef
 
-$(RUN)/2_1_floorplan.odb: $(RUN)/synth/1_synth.v $(call content,flow/floorplan.tcl flow/setup.tcl)
+# The stages after synthesis follow the netlist's content, so that an RTL
+# edit that leaves the netlist as it was (an assertion, a comment) reruns
+# synthesis alone
+NETLIST_STAMP := $(HASH)/netlist.md5
+$(NETLIST_STAMP): $(RUN)/synth/1_synth.v
+	@mkdir -p $(@D)
+	@md5sum < $< | cmp -s - $@ 2> /dev/null || { echo "netlist changed"; md5sum < $< > $@; }
+
+$(RUN)/2_1_floorplan.odb: $(NETLIST_STAMP) $(call content,flow/floorplan.tcl flow/setup.tcl)
 	$(call stage,floorplan)
 
 $(RUN)/2_2_macros.odb: $(RUN)/2_1_floorplan.odb $(call content,flow/macros.tcl flow/setup.tcl)
