@@ -57,7 +57,9 @@ Pipeline
 A request is accepted at edge 0 when ``valid`` and ``ready`` are both high. A
 hit that meets no contention is in the outbound register after edge 6, so its
 outbound handshake completes at edge 7 when ``ready`` is high. No stage can be
-added to this path.
+added to this path. Hits that one channel accepts in consecutive cycles do not
+contend with each other, since the channel issues one request per cycle, so
+each of them completes its handshake at edge 7 after its own acceptance.
 
 ======  ===============================================================
 Edge    Stage
@@ -262,8 +264,13 @@ cycle the channel sends, from a register, the ID of the slot that it expects
 at the head in the next cycle: the slot behind the head when the head is done
 and is either a miss or a hit with fresh answers and an empty release
 register, else the head itself. The channel settles that ID in the cycle
-before, and the outbound ready, a drop and a release arrival choose among the
-outcomes in the last gates. The tracker returns the remapped ID and the count
+before, from the head and the slots behind it as they will be after the edge
+that ends that cycle. A result written at that edge counts, so a head whose
+result is written then is taken as done, with the hit bit from the return
+wire. The outbound ready, a drop and a release arrival choose among the
+outcomes in the last gates. The second of two hits accepted in consecutive
+cycles is thus asked for in the cycle in which the first one's result is
+written, and it issues in the cycle after the first one. The tracker returns the remapped ID and the count
 limit for that ID (see `Remapped IDs`_). Its answer counts only for the slot
 that it was asked for, so a wrong guess costs one cycle.
 
@@ -516,6 +523,20 @@ lets a retirement decrement the older epoch first.
 Each unit reports which tags it still holds: the banks' stage-4 registers, the
 ingress delay lines, the result buffers, park registers and release
 registers, the park queues, the parked slots and the trackers' counts.
+
+Every report is formed from the registers that hold the request in that
+cycle, with no register after it, so that every unit reports with the same
+latency. The engine registers the combined report once. A request that moves
+from one unit to another at an edge is reported by the unit that gives it up
+until that edge and by the unit that takes it from that edge, so it is never
+missing from the report. That covers a bank or delay-line result written into
+its result slot, a request that leaves its park register for the park queue,
+a release or a drop into a release register, and an issue into the tracker's
+counts. A report with one more register on one side would lose the request
+for a cycle, and a sync could then complete before it has issued.
+Assertions in the top level check the two moves between an egress and the
+miss queue: a request in a park register at one edge is reported by the miss
+queue in the next cycle, and a released request by its egress.
 
 An invalidation from the SMMU is handled in this order:
 
