@@ -2262,6 +2262,73 @@ module pipal_tbu_tb;
     if (uncontended_checked < 60) begin
       fail($sformatf("only %0d uncontended hits were checked, expected at least 60", uncontended_checked));
     end
+    test_back_to_back(warm_list);
+  endtask
+
+  // Hits of one channel accepted in consecutive cycles, with no other
+  // traffic, must each leave within 7 cycles of their own acceptance
+  task automatic hit_burst(int channel, logic [35:0] vpns [$], logic [5:0] ids [$], string what, ref int worst);
+    int serials [$];
+    foreach (vpns[i]) begin
+      serials.push_back(send(channel, page_addr(vpns[i], 32 * i), ids[i], 4'd1, i == 0 ? 12 : 0));
+    end
+    drain();
+    foreach (serials[i]) begin
+      int latency;
+      if (txns[serials[i]].accepted != txns[serials[0]].accepted + i) begin
+        fail($sformatf("back to back, %s on channel %0d: hit %0d accepted at edge %0d, not in the cycle after the one before",
+                       what, channel, i, txns[serials[i]].accepted));
+        return;
+      end
+      latency = txns[serials[i]].issued - txns[serials[i]].accepted;
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (latency > HIT_LATENCY) begin
+        fail($sformatf("back to back, %s on channel %0d: hit %0d (ID %0d) accepted at edge %0d leaves at edge %0d, %0d cycles later",
+                       what, channel, i, ids[i], txns[serials[i]].accepted, txns[serials[i]].issued, latency));
+      end
+    end
+  endtask
+
+  task automatic test_back_to_back(logic [35:0] warm_list [$]);
+    int worst;
+    logic [35:0] vpns [$];
+    logic [5:0] ids [$];
+    worst = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("[%0d] latency: back-to-back hits on channel %0d", now, c);
+
+      // Two hits, other IDs, other banks
+      vpns = '{warm_list[0], warm_list[1]};
+      ids = '{6'd10, 6'd11};
+      hit_burst(c, vpns, ids, "two IDs", worst);
+
+      // Two hits, one ID
+      ids = '{6'd12, 6'd12};
+      hit_burst(c, vpns, ids, "one ID", worst);
+
+      // Two hits, other IDs, one bank
+      vpns = '{warm_list[2], warm_list[6]};
+      ids = '{6'd13, 6'd14};
+      hit_burst(c, vpns, ids, "one bank", worst);
+
+      // Two hits to one page
+      vpns = '{warm_list[3], warm_list[3]};
+      ids = '{6'd15, 6'd16};
+      hit_burst(c, vpns, ids, "one page", worst);
+
+      // Eight hits, one ID, over every bank
+      vpns = '{warm_list[0], warm_list[1], warm_list[2], warm_list[3], warm_list[4], warm_list[5], warm_list[6], warm_list[7]};
+      ids = '{6'd17, 6'd17, 6'd17, 6'd17, 6'd17, 6'd17, 6'd17, 6'd17};
+      hit_burst(c, vpns, ids, "eight, one ID", worst);
+
+      // Eight hits, alternating IDs, on one page
+      vpns = '{warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5]};
+      ids = '{6'd18, 6'd19, 6'd18, 6'd19, 6'd18, 6'd19, 6'd18, 6'd19};
+      hit_burst(c, vpns, ids, "eight, one page", worst);
+    end
+    $display("FIGURE back_to_back_hit_latency_cycles %0d", worst);
   endtask
 
   // Misses against a 200-cycle SMMU
