@@ -562,6 +562,16 @@ module pipal_tbu
     .epoch_pending   (epoch_pending_miss)
   );
 
+  // Check that a request moving between an egress and the miss queue is
+  // reported by the unit that takes it in the cycle after the move, since
+  // the unit that gave it up stops reporting it at that edge
+  for (genvar ch = 0; ch < NUM_CH; ch++) begin : g_handoff_check
+    park_handoff_reported: assert property (@(posedge clk) disable iff (!miss_rst_n)
+      $past(park_valid[ch]) |-> epoch_pending_miss[$past(park[ch].epoch)]);
+    release_handoff_reported: assert property (@(posedge clk) disable iff (!miss_rst_n)
+      $past(release_valid[ch]) |-> epoch_pending_egress[ch][$past(release_data[ch].epoch)]);
+  end
+
   // In-flight trackers, one per port
   logic [1:0] retire_error;
 

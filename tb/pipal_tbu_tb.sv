@@ -421,6 +421,8 @@ module pipal_tbu_tb;
   int sync_pending [$];
   int sync_sent_edge [256];
   int sync_done_edge [256];
+  int sync_flit_edge [256];
+  int fill_flit_edge = -NEVER;
   int miss_depth = 32;
   version_t versions [$];
   bit stream_seen [string];
@@ -1529,6 +1531,8 @@ module pipal_tbu_tb;
         end
         lrx_valid = 1'b1;
         lrx_flit = {slot1, slot0};
+        note_flit(slot0);
+        note_flit(slot1);
         if (link_state == 2 || slot0[127:124] == 4'd7) begin
           smmu_inflight[k]++;
         end
@@ -1536,6 +1540,16 @@ module pipal_tbu_tb;
           link_state = 2;
         end
       end
+    end
+  endfunction
+
+  // Note the edge at which a sync or fill is driven on the link pins
+  function automatic void note_flit(logic [127:0] slot);
+    if (slot[127:124] == 4'd6) begin
+      sync_flit_edge[int'(slot[123:116])] = now;
+    end
+    if (slot[127:124] == 4'd4) begin
+      fill_flit_edge = now;
     end
   endfunction
 
@@ -1555,6 +1569,7 @@ module pipal_tbu_tb;
     sync_pending.push_back(tag);
     sync_sent_edge[tag] = now;
     sync_done_edge[tag] = -1;
+    sync_flit_edge[tag] = -1;
     any_sync_sent = 1'b1;
     foreach (versions[i]) begin
       if (versions[i].replaced <= now && versions[i].sync_tag < 0) begin
@@ -3320,6 +3335,57 @@ module pipal_tbu_tb;
 
     if (part_on("straddle")) begin
       test_write_straddle();
+    end
+
+    if (part_on("handoff")) begin
+      test_park_handoff();
+    end
+  endtask
+
+  // A miss looked up just before the epoch flip moves from the head to the
+  // park register and on to the park queue while the engine already waits
+  // for the old epoch. The sweep places that move in each cycle around the
+  // flip, so a cycle in which neither unit reports the miss lets the sync
+  // complete before the miss has left.
+  task automatic test_park_handoff();
+    int saved_rtt;
+    int judged [int];
+    $display("[%0d] inval: misses handed to the park queue around an epoch flip", now);
+    saved_rtt = smmu_rtt;
+    smmu_rtt = 40;
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [35:0] vpn;
+      int serial;
+      int tag;
+      int lead;
+      vpn = 36'h0_0007_8000 + 36'(delay);
+      drain();
+      serial = send(0, page_addr(vpn, 0), 6'd4, 4'd1);
+      while (txns[serial].accepted < 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(delay);
+      tag = smmu_sync();
+      drain();
+      wait_sync(tag, 1000, "hand-off");
+
+      // The lookup at edge 4 comes no later than the edge at which the unit
+      // registers the sync flit, so the miss carries the old epoch
+      lead = sync_flit_edge[tag] - txns[serial].accepted;
+      if (lead >= 3) begin
+        judged[lead] = 1;
+        if (sync_done_edge[tag] >= 0 && sync_done_edge[tag] <= txns[serial].retired) begin
+          fail($sformatf("hand-off: the sync completes at edge %0d before a miss looked up ahead of it retires (accepted at edge %0d, sync flit at edge %0d, issued at edge %0d)",
+                         sync_done_edge[tag], txns[serial].accepted, sync_flit_edge[tag], txns[serial].issued));
+        end
+      end
+    end
+    smmu_rtt = saved_rtt;
+    $display("[%0d] hand-off: %0d leads of the miss ahead of its sync flit judged", now, judged.num());
+    for (int lead = 3; lead <= 6; lead++) begin
+      if (!judged.exists(lead)) begin
+        fail($sformatf("hand-off: no miss was accepted %0d cycles ahead of its sync flit", lead));
+      end
     end
   endtask
 
