@@ -350,11 +350,18 @@ Channel          Order in which accepted requests leave
 ===============  ==============================================================
 Read (AR)        After every earlier request of the same ID on that channel.
                  A request can pass earlier requests of other IDs only while
-                 those wait for a fill.
+                 those are parked, queued or on their way to the release
+                 register.
 Write (AW)       Acceptance order, whatever the ID, so that the W data, which
                  does not pass through the block, stays paired with its AW.
 Two channels     No order between them, on one port or on two.
 ===============  ==============================================================
+
+A read is parked while it waits for a fill, and it stays parked after the
+fill has arrived until its chain releases it, one release every four cycles
+on a channel at most. A queued hit can wait in the park queue for a
+parked-hit entry until its chain drains. Later requests of other IDs can
+pass them in both cases.
 
 These are the same-ID rules of AXI (*AXI Master ID Collision Prevention: How
 SoC Interconnects Keep Order*, section "AXI Transaction IDs and Ordering

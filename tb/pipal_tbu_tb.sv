@@ -2631,11 +2631,60 @@ module pipal_tbu_tb;
     release_page(key_a);
     drain();
 
+    test_pass_resolved(hits);
     test_parked_hits();
     test_write_drops();
     test_all_chains(hits);
     test_drop_races(hits);
     test_key_limit(hits);
+  endtask
+
+  // Twelve IDs miss one page on AR0, so that their chains are released one
+  // by one after the fill. Hits of another ID accepted after the fill must
+  // pass some of those requests, whose fill has arrived.
+  task automatic test_pass_resolved(logic [35:0] hits [$]);
+    page_key_t key;
+    logic [35:0] vpn;
+    int misses [$];
+    int passing [$];
+    int fill_edge;
+    int passed;
+    $display("[%0d] ordering: read hits pass requests of other IDs whose fill has arrived", now);
+    vpn = 36'h0_0004_6100;
+    key = key_of(1, vpn);
+    hold_page(key);
+    for (int k = 0; k < 12; k++) begin
+      misses.push_back(send(0, page_addr(vpn, 64 * k), 6'(20 + k), 4'd1));
+    end
+    wait_treq(key, 1, 100, "pass resolved");
+    wait_cycles(40);
+    fill_edge = fill_flit_edge;
+    release_page(key);
+    while (fill_flit_edge == fill_edge) begin
+      @(posedge clk);
+    end
+    fill_edge = fill_flit_edge;
+    for (int k = 0; k < 12; k++) begin
+      passing.push_back(send(0, page_addr(hits[k % 8], 8 * k), 6'd2, 4'd1));
+    end
+    drain();
+
+    // Count the misses that each hit passed
+    passed = 0;
+    foreach (passing[i]) begin
+      if (txns[passing[i]].accepted <= fill_edge) begin
+        fail("pass resolved: a hit was accepted before the fill reached the pins");
+      end
+      foreach (misses[j]) begin
+        if (txns[misses[j]].issued > txns[passing[i]].issued) begin
+          passed++;
+        end
+      end
+    end
+    $display("[%0d] pass resolved: the ID-2 hits passed %0d requests whose fill had arrived", now, passed);
+    if (passed == 0) begin
+      fail("pass resolved: no ID-2 hit passed a request whose fill had arrived");
+    end
   endtask
 
   // Read hits drop on AR0 while AR0 releases another chain and AR1 parks on
