@@ -316,10 +316,16 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
        written at the edge that ends the settle cycle as not done, so the
        second of two back-to-back hits waits one cycle and leaves at edge 8.
      - Moderate as written
-     - Open. The return wire's valid and hit bit of the head slot must be
-       among the last-gate inputs of the query register. The latency test
-       measures a single hit only.
-     - ``+test=latency`` (single hits)
+     - No fault in the RTL: the query is settled from the head and the
+       slots behind it as they will be after the edge, and a result written
+       at that edge counts as done, with its hit bit from the return wire.
+       Back-to-back hits of one channel each leave at edge 7 after their
+       own acceptance. The specification now says so.
+     - The back-to-back part of ``+test=latency`` (two IDs, one ID, one
+       bank, one page and runs of eight, on all four channels), which
+       fails on a copy of the egress whose query leaves out the result
+       written at the edge (a second hit at 8 cycles), while the single
+       hits of that run still pass there
    * - P6
      - Reviews of A5. The specification does not require equal latency of
        the epoch-tag reports of the egress and the miss queue. With one more
@@ -327,17 +333,34 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
        register to the park queue at one edge is reported by neither unit
        for a cycle, and a sync can complete before it has issued.
      - Minor as written
-     - Open. State equal report latency for every unit.
-     - ``+test=inval``
+     - No fault in the RTL: every unit forms its report from the registers
+       that hold the request, with no register after it, and the engine
+       registers the combined report once. The specification now requires
+       equal latency and a report from each side of every move.
+     - Assertions ``park_handoff_reported`` and
+       ``release_handoff_reported`` in the top level, and the hand-off part
+       of ``+test=inval``, which sweeps a miss's move into the park queue
+       around the epoch flip. On a copy with one more register on the miss
+       queue's park-queue report, the assertion fails as soon as the first
+       misses park, and the hand-off part, with assertions off, fails when the sync
+       completes before the miss has left; the other inval parts and
+       ``+test=stress`` pass on that copy
    * - P7
      - Reviews of A5. The interface states that a request passes earlier
        requests of other IDs only while those wait for a fill, but a hit
        also passes a request whose fill has arrived and that is not yet
        released, and a queued hit that waits for a parked-hit entry.
      - Minor
-     - Open. The interface's ordering rule must say "while those are
-       parked, queued or on their way to the release register".
-     - Not yet covered
+     - The interface's ordering rule now says that a read passes earlier
+       requests of other IDs while those are parked, queued or on their
+       way to the release register, and why a parked request can wait
+       after its fill.
+     - The pass-resolved part of ``+test=ordering``: twelve AR0 chains of
+       one page are released one by one after the fill, and hits of
+       another ID accepted after the fill pass some of them. The case of
+       a queued hit that waits for a parked-hit entry is not checked by a
+       part of its own, and the part has not been shown to fail on a
+       broken copy
    * - P8
      - Reviews of A1 to A3 against the final specification.
      - None
@@ -376,6 +399,6 @@ an earlier form with the park queue beside the egresses showed eight
 faults, of which the final form removes four (a drop that could pass its
 own chain, a first entry copied twice into the stage, two arrivals on one
 tracker read, and a drop racing a release in the cycle of its choice), and
-P1 to P7 come from the final form. P1 to P4 are not faults of the RTL but
-of the specification's wording, which now follows the RTL. A6 has not had a
-review of its own.
+P1 to P7 come from the final form. P1 to P6 are not faults of the RTL but
+of the specification's wording, which now follows the RTL, and P7 is one of
+the interface's wording. A6 has not had a review of its own.

@@ -29,7 +29,10 @@ current RTL has been routed yet.
   frozen RTL. Every bench run, coverage and the mutant check pass. Its two
   reviews left P1 to P7 in `doc/design_review.rst`. P1 to P4 proved to be
   faults of the specification's wording, not of the RTL, and carry new
-  simulation assertions; P5 to P7 are open.
+  simulation assertions. So are P5 (back-to-back hits) and P6 (equal
+  latency of the epoch reports), now covered by a back-to-back part of
+  `+test=latency`, a hand-off part of `+test=inval` and two assertions,
+  and P7 corrects the interface's ordering rule.
 * **Clock trees.** The clock stage drives every register through one
   cluster cell, gated or not, with clock gates sized and copied per
   cluster, a two-stage BUFx16f trunk and double spacing on trunk and
@@ -68,7 +71,7 @@ current RTL has been routed yet.
 | Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 79.2 ps, 9 of 22,206 pins over | sign-off `clocks` on run 08 |
 | Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 66.8 ps at SS, 111 of 1,575 clk port registers over | sign-off `clocks` on run 08 |
 | Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit 8698ac5 |
-| Uncontended hit latency | <= 7 cycles | 7 cycles | bench `+test=latency`, commit 8698ac5 |
+| Uncontended hit latency | <= 7 cycles | 7 cycles, single and back-to-back hits | bench `+test=latency`, commit 9a904b1 |
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, commit 8698ac5 |
 | Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, commit 8698ac5 |
 | Size (sign-off `size` check) | at most 144,000 cells | 139,709 cells synthesized (not yet judged by `size`) | run 13c synthesis, commit 8378d54 |
