@@ -421,6 +421,8 @@ module pipal_tbu_tb;
   int sync_pending [$];
   int sync_sent_edge [256];
   int sync_done_edge [256];
+  int sync_flit_edge [256];
+  int fill_flit_edge = -NEVER;
   int miss_depth = 32;
   version_t versions [$];
   bit stream_seen [string];
@@ -1529,6 +1531,8 @@ module pipal_tbu_tb;
         end
         lrx_valid = 1'b1;
         lrx_flit = {slot1, slot0};
+        note_flit(slot0);
+        note_flit(slot1);
         if (link_state == 2 || slot0[127:124] == 4'd7) begin
           smmu_inflight[k]++;
         end
@@ -1536,6 +1540,16 @@ module pipal_tbu_tb;
           link_state = 2;
         end
       end
+    end
+  endfunction
+
+  // Note the edge at which a sync or fill is driven on the link pins
+  function automatic void note_flit(logic [127:0] slot);
+    if (slot[127:124] == 4'd6) begin
+      sync_flit_edge[int'(slot[123:116])] = now;
+    end
+    if (slot[127:124] == 4'd4) begin
+      fill_flit_edge = now;
     end
   endfunction
 
@@ -1555,6 +1569,7 @@ module pipal_tbu_tb;
     sync_pending.push_back(tag);
     sync_sent_edge[tag] = now;
     sync_done_edge[tag] = -1;
+    sync_flit_edge[tag] = -1;
     any_sync_sent = 1'b1;
     foreach (versions[i]) begin
       if (versions[i].replaced <= now && versions[i].sync_tag < 0) begin
@@ -2262,6 +2277,73 @@ module pipal_tbu_tb;
     if (uncontended_checked < 60) begin
       fail($sformatf("only %0d uncontended hits were checked, expected at least 60", uncontended_checked));
     end
+    test_back_to_back(warm_list);
+  endtask
+
+  // Hits of one channel accepted in consecutive cycles, with no other
+  // traffic, must each leave within 7 cycles of their own acceptance
+  task automatic hit_burst(int channel, logic [35:0] vpns [$], logic [5:0] ids [$], string what, ref int worst);
+    int serials [$];
+    foreach (vpns[i]) begin
+      serials.push_back(send(channel, page_addr(vpns[i], 32 * i), ids[i], 4'd1, i == 0 ? 12 : 0));
+    end
+    drain();
+    foreach (serials[i]) begin
+      int latency;
+      if (txns[serials[i]].accepted != txns[serials[0]].accepted + i) begin
+        fail($sformatf("back to back, %s on channel %0d: hit %0d accepted at edge %0d, not in the cycle after the one before",
+                       what, channel, i, txns[serials[i]].accepted));
+        return;
+      end
+      latency = txns[serials[i]].issued - txns[serials[i]].accepted;
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (latency > HIT_LATENCY) begin
+        fail($sformatf("back to back, %s on channel %0d: hit %0d (ID %0d) accepted at edge %0d leaves at edge %0d, %0d cycles later",
+                       what, channel, i, ids[i], txns[serials[i]].accepted, txns[serials[i]].issued, latency));
+      end
+    end
+  endtask
+
+  task automatic test_back_to_back(logic [35:0] warm_list [$]);
+    int worst;
+    logic [35:0] vpns [$];
+    logic [5:0] ids [$];
+    worst = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("[%0d] latency: back-to-back hits on channel %0d", now, c);
+
+      // Two hits, other IDs, other banks
+      vpns = '{warm_list[0], warm_list[1]};
+      ids = '{6'd10, 6'd11};
+      hit_burst(c, vpns, ids, "two IDs", worst);
+
+      // Two hits, one ID
+      ids = '{6'd12, 6'd12};
+      hit_burst(c, vpns, ids, "one ID", worst);
+
+      // Two hits, other IDs, one bank
+      vpns = '{warm_list[2], warm_list[6]};
+      ids = '{6'd13, 6'd14};
+      hit_burst(c, vpns, ids, "one bank", worst);
+
+      // Two hits to one page
+      vpns = '{warm_list[3], warm_list[3]};
+      ids = '{6'd15, 6'd16};
+      hit_burst(c, vpns, ids, "one page", worst);
+
+      // Eight hits, one ID, over every bank
+      vpns = '{warm_list[0], warm_list[1], warm_list[2], warm_list[3], warm_list[4], warm_list[5], warm_list[6], warm_list[7]};
+      ids = '{6'd17, 6'd17, 6'd17, 6'd17, 6'd17, 6'd17, 6'd17, 6'd17};
+      hit_burst(c, vpns, ids, "eight, one ID", worst);
+
+      // Eight hits, alternating IDs, on one page
+      vpns = '{warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5]};
+      ids = '{6'd18, 6'd19, 6'd18, 6'd19, 6'd18, 6'd19, 6'd18, 6'd19};
+      hit_burst(c, vpns, ids, "eight, one page", worst);
+    end
+    $display("FIGURE back_to_back_hit_latency_cycles %0d", worst);
   endtask
 
   // Misses against a 200-cycle SMMU
@@ -2549,11 +2631,60 @@ module pipal_tbu_tb;
     release_page(key_a);
     drain();
 
+    test_pass_resolved(hits);
     test_parked_hits();
     test_write_drops();
     test_all_chains(hits);
     test_drop_races(hits);
     test_key_limit(hits);
+  endtask
+
+  // Twelve IDs miss one page on AR0, so that their chains are released one
+  // by one after the fill. Hits of another ID accepted after the fill must
+  // pass some of those requests, whose fill has arrived.
+  task automatic test_pass_resolved(logic [35:0] hits [$]);
+    page_key_t key;
+    logic [35:0] vpn;
+    int misses [$];
+    int passing [$];
+    int fill_edge;
+    int passed;
+    $display("[%0d] ordering: read hits pass requests of other IDs whose fill has arrived", now);
+    vpn = 36'h0_0004_6100;
+    key = key_of(1, vpn);
+    hold_page(key);
+    for (int k = 0; k < 12; k++) begin
+      misses.push_back(send(0, page_addr(vpn, 64 * k), 6'(20 + k), 4'd1));
+    end
+    wait_treq(key, 1, 100, "pass resolved");
+    wait_cycles(40);
+    fill_edge = fill_flit_edge;
+    release_page(key);
+    while (fill_flit_edge == fill_edge) begin
+      @(posedge clk);
+    end
+    fill_edge = fill_flit_edge;
+    for (int k = 0; k < 12; k++) begin
+      passing.push_back(send(0, page_addr(hits[k % 8], 8 * k), 6'd2, 4'd1));
+    end
+    drain();
+
+    // Count the misses that each hit passed
+    passed = 0;
+    foreach (passing[i]) begin
+      if (txns[passing[i]].accepted <= fill_edge) begin
+        fail("pass resolved: a hit was accepted before the fill reached the pins");
+      end
+      foreach (misses[j]) begin
+        if (txns[misses[j]].issued > txns[passing[i]].issued) begin
+          passed++;
+        end
+      end
+    end
+    $display("[%0d] pass resolved: the ID-2 hits passed %0d requests whose fill had arrived", now, passed);
+    if (passed == 0) begin
+      fail("pass resolved: no ID-2 hit passed a request whose fill had arrived");
+    end
   endtask
 
   // Read hits drop on AR0 while AR0 releases another chain and AR1 parks on
@@ -3253,6 +3384,57 @@ module pipal_tbu_tb;
 
     if (part_on("straddle")) begin
       test_write_straddle();
+    end
+
+    if (part_on("handoff")) begin
+      test_park_handoff();
+    end
+  endtask
+
+  // A miss looked up just before the epoch flip moves from the head to the
+  // park register and on to the park queue while the engine already waits
+  // for the old epoch. The sweep places that move in each cycle around the
+  // flip, so a cycle in which neither unit reports the miss lets the sync
+  // complete before the miss has left.
+  task automatic test_park_handoff();
+    int saved_rtt;
+    int judged [int];
+    $display("[%0d] inval: misses handed to the park queue around an epoch flip", now);
+    saved_rtt = smmu_rtt;
+    smmu_rtt = 40;
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [35:0] vpn;
+      int serial;
+      int tag;
+      int lead;
+      vpn = 36'h0_0007_8000 + 36'(delay);
+      drain();
+      serial = send(0, page_addr(vpn, 0), 6'd4, 4'd1);
+      while (txns[serial].accepted < 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(delay);
+      tag = smmu_sync();
+      drain();
+      wait_sync(tag, 1000, "hand-off");
+
+      // The lookup at edge 4 comes no later than the edge at which the unit
+      // registers the sync flit, so the miss carries the old epoch
+      lead = sync_flit_edge[tag] - txns[serial].accepted;
+      if (lead >= 3) begin
+        judged[lead] = 1;
+        if (sync_done_edge[tag] >= 0 && sync_done_edge[tag] <= txns[serial].retired) begin
+          fail($sformatf("hand-off: the sync completes at edge %0d before a miss looked up ahead of it retires (accepted at edge %0d, sync flit at edge %0d, issued at edge %0d)",
+                         sync_done_edge[tag], txns[serial].accepted, sync_flit_edge[tag], txns[serial].issued));
+        end
+      end
+    end
+    smmu_rtt = saved_rtt;
+    $display("[%0d] hand-off: %0d leads of the miss ahead of its sync flit judged", now, judged.num());
+    for (int lead = 3; lead <= 6; lead++) begin
+      if (!judged.exists(lead)) begin
+        fail($sformatf("hand-off: no miss was accepted %0d cycles ahead of its sync flit", lead));
+      end
     end
   endtask
 
