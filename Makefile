@@ -256,6 +256,14 @@ early: $(RUN)/3_2_legal.odb
 image: $(RUN)/3_2_legal.odb
 	$(OPENROAD) -python -exit -no_init scripts/layout_image.py $< $(RUN)/reports/placed.png
 
+# The README's picture, drawn from the final GDS with the SRAM outlines from
+# the kit's LEFs. doc/layout.png is this target's output.
+PYTHON_EXE ?= python3
+.PHONY: layout-picture
+layout-picture: $(RUN)/final/final.gds
+	$(PYTHON_EXE) scripts/gds_image.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp doc/layout.png \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
 # Whole sign-off from a clean checkout, then the project's own checks on the
 # parasitics that the command extracted, then revision B0 built from the
 # final A0 database with its own sign-off run and checks. The checks run even

@@ -10,10 +10,11 @@ at 900 MHz, with nine SRAMs and a register port on its own 100 MHz clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the cell density of run 08 after detailed routing
-(`runs/r08_first_full_pass.rst`, RTL of commit 4e9f015), drawn by
-`scripts/layout_image.py` from `5_3_route.odb`, with the SRAMs along the
-south edge.
+The picture is run 14's final GDS (`runs/r14_routed_layout.rst`), drawn by
+`make layout-picture` (`scripts/gds_image.py`): M5 to M7, the nine SRAMs
+in blue along the south edge (the kit's SRAMs have no layout, so their
+outlines come from their LEFs) and the block's pins in red on the north and
+west edges.
 
 ## Status
 
