@@ -97,14 +97,17 @@ while {[llength $queue]} {
 set clock_cells [lsort -unique $clock_cells]
 
 # Freeze the clock network, the nets on scan inputs and enables and the nets
-# on the block pins, so that the resizer buffers none of them. Only nets are
+# on the block pins, so that the resizer buffers none of them. A repair of
+# revision A0 itself (ECO_FREEZE_SCAN=0) may buffer the scan nets: on run 14
+# one scan-enable net of 25 clock-gate pins reached 128 ps after routing. Only nets are
 # marked. A marked cell marks its pins too, and the resizer then stops with
 # RSZ-3006 at the first data net that it buffers ahead of an SRAM input or a
 # clock gate's enable. The clock cells keep their masters without it, since
 # the resizer leaves the drivers of clock nets alone and clock gates are
 # dont_use, and the macros are fixed and have no other size.
 set scan_nets {}
-foreach inst [$block getInsts] {
+set freeze_scan [expr {[info exists ::env(ECO_FREEZE_SCAN)] ? $::env(ECO_FREEZE_SCAN) : 1}]
+foreach inst [expr {$freeze_scan ? [$block getInsts] : {}}] {
   foreach pin {SI SE} {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend scan_nets [$iterm getNet] }
@@ -266,58 +269,23 @@ timed global_route {
   global_route -end_incremental
 }
 
-timed detail_route {
-  detailed_route \
-    -output_drc $base.route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -droute_end_iter $::env(DRT_END_ITER) \
-    -verbose 1
-}
-
 # Release the freeze, so that the database carries no mark of this stage
 foreach net $frozen { $net setDoNotTouch 0 }
 
-# Fill again with both flavours, as the final stage does. A filler cell of
-# the same master in the same place as one of the start takes that one's
-# name, so that only the gaps that changed have new filler.
-set fill_kept 0
-set fill_new 0
-if {$filled} {
-  filler_placement -prefix FILLER_B0_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  foreach inst [$block getInsts] {
-    if {![string match FILLER_B0_* [$inst getName]]} continue
-    set key [join [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] ,]
-    if {[info exists filler($key)]} {
-      $inst rename $filler($key)
-      incr fill_kept
-    } else {
-      incr fill_new
-    }
-  }
-}
-puts "Filler cells kept $fill_kept, new $fill_new, of $filled in the start"
-global_connect
-check_placement
-set antennas [check_antennas]
-puts "Antenna violations: $antennas"
+# Note the filler cells of the start, so that the routing session gives a
+# filler of the same master in the same place its old name
+set fill_file [open $base.fillers.txt w]
+foreach key [array names filler] { puts $fill_file "$key $filler($key)" }
+close $fill_file
 
-# Write the database and the DEF before extraction, which drops the
-# router's patches
-timed write {
-  write_db $output
-  write_def $base.def
-  write_verilog $base.v
+# Write the routed start with the new guides. Detailed routing runs in a
+# session of its own, since with the extracted parasitics of both corners
+# still loaded the router went past 33 GB in its first pass and was killed.
+timed write_guides {
+  write_db $base.gr.odb
 }
 
-# Extract the new routes and time both corners on them
-timed extract {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $base.spef
-  foreach corner $corners { read_spef -corner $corner $base.spef }
-}
-slack_line "Extracted result:"
-
-# Report the changes and the timing
+# Report the changes
 set changes [list \
   "hold buffers added" [llength $hold_buffers] \
   "other cells added" [expr {[llength $added] - [llength $hold_buffers]}] \
@@ -327,17 +295,13 @@ set changes [list \
   "Vt swaps" [llength $swapped] \
   "cells moved" [llength $moved] \
   "largest move (um)" [format %.3f $largest] \
-  "nets rerouted" [llength $rerouted] \
-  "antenna violations" $antennas \
-  "filler cells kept" $fill_kept \
-  "filler cells new" $fill_new]
+  "nets rerouted" [llength $rerouted]]
 set report $base.eco.rpt
-sta::redirect_file_begin $report
-puts "Start $start"
-puts "SDC after the flow's own: [expr {$extra_sdc eq "" ? "none" : $extra_sdc}]"
-dict for {label count} $changes { puts [format "%-22s %10s" $label $count] }
-foreach step $step_times { puts [format "step %-16s %8.1f s" {*}$step] }
-timing_report
-sta::redirect_file_end
+set out [open $report w]
+puts $out "Start $start"
+puts $out "SDC after the flow's own: [expr {$extra_sdc eq "" ? "none" : $extra_sdc}]"
+dict for {label count} $changes { puts $out [format "%-22s %10s" $label $count] }
+foreach step $step_times { puts $out [format "step %-16s %8.1f s" {*}$step] }
+close $out
 dict for {label count} $changes { puts [format "%-22s %10s" $label $count] }
 puts "Wrote $report"
