@@ -269,23 +269,64 @@ timed global_route {
   global_route -end_incremental
 }
 
+# Route in this session, with the incremental global route's state. A
+# second session that read the written database took the guides of every
+# net beside the kept wires, and its first pass ended with 7.9 million
+# violations. The router here peaked over 33 GB at twelve threads beside
+# another 12 GB job and was killed, so it runs alone, at the stage's own
+# thread count.
+timed detail_route {
+  detailed_route \
+    -output_drc $base.route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -droute_end_iter $::env(DRT_END_ITER) \
+    -verbose 1
+}
+
 # Release the freeze, so that the database carries no mark of this stage
 foreach net $frozen { $net setDoNotTouch 0 }
 
-# Note the filler cells of the start, so that the routing session gives a
-# filler of the same master in the same place its old name
-set fill_file [open $base.fillers.txt w]
-foreach key [array names filler] { puts $fill_file "$key $filler($key)" }
-close $fill_file
+# Fill again with both flavours, as the final stage does. A filler cell of
+# the same master in the same place as one of the start takes that one's
+# name, so that only the gaps that changed have new filler.
+set fill_kept 0
+set fill_new 0
+if {$filled} {
+  filler_placement -prefix FILLER_B0_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  foreach inst [$block getInsts] {
+    if {![string match FILLER_B0_* [$inst getName]]} continue
+    set key [join [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] ,]
+    if {[info exists filler($key)]} {
+      $inst rename $filler($key)
+      incr fill_kept
+    } else {
+      incr fill_new
+    }
+  }
+}
+puts "Filler cells kept $fill_kept, new $fill_new, of $filled in the start"
+global_connect
+check_placement
+set antennas [check_antennas]
+puts "Antenna violations: $antennas"
 
-# Write the routed start with the new guides. Detailed routing runs in a
-# session of its own, since with the extracted parasitics of both corners
-# still loaded the router went past 33 GB in its first pass and was killed.
-timed write_guides {
-  write_db $base.gr.odb
+# Write the database and the DEF before extraction, which drops the
+# router's patches
+timed write {
+  write_db $output
+  write_def $base.def
+  write_verilog $base.v
 }
 
-# Report the changes
+# Extract the new routes and time both corners on them
+timed extract {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $base.spef
+  foreach corner $corners { read_spef -corner $corner $base.spef }
+}
+slack_line "Extracted result:"
+
+# Report the changes and the timing
 set changes [list \
   "hold buffers added" [llength $hold_buffers] \
   "other cells added" [expr {[llength $added] - [llength $hold_buffers]}] \
@@ -295,13 +336,17 @@ set changes [list \
   "Vt swaps" [llength $swapped] \
   "cells moved" [llength $moved] \
   "largest move (um)" [format %.3f $largest] \
-  "nets rerouted" [llength $rerouted]]
+  "nets rerouted" [llength $rerouted] \
+  "antenna violations" $antennas \
+  "filler cells kept" $fill_kept \
+  "filler cells new" $fill_new]
 set report $base.eco.rpt
-set out [open $report w]
-puts $out "Start $start"
-puts $out "SDC after the flow's own: [expr {$extra_sdc eq "" ? "none" : $extra_sdc}]"
-dict for {label count} $changes { puts $out [format "%-22s %10s" $label $count] }
-foreach step $step_times { puts $out [format "step %-16s %8.1f s" {*}$step] }
-close $out
+sta::redirect_file_begin $report
+puts "Start $start"
+puts "SDC after the flow's own: [expr {$extra_sdc eq "" ? "none" : $extra_sdc}]"
+dict for {label count} $changes { puts [format "%-22s %10s" $label $count] }
+foreach step $step_times { puts [format "step %-16s %8.1f s" {*}$step] }
+timing_report
+sta::redirect_file_end
 dict for {label count} $changes { puts [format "%-22s %10s" $label $count] }
 puts "Wrote $report"

@@ -11,23 +11,20 @@ ECO_SETUP_PASSES ?= 10
 
 .PHONY: b0 b0-checks b0-signoff b0-checks-selftest eco-a0
 
-# Run the repair and its routing, each in an openroad session of its own:
-# start, output, extra SDC, log folder and 1 to freeze the scan nets. The routing session reads the
-# repaired database with its guides, and the wall time of both goes to the
-# times file of the log folder.
-define eco_sessions
+# Run the repair and its routing in one openroad session: start, output,
+# extra SDC, log folder and 1 to freeze the scan nets
+define eco_session
 	start=$$(date +%s); \
 	ECO_START=$(1) ECO_OUT=$(2) ECO_SDC=$(3) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_FREEZE_SCAN=$(5) \
 	  $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(B0_CORES) flow/eco.tcl 2>&1 | tee $(4)/eco.log; \
-	ECO_OUT=$(2) ECO_SDC=$(3) $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_CORES) flow/eco_route.tcl 2>&1 | tee $(4)/eco_route.log; \
-	echo "eco $(notdir $(2)): $$(( $$(date +%s) - start )) s at $(B0_CORES) and $(ROUTE_CORES) threads" | tee -a $(4)/times.txt
+	echo "eco $(notdir $(2)): $$(( $$(date +%s) - start )) s at $(B0_CORES) threads" | tee -a $(4)/times.txt
 endef
 
 # Repair the final A0 layout to the B0 margins
-SETTINGS_b0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES) ROUTE_CORES=$(ROUTE_CORES)
-$(B0_ODB): $(B0_START) $(call content,flow/eco.tcl flow/eco_route.tcl flow/setup.tcl $(SDC) $(B0_SDC)) $(call settings,b0)
+SETTINGS_b0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
+$(B0_ODB): $(B0_START) $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(B0_SDC)) $(call settings,b0)
 	mkdir -p $(B0_RUN)/logs
-	$(call eco_sessions,$(B0_START),$@,$(B0_SDC),$(B0_RUN)/logs,1)
+	$(call eco_session,$(B0_START),$@,$(B0_SDC),$(B0_RUN)/logs,1)
 
 # Stream it by the final stage's rule. The database is given as old, so that
 # the inner make neither rebuilds it nor looks behind it for A0 stages.
@@ -38,12 +35,12 @@ $(B0_RUN)/final/final.gds: $(B0_ODB)
 
 b0: $(B0_RUN)/final/final.gds
 
-# The same repair on the routed A0 layout with the A0 margins, beside the
-# A0 stages, which do not read it
-SETTINGS_eco_a0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES) ROUTE_CORES=$(ROUTE_CORES)
-$(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(call content,flow/eco.tcl flow/eco_route.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
+# The same repair on the routed A0 layout with the A0 margins and the scan
+# nets free, beside the A0 stages, which do not read it yet
+SETTINGS_eco_a0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
+$(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(call content,flow/eco.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs
-	$(call eco_sessions,$<,$@,,$(RUN)/logs,0)
+	$(call eco_session,$<,$@,,$(RUN)/logs,0)
 
 eco-a0: $(RUN)/5_4_eco.odb
 
