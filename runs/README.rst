@@ -48,6 +48,8 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 13b  repair        138,207  +14.0      0          +11.9      not run   not run  35,303    r13_register_port_hold.rst
 13c  placement     139,709  -32.8      -0.14      +33.3      not run   not run  34,242    r13_register_port_hold.rst
 13d  repair        139,709  +2.3       0          +13.8      not run   not run  35,404    r13_register_port_hold.rst
+14a  GR repair     139,709  -24.4      -0.17      +10.1      0         not run  35,632    r14_routed_layout.rst
+14b  detail route  139,709  -26.4      -0.21      +4.4       0         0        35,632    r14_routed_layout.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -70,4 +72,7 @@ after its fourteenth pass. Run 12e joins the park handshake of run 12d with
 the clock stage of run 10b and ran at four threads; its hold figure is at
 FF after the repair with the global routes. Run 13 counts the cells of its
 synthesized netlist, and its repair rows are timed with the tree on the
-placement estimate, with the hold figure at FF.
+placement estimate, with the hold figure at FF. Run 14b takes its setup figure from the
+sign-off command (SS, func mode) and its hold figure from the flow's own
+extraction at FF, since the command passed every hold check; its DRC
+figure is the router's count.

@@ -18,10 +18,23 @@ west edges.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is that of run
-08 (frozen RTL 4e9f015), and its misses stand in `signoff/pending`. Since
-then the RTL and most of the flow have changed, and no layout of the
-current RTL has been routed yet.
+The design is **not signed off**. Run 14 (`runs/r14_routed_layout.rst`)
+routed the RTL of commit c85f3d3 to GDS with no routing violation, and the
+sign-off command passed on it every check that reported except four: setup
+at SS misses by 26.4 ps on 20 endpoints in the miss queue, 12 scan-enable
+pins of one net reach 128 ps against the 120 ps transition limit, `rtl` is
+open, and `drc` fails only on its stale pending row (the deck finds nothing
+outside the rules that stock blocks break). Every hold check passed at SS,
+TT and FF in both modes. The run was stopped after 88 minutes for memory,
+before routing, power, ir, clocks, sdc, constrained, exceptions and goals
+had reported.
+
+After run 14, a review of the register-port change found two faults of the
+RTL (Q1 and Q3 in `doc/design_review.rst`): a context rewritten through a
+disable could keep a translation of its old stream, and a core reset just
+after an acknowledge could end a read with the wrong data. Both are fixed,
+so run 14's layout is not of the current RTL, and the next layout must be
+built from it.
 
 * **RTL.** The park handshake between the egress units and the miss queue
   is redesigned so that no cycle crosses between the two units more than
@@ -52,8 +65,8 @@ current RTL has been routed yet.
   register port's read data starts from a registered decode (design review
   item A6, `runs/r13_register_port_hold.rst`). With both RTL changes the
   placement reads -32.8 ps at SS with ideal clocks, and +2.3 ps after the
-  tree and repair on the placement estimate (run 13d). No layout of this RTL
-  has been routed.
+  tree and repair on the placement estimate (run 13d). Run 14 routed this
+  RTL.
 * **Revision B0** has its ECO stage (`flow/eco.tcl`), constraints,
   configuration (`signoff/pipal_tbu_b0.toml`) and own checks, each check
   seen to fail on a broken copy. The stage has not yet run on a routed
@@ -66,22 +79,24 @@ current RTL has been routed yet.
 | Die area (locked goal) | 55,900 to 56,100 um2 | 56,015 um2 (core 293.76 x 183.60 um, fixed) | floorplan stage, commit 799e1c8 |
 | Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.0328 ns (TNS -0.14 ns) | run 13c, commit 8378d54 with the park handshake (`runs/r13_register_port_hold.rst`) |
 | Setup at SS after the tree and repair, placement estimate (aim) | slack >= 0 | +2.3 ps | run 13d, same RTL, four threads |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | -478.4 ps (653 endpoints); -115.6 ps at TT | sign-off `slack` on run 08, frozen RTL |
-| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | -110.2 ps at FF (5,234 endpoints), -87.1 ps at SS | sign-off `slack` on run 08; run 12e reads +22.2 and +10.0 ps on its global routes |
-| Data-net transition | 120 ps (A0), 90 ps (B0) | 19,061 pins over at SS (worst 1,019 ps), 3,201 at TT, 1,813 at FF | sign-off `electrical` on run 08 |
-| Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 79.2 ps, 9 of 22,206 pins over | sign-off `clocks` on run 08 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | -26.4 ps (20 of 52,517 endpoints, -0.21 ns in all), met at TT and FF | sign-off `slack` on run 14, commit c85f3d3 |
+| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0 met at SS, TT and FF in both modes | sign-off `slack` on run 14, commit c85f3d3 |
+| Data-net transition | 120 ps (A0), 90 ps (B0) | A0: 12 scan-enable pins over at SS (worst 128.2 ps), 2 at TT and FF | sign-off `electrical` on run 14, commit c85f3d3 |
+| Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 79.2 ps, 9 of 22,206 pins over (run 14 was stopped before `clocks` reported) | sign-off `clocks` on run 08 |
 | Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 66.8 ps at SS, 111 of 1,575 clk port registers over | sign-off `clocks` on run 08 |
 | Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit 8698ac5 |
 | Uncontended hit latency | <= 7 cycles | 7 cycles, single and back-to-back hits | bench `+test=latency`, commit 9a904b1 |
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, commit 8698ac5 |
 | Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, commit 8698ac5 |
-| Size (sign-off `size` check) | at most 144,000 cells | 139,709 cells synthesized (not yet judged by `size`) | run 13c synthesis, commit 8378d54 |
+| Size (sign-off `size` check) | at most 144,000 cells | 139,709 cells synthesized, `size` passed | sign-off `size` on run 14, commit c85f3d3 |
 | SLVT share of cells | <= 32% | 11.42% | `make layout-measures` on the run 08 final database |
 | Hold buffers in B0 | < 10% of cell area | B0 not built (A0 run 08: 2.85% of cell area) | `make layout-measures` on the run 08 final database |
 | Static IR drop per rail | <= 2% | VDD 1.03%, VSS 1.04% (7.3 mV), ideal supplies on the M9 pins | sign-off `ir` on run 08 |
+| Design rules (sign-off `drc`) | no marker outside the rules that stock blocks break | none; 71,268 markers in 18 stock rules on 114 of 570 windows | sign-off `drc` on run 14, commit c85f3d3 |
 
 Figures of run 08 are of the frozen RTL, routed without the repair with
-the global routes, and are the last that the sign-off command measured.
+the global routes. Run 14's sign-off run stopped before its clocks and ir
+checks, so those rows still give run 08's figures.
 
 ## RTL freeze
 
@@ -127,12 +142,14 @@ settings (`build/hash`), not on their dates, so a new checkout beside a kept
 build folder reruns only what changed. Each stage adds its wall time to
 `build/pipal_tbu/logs/times.txt`.
 
-Wall times of run 12e at four threads: synthesis about 8 minutes, floorplan
-to scan swap 3.4 minutes, global placement 2.0, legalization and repair
-4.8, clock trees 1.3, chains 0.2, repair after the tree 8.0, global routing
-11.4 and the repair with the global routes 13.8. Detailed routing of run 11
-at twelve threads took 23.8 minutes for its first pass at 26 GB; a
-whole sign-off run at a pinned thread count has not been timed yet.
+Wall times of run 14 at eight threads (`logs/times.txt`): synthesis about
+4 minutes, floorplan to scan swap 2.7, global placement 2.2, legalization
+and repair 4.6, clock trees 0.8, chains 0.2, repair after the tree 4.9,
+global routing 8.2 and the repair with the global routes 10.6. Detailed
+routing at twelve threads took 80 minutes and 27.1 GB, the final stage and
+the GDS 1 minute. The whole sign-off run at `-j 8` had not ended after 88
+minutes, when it was stopped (`runs/r14_routed_layout.rst`), so a full run
+takes longer than that.
 
 ## Contents
 
