@@ -363,20 +363,21 @@ You build B0 with ``make b0``. It runs ``flow/eco.tcl`` on
 rule as the A0 final stage. The script reads the A0 database and the B0
 constraints, extracts the routed wires with the kit's rules and repairs
 transition and capacitance, then setup at SS and hold at SS and FF on those
-parasitics. The clock nets, the nets on scan inputs and scan enables, and the
-nets on the block pins are marked dont_touch while it repairs. Cells that kept
-their master are locked, so the legalizer moves only new and resized cells.
-A resized cell that would move more than 5 um takes back its old master and
-place. Only the nets whose pins changed or moved lose their wires, and they
-are routed again, globally and then in detail. The filler is taken out for
-the repair and placed again at the end, and a filler cell that lands where
-one of the start was keeps that one's name.
+parasitics. The clock nets and the nets on the block pins are marked
+dont_touch while it repairs. Cells that kept their master are locked, so the
+legalizer moves only new and resized cells. A resized cell that would move
+more than 5 um takes back its old master and place. Only the nets whose pins
+changed or moved lose their wires, and they are routed again, globally and
+then in detail, in the same session. The filler is taken out for the repair
+and placed again at the end, and a filler cell that lands where one of the
+start was keeps that one's name.
 
-Note that an SDFH flop has only a QN output, so the net on a scan input is
-in most cases also the functional output net of the flop before it. The
-dont_touch marks therefore keep the repair off the output nets of most flops.
-A transition miss on such a net, and a hold miss at a scan input, stay for
-you to resolve by hand.
+The repair may buffer nets on scan inputs and scan enables. An SDFH flop has
+only a QN output, so the net on a scan input is in most cases also the
+functional output net of the flop before it, and with those nets frozen
+1,117 pins of run 14 stayed over 90 ps. ``make b0-checks`` holds the chains
+instead: each scan input and scan enable must be driven, through buffers and
+inverters with the same parity, by the same flop output or port as in A0.
 
 =======================================  ==============================================
 File in ``build/pipal_tbu/b0/final/``    Contents
@@ -393,10 +394,10 @@ File in ``build/pipal_tbu/b0/final/``    Contents
 =======================================  ==============================================
 
 The log is ``build/pipal_tbu/b0/logs/eco.log``. ``ECO_SETUP_PASSES`` sets the
-passes of setup repair (2 by default, 0 to leave it out). The same script
+passes of setup repair (10 by default, 0 to leave it out). The same script
 repairs the routed A0 database with the A0 constraints into
 ``build/pipal_tbu/5_4_eco.odb`` when you run ``make eco-a0``. The A0 final
-stage does not read that database.
+stage does not read that database yet.
 
 No B0 database has been built yet. ``flow/eco.tcl`` has run only on placed
 databases of the A0 flow, with placement parasitics in place of extraction and

@@ -12,7 +12,10 @@ ECO_SETUP_PASSES ?= 10
 .PHONY: b0 b0-checks b0-signoff b0-checks-selftest eco-a0
 
 # Run the repair and its routing in one openroad session: start, output,
-# extra SDC, log folder and 1 to freeze the scan nets
+# extra SDC, log folder and 1 to freeze the scan nets. B0 leaves them free,
+# because an SDFH flop has only QN, so the net on a scan input is mostly the
+# functional output of the flop before it, and a frozen scan net kept 1,117
+# pins of run 14 over 90 ps. The chains' order is held by make b0-checks.
 define eco_session
 	start=$$(date +%s); \
 	ECO_START=$(1) ECO_OUT=$(2) ECO_SDC=$(3) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_FREEZE_SCAN=$(5) \
@@ -24,7 +27,7 @@ endef
 SETTINGS_b0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
 $(B0_ODB): $(B0_START) $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(B0_SDC)) $(call settings,b0)
 	mkdir -p $(B0_RUN)/logs
-	$(call eco_session,$(B0_START),$@,$(B0_SDC),$(B0_RUN)/logs,1)
+	$(call eco_session,$(B0_START),$@,$(B0_SDC),$(B0_RUN)/logs,0)
 
 # Stream it by the final stage's rule. The database is given as old, so that
 # the inner make neither rebuilds it nor looks behind it for A0 stages.

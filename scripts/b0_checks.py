@@ -279,29 +279,58 @@ if cell_differ or net_differ:
          f"{len(net_differ)} nets ({shown(net_differ) or 'none'})")
 
 
-# Check every scan input and scan enable pin: its net and that net's driver
+# Check every scan input and scan enable pin: the flop output or port that
+# drives it, through buffers and inverters, and the parity of inverters on
+# the way. Repair may buffer a scan net, since an SDFH flop's only output
+# QN carries its function and its scan connection alike, but the chains'
+# order and the enable's source must stay.
+def passes_through(master):
+    name = master.getName()
+    return name.startswith(("BUF", "HB", "INV"))
+
+
+def scan_source(net):
+    inverted = False
+    for _ in range(64):
+        if net is None:
+            return ("none", inverted)
+        source = driver(net)
+        found = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                found = iterm
+                break
+        if found is None or not passes_through(found.getInst().getMaster()):
+            return (source, inverted)
+        inst = found.getInst()
+        if inst.getMaster().getName().startswith("INV"):
+            inverted = not inverted
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return ("loop", inverted)
+
+
 def scan_pins(block):
     found = {}
     for inst in block.getInsts():
         for iterm in inst.getITerms():
             if iterm.getMTerm().getName() in ("SI", "SE"):
-                net = iterm.getNet()
-                found[terminal(iterm)] = (net.getName(), driver(net)) if net is not None else ("", "none")
+                found[terminal(iterm)] = scan_source(iterm.getNet())
     return found
 
 
 start_scan = scan_pins(start)
 b0_scan = scan_pins(b0)
-connected = sum(1 for net, _ in start_scan.values() if net)
+connected = sum(1 for source, _ in start_scan.values() if source != "none")
 differ = [name for name in set(start_scan) | set(b0_scan) if start_scan.get(name) != b0_scan.get(name)]
-print(f"scan     {len(start_scan)} SI and SE pins in the start ({connected} connected), {len(b0_scan)} in B0, "
-      f"{len(differ)} differ")
+print(f"scan     {len(start_scan)} SI and SE pins in the start ({connected} driven), {len(b0_scan)} in B0, "
+      f"{len(differ)} with another source")
 if not start_scan:
     fail("scan", "the start has no SI or SE pin")
 for name in sorted(differ)[:SHOWN]:
     print(f"         {name}: {start_scan.get(name)} -> {b0_scan.get(name)}")
 if differ:
-    fail("scan", f"{len(differ)} scan pins changed net or driver: {shown(differ)}")
+    fail("scan", f"{len(differ)} scan pins changed source: {shown(differ)}")
 
 if failures:
     print(f"B0 CHECKS FAIL: {' '.join(sorted(set(failures)))}")

@@ -9,7 +9,8 @@
 # east. clock swaps the first clock-tree cell for another drive strength.
 # sink moves one flop's clock pin onto another clock net. si and se move one
 # flop's scan input or scan enable onto another net. legal makes a change
-# that every check must pass: a 1% Vt swap and 3 um moves of 200 cells.
+# that every check must pass: a 1% Vt swap, 3 um moves of 200 cells and a
+# buffer on one scan input.
 
 import json
 import sys
@@ -145,6 +146,17 @@ elif change == "legal":
         x, y = inst.getLocation()
         inst.setLocation(x + 3 * micron, y)
     print("Moved 200 cells 3 um east")
+    inst, iterm = scan_pin("SI")
+    buffer = odb.dbInst.create(block, db.findMaster("BUFx2_ASAP7_75t_L"), "scan_buffer_legal")
+    buffer.setLocation(*inst.getLocation())
+    buffer.setPlacementStatus("PLACED")
+    old = iterm.getNet()
+    net = odb.dbNet.create(block, "scan_buffer_legal_net")
+    iterm.disconnect()
+    iterm.connect(net)
+    buffer.findITerm("A").connect(old)
+    buffer.findITerm("Y").connect(net)
+    print(f"Buffered {inst.getName()}/SI from {old.getName()}")
 else:
     sys.exit(f"unknown change {change}")
 
