@@ -2318,6 +2318,7 @@ module pipal_tbu_tb;
     end
 
     test_aliasing();
+    test_park_races();
   endtask
 
   // Pages one address bit or one context bit apart never share a translation
@@ -2951,6 +2952,121 @@ module pipal_tbu_tb;
       if (txns[serials[i]].fault != expect_fault[i]) begin
         fail($sformatf("request %0d on channel %0d leaves with fault %0d, expected %0d", i, txns[serials[i]].channel,
                        txns[serials[i]].fault, expect_fault[i]));
+      end
+    end
+  endtask
+
+  // Park races: queued read hits drop while another chain of their channel
+  // releases. AR1 takes every parked-hit entry, so the ID-3 hits stay in the
+  // AR0 park queue and are picked and staged again until the ID-3 miss
+  // leaves its chain. The ID-7 chain releases from the same page meanwhile.
+  // Each round moves the ID-3 fill by one cycle against the ID-7 fill, so
+  // that the drop meets the pick, the stage and each step of a release.
+  task automatic test_park_races();
+    logic [35:0] pages [$];
+    logic [35:0] hold_vpn;
+    logic [35:0] drop_vpn;
+    logic [35:0] chain_vpn;
+    page_key_t hold_key;
+    page_key_t drop_key;
+    page_key_t chain_key;
+    int drop_miss;
+    int drop_hits [$];
+    int chained [$];
+    smmu_rtt = 20;
+    for (int k = 0; k < 18; k++) begin
+      pages.push_back(36'h0_0005_1000 + 36'(k));
+    end
+    warm(1, pages);
+    warm(2, pages, 2);
+    for (int round = 0; round < 8; round++) begin
+      $display("[%0d] park races: queued ID-3 hits drop beside ID-7 releases, round %0d", now, round);
+      hold_vpn = 36'h0_0005_2000 + 36'(round);
+      drop_vpn = 36'h0_0005_3000 + 36'(round);
+      chain_vpn = 36'h0_0005_4000 + 36'(round);
+      hold_key = key_of(2, hold_vpn);
+      drop_key = key_of(1, drop_vpn);
+      chain_key = key_of(1, chain_vpn);
+      hold_page(hold_key);
+      hold_page(drop_key);
+      hold_page(chain_key);
+
+      // Take every parked-hit entry behind a held miss on AR1
+      void'(send(2, page_addr(hold_vpn, 0), 6'd9, 4'd2));
+      for (int k = 0; k < 16; k++) begin
+        void'(send(2, page_addr(pages[k], 8 * k), 6'd9, 4'd2));
+      end
+      wait_cycles(100);
+
+      // Chain ID 7 on one page, then an ID-3 miss with two hits behind it
+      chained.delete();
+      drop_hits.delete();
+      for (int k = 0; k < 24; k++) begin
+        chained.push_back(send(0, page_addr(chain_vpn, 8 * k), 6'd7, 4'd1));
+      end
+      drop_miss = send(0, page_addr(drop_vpn, 0), 6'd3, 4'd1);
+      for (int k = 0; k < 2; k++) begin
+        drop_hits.push_back(send(0, page_addr(pages[16 + k], 8 * k), 6'd3, 4'd1));
+      end
+      wait_treq(chain_key, 1, 200, "park races");
+      wait_treq(drop_key, 1, 200, "park races");
+      wait_cycles(60);
+
+      // Fill ID 7 first, then ID 3 a few cycles later
+      release_page(chain_key);
+      wait_cycles(8 + round);
+      release_page(drop_key);
+      wait_cycles(300);
+      foreach (drop_hits[i]) begin
+        if (txns[drop_hits[i]].issued < 0) begin
+          fail($sformatf("park races: an ID-3 hit never left the park queue (round %0d)", round));
+          break;
+        end
+        if (txns[drop_hits[i]].issued < txns[drop_miss].issued) begin
+          fail($sformatf("park races: an ID-3 hit overtook the ID-3 miss ahead of it (round %0d)", round));
+          break;
+        end
+      end
+      foreach (chained[i]) begin
+        if (txns[chained[i]].issued < 0) begin
+          fail($sformatf("park races: an ID-7 request has not left after its fill (round %0d)", round));
+          break;
+        end
+      end
+      release_page(hold_key);
+      drain();
+    end
+
+    // A new ID-5 miss parks into the ID-5 chain while the chain releases.
+    // Each round sends it one cycle later, so that one round joins the
+    // chain at the edge of its last release.
+    for (int round = 0; round < 48; round++) begin
+      logic [35:0] first_vpn;
+      logic [35:0] late_vpn;
+      page_key_t first_key;
+      page_key_t late_key;
+      int first_miss;
+      int late_miss;
+      first_vpn = 36'h0_0005_5000 + 36'(round);
+      late_vpn = 36'h0_0005_6000 + 36'(round);
+      first_key = key_of(1, first_vpn);
+      late_key = key_of(1, late_vpn);
+      if (round % 8 == 0) begin
+        $display("[%0d] park races: an ID-5 miss joins its chain at the last release, rounds %0d to %0d", now, round, round + 7);
+      end
+      hold_page(first_key);
+      first_miss = send(0, page_addr(first_vpn, 0), 6'd5, 4'd1);
+      for (int k = 0; k < 3; k++) begin
+        void'(send(0, page_addr(pages[k], 8 * k), 6'd5, 4'd1));
+      end
+      wait_treq(first_key, 1, 200, "park races");
+      wait_cycles(20);
+      release_page(first_key);
+      wait_cycles(16 + round);
+      late_miss = send(0, page_addr(late_vpn, 0), 6'd5, 4'd1);
+      drain();
+      if (txns[late_miss].issued < txns[first_miss].issued) begin
+        fail($sformatf("park races: a late ID-5 miss overtook the ID-5 chain (round %0d)", round));
       end
     end
   endtask
@@ -4184,6 +4300,10 @@ module pipal_tbu_tb;
       "ordering": test_ordering();
       "remap": test_remap();
       "faults": test_faults();
+      "park_races": begin
+        start_run();
+        test_park_races();
+      end
       "inval": test_inval();
       "resets": test_resets();
       "reset_lengths": test_reset_lengths();
