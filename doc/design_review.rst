@@ -10,6 +10,10 @@ to A5 record. Every fix below is part of the specification.
 A test is a testbench run, named by its plusarg. ``make model`` runs the two
 Murphi models, one of the link messages and one of the bank pipeline with
 park and release. Timing runs are ``signoff run`` on the extracted layout.
+``make assertion-selftest`` applies each patch ``tests/cases/assert_*.patch``
+to a copy of the RTL, runs the bench part that the patch names, and passes
+for that patch only if the assertion that it names fails first.
+``+test=park_races`` is the part of ``+test=misses`` that runs alone there.
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +274,13 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
      - No fault in the RTL: a channel whose drop flag is set is left out of
        the choice (``pick_request``), and ``park_drop`` is gated by the pick
        register and the stage. The specification now says so.
-     - Assertions ``drop_apart_from_pick`` and ``stage_parks_first``, and
-       the read-drop part of ``+test=ordering``; neither is yet shown to
-       fail on a broken copy
+     - Assertions ``drop_apart_from_pick`` and ``stage_parks_first``, the
+       read-drop part of ``+test=ordering`` and the park races of
+       ``+test=misses``. In ``make assertion-selftest``,
+       ``drop_apart_from_pick`` fires on ``assert_p1_pick_drop`` in
+       ``+test=ordering`` and on ``assert_p1_drop_held`` in
+       ``+test=park_races``, and ``stage_parks_first`` fires on
+       ``assert_p1_second_first`` in ``+test=ordering``
    * - P2
      - Review of A5. A release of channel 0 is chosen and read from the
        SRAM at edge r, and a queued hit whose chain has ended drops in cycle
@@ -285,8 +293,15 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
        until the release register is seen full. The specification now says
        so.
      - Egress assertions ``release_into_empty`` and ``one_release_source``,
-       miss-queue assertion ``drop_closed``; not yet shown to fail on a
-       broken copy
+       miss-queue assertion ``drop_closed``, and the park races of
+       ``+test=misses``. In ``make assertion-selftest``,
+       ``release_into_empty`` fires on ``assert_p2_release_grant`` and
+       ``assert_p2_release_read`` in ``+test=ordering`` and on
+       ``assert_p2_release_drop`` in ``+test=park_races``, and
+       ``drop_closed`` fires on ``assert_p2_choice_beside_drop`` in
+       ``+test=park_races``. No patch has made ``one_release_source`` fire,
+       and ``assert_p2_drop_after_choice`` fires nothing (listed in
+       ``signoff/pending``)
    * - P3
      - Review of A5. One key can reach a count of 130 in its egress (128
        parked slots and two queue entries); a narrower count wraps and a
@@ -294,9 +309,16 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
      - Minor as written
      - No fault in the RTL: the counts are 8 bits wide. The specification
        now states it.
-     - Assertions ``count_bound`` and ``chain_count_bound``, and the
-       key-limit part of ``+test=ordering``, which is not yet shown to
-       reach a count of 130
+     - Assertions ``count_bound``, ``chain_count_bound`` and the count
+       steps, and the key-limit part of ``+test=ordering``. In
+       ``make assertion-selftest``, 7-bit counts wrap at 128 and fire
+       ``count_rises`` (``assert_p3_key_width``) and ``chain_count_live``
+       (``assert_p3_chain_width``), and parking without a free slot fires
+       ``chain_count_bound`` (``assert_p3_slot_limit``), all in
+       ``+test=ordering``. The bounds tightened by one fire there as well,
+       so a chain reaches 128 and a key count 130. No break of a count has
+       made ``count_bound`` fire first (``assert_p3_key_bound``, listed in
+       ``signoff/pending``)
    * - P4
      - Reviews of A5. A chain, miss entry or parked-hit entry whose last
        request is released at the edge at which the stage joins a new
@@ -309,8 +331,16 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
        only at a count of zero with nothing merging. The specification now
        says so.
      - Assertions ``chain_kept_on_join``, ``entry_kept_on_join``,
-       ``phit_kept_on_join`` and the count steps; not yet shown to fail on
-       a broken copy
+       ``phit_kept_on_join`` and the count steps, and the join rounds of
+       the park races of ``+test=misses``. In ``make assertion-selftest``,
+       ``entry_kept_on_join`` fires on ``assert_p4_entry_free``,
+       ``phit_kept_on_join`` on ``assert_p4_phit_free`` and
+       ``count_falls`` on ``assert_p4_key_step``, all in
+       ``+test=ordering``. A chain count or a shared count step that loses
+       its step up (``assert_p4_chain_step``, ``assert_p4_count_step``)
+       hangs ``+test=park_races`` but fires no assertion, and
+       ``chain_kept_on_join`` has not fired (``assert_p4_chain_end``), all
+       listed in ``signoff/pending``
    * - P5
      - Reviews of A5. The next-head query treats a head whose result is
        written at the edge that ends the settle cycle as not done, so the
