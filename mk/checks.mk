@@ -131,3 +131,30 @@ selftest-clock:
 	mkdir -p $(SELFTEST)
 	@$(call expect_failure,clock,$(OPENROAD) -python -exit -no_init scripts/clock_report.py $(CHECK_ODB) func SS \
 	  $$($(SIGNOFF_MODES) func) tests/cases/tight_clock_slew.sdc,pins over 5.0 ps)
+
+# Break a copy of the RTL with each patch in tests/cases/assert_*.patch and
+# run the bench part that the patch names, which must stop on the assertion
+# that the patch names. Each bench part first runs on the unbroken RTL.
+ASSERTION_PATCHES := $(sort $(wildcard tests/cases/assert_*.patch))
+
+.PHONY: assertion-selftest
+assertion-selftest:
+	python3 scripts/assertion_selftest.py $(CHECKS)/assertions --control $(ASSERTION_PATCHES)
+
+# Prove that the miss entry states exclude each other, from which the
+# surviving mutant entry_wait[6] in the entry_free branch changes nothing.
+# A copy that breaks those states must fail within 7 cycles from reset.
+PROOFS := $(CHECKS)/proofs
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	rm -rf $(PROOFS)
+	mkdir -p $(PROOFS)/broken
+	cd tests/formal && sby -f -d $(PROOFS)/entry_state entry_state.sby prove
+	grep -q "^PASS" $(PROOFS)/entry_state/status
+	cp -r rtl tb tests $(PROOFS)/broken/
+	patch -p1 --batch --forward --fuzz=0 -d $(PROOFS)/broken -i $(abspath tests/cases/proof_entry_alloc_waiting.patch)
+	cd $(PROOFS)/broken/tests/formal && sby -f -d $(PROOFS)/entry_state_broken entry_state.sby bmc || true
+	@if ! grep -q "^FAIL" $(PROOFS)/entry_state_broken/status; then \
+	  echo "MUTANT PROOFS FAIL: the entry state check does not fail on a broken miss queue"; exit 1; fi
+	@echo "MUTANT PROOFS PASS: entry states proved exclusive, and the check fails on a broken copy"

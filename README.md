@@ -96,6 +96,7 @@ The project needs these tools, installed as on the `chip` machine:
   `signoff/pipal_tbu.limits.toml`);
 * OpenROAD-flow-scripts (synthesis) and OpenROAD (the project's own stages);
 * Yosys with `read_slang`, Verilator and Icarus Verilog;
+* SymbiYosys with Yices, for `make mutant-proofs`;
 * rumur, for `make model` (Debian package `rumur`);
 * Python 3 with pytest, for the reference model's tests.
 
@@ -114,6 +115,8 @@ The project needs these tools, installed as on the `chip` machine:
 | `make b0`, `make b0-checks`, `make b0-signoff` | Revision B0 from the final A0 database by the same ECO script, its own checks against its start, and its sign-off run; `make b0-checks-selftest` shows each check failing on a broken copy |
 | `make signoff` | The design rebuilt to GDS, the whole sign-off run, `make own-checks`, then revision B0 from the final A0 database with its own sign-off run and checks (`make b0-signoff`) |
 | `make own-checks` | The project's own checks: scan shift through every chain, a four-state run in Icarus, utilization, SLVT and hold-buffer shares, and the clock report; `make own-checks-selftest` shows each failing on a bad input |
+| `make assertion-selftest` | Each patch in `tests/cases/assert_*.patch` applied to a copy of the RTL, with the bench part that it names, which must stop on the assertion that it names (about 90 s a patch) |
+| `make mutant-proofs` | The proof that the miss entry states exclude each other, which answers the surviving mutant `entry_wait[6]` of the sign-off mutant check, and the same check failing on a broken copy |
 | `make shift-enable-free` | Shift timing with `scan_en` free on the routed layout at SS and FF |
 | `make views` | The hand-off views of A0 and B0: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, and the SDC of each mode (integration notes, section Hand-off views); `make views-a0` and `make views-b0` build one revision |
 
