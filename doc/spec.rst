@@ -107,12 +107,12 @@ its skid buffer after that edge: whether its context is valid, in bypass or
 held, as the context table presents them in the cycle before the edge, its
 bank, and whether it asks the crossbar for that bank. A change of valid or
 bypass therefore reaches admission one edge after the context-table write.
-The table raises the hold of a written valid context in the cycle that ends
-with the edge at which its entry changes, from its own write register (see
-`Register port`_), so the registered class holds that context from that
-edge, and no request of it is admitted with the new entry before its local
-invalidation has ended. A request accepted after the write's ``cfg_ack``
-always sees the new entry.
+The table raises the hold of a written context, valid or not, in the cycle
+that ends with the edge at which its entry changes, from its own write
+register (see `Register port`_), so the registered class holds that context
+from that edge, and no request of it is admitted with the new entry before
+its local invalidation has ended. A request accepted after the write's
+``cfg_ack`` always sees the new entry.
 
 The last-translation register holds the VPN, context and translation of the
 channel's latest bank hit. The egress clears it one edge after an invalidation
@@ -537,10 +537,20 @@ The engine takes one message at a time, so a second sync waits until the first
 has completed. Invalidations and syncs arrive on their own link queue and
 credits, so a waiting sync never blocks a fill.
 
-A write to a valid context-table entry starts a local invalidation of that
-context. Requests of that context wait at ingress from the write until its
-scan has ended. A local invalidation has no sync and does not flip the epoch;
-software must stop the context's traffic before it rewrites the entry.
+Every write of a context's SID, SSID or CFG starts a local invalidation of
+that context, whether or not the context is valid. Requests of that context
+wait at ingress from the write until its scan has ended. A local
+invalidation has no sync and does not flip the epoch, and software must stop
+the context's traffic before it rewrites the entry.
+
+A write to an invalid context needs its own scan because the cache can hold
+translations of that context which no earlier scan removed. When a write
+clears the valid bit, a request of the context that was already past ingress
+can still miss after the cancel of that write's local invalidation, and its
+translation request carries the old stream ID. Its fill lands in a set that
+the scan may already have stepped. If software then changes the stream ID and
+sets the valid bit again, only a further scan keeps requests accepted after
+that write's ``cfg_ack`` from hitting the old stream's page.
 
 Invalidation scopes
 ~~~~~~~~~~~~~~~~~~~
@@ -636,8 +646,8 @@ next access, since a new request can rise only after this acknowledge has
 crossed into ``cfg_clk``. Assertions in the table check that no write
 arrives while one is in its write register, and that the data holds across
 the two edges. The entry changes no later than the acknowledge rises, so a
-request accepted after ``cfg_ack`` sees the new entry, and HOLD of a written
-valid context reads 1 from that ``cfg_ack``.
+request accepted after ``cfg_ack`` sees the new entry, and HOLD of the
+written context reads 1 from that ``cfg_ack``.
 
 Clocks and resets
 -----------------
@@ -660,8 +670,14 @@ valids are ignored and the link returns no credit.
 
 The register port acknowledges no request while the core is in reset. An
 access that has crossed into ``clk`` when the core reset starts ends with
-``cfg_ack`` and ``cfg_err``, unless the core had already acknowledged it, in
-which case it completes normally.
+``cfg_ack`` and ``cfg_err``, unless the front end sees the core's
+acknowledge at an earlier ``cfg_clk`` edge than the reset. The access then
+completes normally, with its own read data and error bit. When the front end
+sees both at one edge, the reset wins and the access ends with ``cfg_err``.
+The core reset clears the acknowledge at the next ``clk`` edge, but not the
+read data and error bit beside it, which only the handshake clears. The
+front end can take them up to two ``cfg_clk`` edges after the reset has
+started, and by then a reset register would have cleared them.
 
 ===============  =====================  =====================================
 Reset            Minimum length         Derived from
