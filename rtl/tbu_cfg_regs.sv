@@ -188,14 +188,21 @@ module tbu_cfg_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cross_ack <= 1'b0;
-      cross_err <= 1'b0;
-      cross_rdata <= '0;
     end else if (answer) begin
       cross_ack <= 1'b1;
+    end else if (!req_seen) begin
+      cross_ack <= 1'b0;
+    end
+  end
+
+  // Hold the answer through a core reset
+  // The front end can see the acknowledge a cfg_clk edge before it sees the
+  // reset, and it then takes this data, so only the handshake clears it.
+  always_ff @(posedge clk) begin
+    if (answer) begin
       cross_err <= answer_error;
       cross_rdata <= read_data;
     end else if (!req_seen) begin
-      cross_ack <= 1'b0;
       cross_err <= 1'b0;
       cross_rdata <= '0;
     end

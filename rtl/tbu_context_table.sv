@@ -136,18 +136,17 @@ module tbu_context_table
     assign entries[n].ssid = ssid;
   end
 
-  // Queue a local invalidation for every write to a valid entry
+  // Queue a local invalidation for every write, valid entry or not
+  // A fill requested under the old stream ID before an earlier write cleared
+  // the valid bit can land after that write's scan has passed its set, so a
+  // write to an invalid entry must scan again.
   logic [NUM_CTX-1:0] queue_set;
   logic [NUM_CTX-1:0] queued;
   logic [NUM_CTX-1:0] queued_next;
   logic [CTX_W-1:0] active_ctx;
   logic take;
 
-  always_comb begin
-    for (int n = 0; n < NUM_CTX; n++) begin
-      queue_set[n] = write_entry[n] && entries[n].valid;
-    end
-  end
+  assign queue_set = write_entry;
 
   // Present the lowest queued context
   always_comb begin

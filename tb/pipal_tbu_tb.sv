@@ -1900,7 +1900,7 @@ module pipal_tbu_tb;
     bit err;
     bit aborted;
     bit local_inval;
-    local_inval = is_context_field(addr) && ctx_cfg[addr[7:4]].valid;
+    local_inval = is_context_field(addr);
     if (is_context_field(addr)) begin
       ctx_pending[addr[7:4]] = context_with_field(ctx_cfg[addr[7:4]], addr, data);
       ctx_write_pending[addr[7:4]] = 1'b1;
@@ -1925,7 +1925,7 @@ module pipal_tbu_tb;
     if (local_inval) begin
       ctx_write_busy = 1'b0;
       last_inval_edge = now;
-      scan_busy_until = now + 1500;
+      scan_busy_until = (scan_busy_until > now ? scan_busy_until : now) + 1500;
     end
   endtask
 
@@ -2089,6 +2089,25 @@ module pipal_tbu_tb;
     program_context(4, 16'h0404, 1'b0, 20'h0, 1'b1, 1'b1);
     cfg_write(16'h0150, 32'h0000_0505);
     program_context(6, 16'h0606, 1'b1, 20'h00777, 1'b1, 1'b0);
+    wait_engine_idle("setup");
+  endtask
+
+  // Wait until every local invalidation of the context writes has ended
+  // Each write queues one, so HOLD of every context and then STATUS bit 4
+  // must read 0 before the cache is quiet.
+  task automatic wait_engine_idle(string what);
+    logic [31:0] data;
+    for (int n = 0; n < 16; n++) begin
+      wait_hold_clear(n, 400, what);
+    end
+    data = 32'h10;
+    for (int poll = 0; poll < 400 && data[4]; poll++) begin
+      cfg_read(16'h0004, data);
+    end
+    if (data[4]) begin
+      fail($sformatf("%s: STATUS shows an invalidation in progress after every HOLD has cleared", what));
+    end
+    scan_busy_until = now;
   endtask
 
   task automatic start_run(bit contexts = 1'b1);
@@ -3254,6 +3273,216 @@ module pipal_tbu_tb;
     if (part_on("straddle")) begin
       test_write_straddle();
     end
+
+    if (part_on("disable")) begin
+      test_disable_rewrite(1'b0);
+      test_disable_rewrite(1'b1);
+    end
+
+    if (part_on("sid_credits")) begin
+      test_rewrite_credits();
+    end
+
+    if (part_on("pending")) begin
+      test_pending_hold();
+    end
+  endtask
+
+  // Pages of one context spread over the four banks, in the first sets
+  function automatic logic [35:0] early_set_page(logic [35:0] base, int k);
+    return {base[35:10], 8'(1 + k / 4), 2'(k)};
+  endfunction
+
+  // Judge requests that were past ingress before a chain of writes by the
+  // first or the last entry, since they may leave with either
+  function automatic void allow_final_entry(int serials [$], context_t setting);
+    foreach (serials[i]) begin
+      txns[serials[i]].alt_valid = 1'b1;
+      txns[serials[i]].context_alt = setting;
+    end
+  endfunction
+
+  // Check that requests accepted after the last write leave with the new stream's pages
+  function automatic void check_new_stream(string what, int serials [$], logic [15:0] old_sid);
+    foreach (serials[i]) begin
+      page_key_t old_key;
+      xlat_t old_xlat;
+      old_key = make_key(old_sid, 1'b0, 20'h0, txns[serials[i]].addr[47:12]);
+      old_xlat = pt_current(old_key);
+      if (txns[serials[i]].issued < 0) begin
+        fail($sformatf("%s: request %0d never left", what, serials[i]));
+      end else if (!txns[serials[i]].fault && txns[serials[i]].out_addr[39:12] == old_xlat.ppn) begin
+        fail($sformatf("%s: request %0d of VPN %09h, accepted after the last cfg_ack, leaves with page %07h of the old stream %04h",
+                       what, serials[i], txns[serials[i]].addr[47:12], old_xlat.ppn, old_sid));
+      end
+    end
+  endfunction
+
+  // Disable a context, give it a new stream ID and enable it again, while
+  // misses of the old stream are on the link. A stream of misses starts as
+  // the disable's cfg_req rises, so that some are admitted just before the
+  // hold and take miss entries after the cancel. Their fills can land in
+  // sets that the first local invalidation has stepped, so the later writes
+  // to the invalid context must scan again. With polling, software waits for
+  // HOLD to clear after the disable, as a driver that reuses the context
+  // would.
+  task automatic test_disable_rewrite(bit polled);
+    logic [15:0] old_sid;
+    logic [15:0] new_sid;
+    logic [35:0] base;
+    int earlier [$];
+    int after [$];
+    int ctx;
+    context_t final_entry;
+    ctx = 10;
+    old_sid = polled ? 16'h0a1a : 16'h0a0a;
+    new_sid = polled ? 16'h0a3a : 16'h0a2a;
+    base = polled ? 36'h0_000c_4000 : 36'h0_000c_0000;
+    $display("[%0d] inval: disable, new stream ID and enable against misses of the old stream%s", now,
+             polled ? ", polling HOLD" : "");
+    program_context(ctx, old_sid, 1'b0, 20'h0, 1'b1, 1'b0);
+    wait_hold_clear(ctx, 300, "disable");
+    smmu_rtt = 200;
+
+    // Send one miss a cycle on the two read channels from eight cycles after
+    // the disable's cfg_req, each on an ID of its own, so that the faults of
+    // requests held across the disable pass the parked misses
+    fork
+      begin
+        cfg_write(16'h0108 + 16'(16 * ctx), 32'h0000_0000);
+      end
+      begin
+        @(posedge cfg_req);
+        wait_cycles(8);
+        for (int k = 0; k < 24; k++) begin
+          earlier.push_back(send(2 * (k % 2), page_addr(early_set_page(base, k), 0), 6'(40 + k / 2), 4'(ctx), k < 2 ? k : 1));
+        end
+      end
+    join
+    if (polled) begin
+      wait_hold_clear(ctx, 300, "disable");
+    end
+    final_entry = ctx_cfg[ctx];
+    final_entry.sid = new_sid;
+    final_entry.valid = 1'b1;
+    allow_final_entry(earlier, final_entry);
+    cfg_write(16'h0100 + 16'(16 * ctx), {16'h0, new_sid});
+    cfg_write(16'h0108 + 16'(16 * ctx), 32'h0000_0001);
+    wait_hold_clear(ctx, 300, "disable");
+
+    // Ask for every page again under the new stream
+    for (int k = 0; k < 24; k++) begin
+      after.push_back(send(k % 4, page_addr(early_set_page(base, k), 64), 6'(40 + k / 4), 4'(ctx)));
+    end
+    drain(8000);
+    check_new_stream(polled ? "disable, polled" : "disable", after, old_sid);
+  endtask
+
+  // Rewrite a valid context's stream ID while its translation requests wait
+  // for class-0 credits, some taken by the link transmitter with the old
+  // stream ID and one in the miss queue's request register
+  task automatic test_rewrite_credits();
+    logic [15:0] old_sid;
+    logic [35:0] base;
+    int earlier [$];
+    int after [$];
+    int ctx;
+    ctx = 11;
+    old_sid = 16'h0b0b;
+    base = 36'h0_000c_8000;
+    $display("[%0d] inval: stream ID rewrite while translation requests wait for credits", now);
+    program_context(ctx, old_sid, 1'b0, 20'h0, 1'b1, 1'b0);
+    wait_hold_clear(ctx, 300, "credits");
+    smmu_rtt = 200;
+    credit_hold[0] = 1'b1;
+    for (int k = 0; k < 32; k++) begin
+      earlier.push_back(send(k % 4, page_addr(early_set_page(base, k), 0), 6'(48 + k / 4), 4'(ctx)));
+    end
+    wait_cycles(120);
+    cfg_write(16'h0100 + 16'(16 * ctx), 32'h0000_0b2b);
+    allow_final_entry(earlier, ctx_cfg[ctx]);
+    credit_hold[0] = 1'b0;
+    wait_hold_clear(ctx, 300, "credits");
+    for (int k = 0; k < 32; k++) begin
+      after.push_back(send(k % 4, page_addr(early_set_page(base, k), 64), 6'(48 + k / 4), 4'(ctx)));
+    end
+    drain(8000);
+    check_new_stream("credits", after, old_sid);
+  endtask
+
+  // A rewrite while the engine is busy stays held until its own scan has
+  // ended, and a local invalidation is not starved by link invalidations
+  task automatic test_pending_hold();
+    logic [15:0] old_sid;
+    logic [35:0] vpn;
+    logic [31:0] hold;
+    int tag;
+    int warm_serial;
+    int probe;
+    int written;
+    int cleared;
+    int ctx;
+    ctx = 12;
+    old_sid = 16'h0c0c;
+    vpn = 36'h0_000c_c005;
+    $display("[%0d] inval: context rewrite while the engine waits on a sync", now);
+    program_context(ctx, old_sid, 1'b0, 20'h0, 1'b1, 1'b0);
+    wait_hold_clear(ctx, 300, "pending");
+    warm_serial = send(0, page_addr(vpn, 0), 6'd9, 4'(ctx));
+    drain();
+
+    // Keep the engine in a sync that waits for a retirement
+    resp_hold[0] = 1'b1;
+    void'(send(0, page_addr(vpn, 8), 6'd9, 4'(ctx)));
+    wait_cycles(60);
+    tag = smmu_sync();
+    wait_cycles(30);
+    cfg_write(16'h0100 + 16'(16 * ctx), 32'h0000_0c1c);
+    probe = send(2, page_addr(vpn, 16), 6'd9, 4'(ctx));
+    for (int poll = 0; poll < 12; poll++) begin
+      cfg_read(16'h010c + 16'(16 * ctx), hold);
+      if (!hold[0]) begin
+        fail($sformatf("pending: HOLD of context %0d reads 0 while its local invalidation waits behind a sync", ctx));
+        break;
+      end
+    end
+    if (txns[probe].issued >= 0) begin
+      fail("pending: a request accepted after the rewrite leaves while its local invalidation waits behind a sync");
+    end
+    resp_hold[0] = 1'b0;
+    wait_sync(tag, 2000, "pending");
+    wait_hold_clear(ctx, 300, "pending");
+    drain();
+    check_new_stream("pending", '{probe}, old_sid);
+
+    // Three link invalidations of every context, then a rewrite during the
+    // first: the engine takes the local invalidation next, so HOLD clears
+    // after at most three scans
+    $display("[%0d] inval: local invalidation between link invalidations", now);
+    for (int k = 0; k < 3; k++) begin
+      smmu_invalidate(0, 16'h0, 20'h0, 1'b0, 36'h0);
+    end
+    wait_cycles(60);
+    cfg_write(16'h0100 + 16'(16 * ctx), 32'h0000_0c2c);
+    written = now;
+    hold = 32'h1;
+    cleared = -1;
+    for (int poll = 0; poll < 200 && hold[0]; poll++) begin
+      cfg_read(16'h010c + 16'(16 * ctx), hold);
+      if (!hold[0]) begin
+        cleared = now;
+      end
+    end
+    if (cleared < 0) begin
+      fail("pending: HOLD never clears behind link invalidations");
+    end else begin
+      $display("[%0d] pending: HOLD clears %0d cycles after the rewrite", now, cleared - written);
+      if (cleared - written > 2700) begin
+        fail($sformatf("pending: HOLD clears %0d cycles after the rewrite, later than the scan in progress, one link invalidation and its own scan",
+                       cleared - written));
+      end
+    end
+    drain();
   endtask
 
   // A context write in the middle of a stream of that context's requests
@@ -3806,6 +4035,55 @@ module pipal_tbu_tb;
     setup_contexts();
     random_traffic(100, 36'h0_0008_3000, 60);
     drain(8000);
+
+    test_reset_after_ack();
+  endtask
+
+  // A core reset in every part of a read of INFO, in steps of a quarter
+  // cfg_clk period. Where the front end sees the core's acknowledge before
+  // the reset, the read completes with its own data, else it ends with
+  // cfg_err. A read that ends without cfg_err and with other data is wrong.
+  task automatic test_reset_after_ack();
+    logic [31:0] info;
+    logic [31:0] data;
+    bit err;
+    bit aborted;
+    int normal;
+    int errors_seen;
+    $display("[%0d] resets: core reset during a read of INFO, at each quarter cfg_clk period", now);
+    info = 32'h5442_1000 | 32'(miss_depth);
+    normal = 0;
+    errors_seen = 0;
+    for (int step = 0; step < 24; step++) begin
+      fork
+        begin
+          cfg_access(1'b0, 16'h0000, 32'h0, data, err, aborted);
+        end
+        begin
+          @(posedge cfg_req);
+          #(cfg_period * (0.5 + 0.25 * real'(step)));
+          rst_n = 1'b0;
+          #(40.0);
+          rst_n = 1'b1;
+        end
+      join
+      if (aborted) begin
+        fail($sformatf("resets: the read of INFO with a core reset %0d quarter periods in is aborted", step));
+      end else if (err) begin
+        errors_seen++;
+      end else if (data != info) begin
+        fail($sformatf("resets: the read of INFO with a core reset %0d quarter periods in ends without cfg_err and reads %08h",
+                       step, data));
+      end else begin
+        normal++;
+      end
+      wait_ready();
+      cfg_expect(16'h0000, info);
+    end
+    $display("[%0d] resets: %0d reads completed normally and %0d ended with cfg_err", now, normal, errors_seen);
+    if (normal == 0 || errors_seen == 0) begin
+      fail("resets: the core reset never falls both before and after the acknowledge");
+    end
   endtask
 
   // Resets at their minimum lengths, in every cycle of a register-port transfer
@@ -3891,6 +4169,7 @@ module pipal_tbu_tb;
       cfg_write(16'h0104 + 16'(16 * n), 32'h7ff0_0000 | 32'(20'h0_1357 * n) | (n % 2 ? 32'h8000_0000 : 32'h0));
       cfg_write(16'h0108 + 16'(16 * n), 32'hffff_fffc);
     end
+    wait_engine_idle("registers");
     for (int n = 0; n < 16; n++) begin
       cfg_expect(16'h0100 + 16'(16 * n), 32'(16'(16'h1111 * n + 16'h0f0f)));
       cfg_expect(16'h0104 + 16'(16 * n), 32'(20'h0_1357 * n) | (n % 2 ? 32'h8000_0000 : 32'h0));
@@ -3967,7 +4246,8 @@ module pipal_tbu_tb;
     cfg_expect(16'h013c, 32'h0);
     cfg_expect(16'h0004, 32'h0000_000c);
     cfg_write(16'h01e0, 32'h0000_0e0e);
-    cfg_expect(16'h01ec, 32'h0);
+    cfg_expect(16'h01ec, 32'h1);
+    wait_hold_clear(14, 200, "registers");
     for (int k = 0; k < 8; k++) begin
       void'(send(k % 4, page_addr(36'h0_000a_0000 + 36'(k), 64), 6'd2, 4'd3));
     end
@@ -3981,6 +4261,133 @@ module pipal_tbu_tb;
       cfg_expect(16'h01d0, 32'(16'h0d00 + k));
     end
     cfg_gap = 2;
+    wait_engine_idle("registers");
+
+    if (part_on("refused")) begin
+      test_refused_writes();
+    end
+
+    if (part_on("status_edge")) begin
+      test_status_edge();
+    end
+
+    if (part_on("context_reset")) begin
+      test_context_reset();
+    end
+  endtask
+
+  // Writes that end with cfg_err change no entry and start no local
+  // invalidation, on a valid context as well
+  task automatic test_refused_writes();
+    logic [15:0] refused [$];
+    logic [31:0] hold;
+    $display("[%0d] registers: refused writes to a valid context", now);
+    program_context(13, 16'h0d0d, 1'b1, 20'h0_0d0d, 1'b1, 1'b0);
+    wait_hold_clear(13, 300, "refused");
+    refused = '{16'h01dc, 16'h01d9, 16'h01da, 16'h01db, 16'h01d1, 16'h01d5, 16'h02d8, 16'h03d0, 16'h11d8, 16'h81d0};
+    foreach (refused[i]) begin
+      cfg_write(refused[i], 32'h0000_0002, 1'b1);
+      cfg_read(16'h01dc, hold);
+      if (hold[0]) begin
+        fail($sformatf("registers: a refused write to %04h holds context 13", refused[i]));
+      end
+    end
+    cfg_expect(16'h01d0, 32'h0000_0d0d);
+    cfg_expect(16'h01d4, 32'h8000_0d0d);
+    cfg_expect(16'h01d8, 32'h0000_0001);
+    cfg_expect(16'h01dc, 32'h0);
+  endtask
+
+  // Inject a retirement on a free remapped ID a few clk edges after the
+  // front end registers the next access's cfg_req
+  task automatic inject_during_access(int edges);
+    @(posedge cfg_req);
+    @(posedge cfg_clk);
+    repeat (edges) @(posedge clk);
+    inject_queue[0].push_back('{1'b0, 7'd34, 1'b1});
+  endtask
+
+  // A STATUS read takes its bits at edge 1 of its access, and a STATUS clear
+  // acts at that edge too. An error that reaches the register after the read
+  // has sampled it must not show in that read, and an error that a read at
+  // the same offset would miss must survive a clear at that offset.
+  task automatic test_status_edge();
+    logic [31:0] data;
+    logic [31:0] seen;
+    int boundary;
+    $display("[%0d] registers: STATUS read and clear against new errors", now);
+    cfg_write(16'h0004, 32'h0000_0003);
+    cfg_expect(16'h0004, 32'h0, 32'h3);
+
+    // A new error well after the sampling edge and before the front end takes the data
+    fork
+      cfg_read(16'h0004, data);
+      inject_during_access(15);
+    join
+    if (data[0]) begin
+      fail("registers: a retirement error that arrives after the STATUS read was sampled shows in that read");
+    end
+    cfg_expect(16'h0004, 32'h1, 32'h3);
+    cfg_write(16'h0004, 32'h0000_0001);
+
+    // Read and clear with the error at each offset around the sampling edge
+    boundary = -1;
+    for (int edges = 2; edges < 16; edges++) begin
+      fork
+        cfg_read(16'h0004, seen);
+        inject_during_access(edges);
+      join
+      wait_cycles(10);
+      cfg_write(16'h0004, 32'h0000_0001);
+      cfg_expect(16'h0004, 32'h0, 32'h3);
+      fork
+        cfg_write(16'h0004, 32'h0000_0001);
+        inject_during_access(edges);
+      join
+      wait_cycles(10);
+      cfg_read(16'h0004, data);
+      if (seen[0] == data[0]) begin
+        fail($sformatf("registers: with a new error %0d edges in, the STATUS read %s it and the clear %s it",
+                       edges, seen[0] ? "shows" : "misses", data[0] ? "keeps" : "drops"));
+      end
+      if (!seen[0] && boundary < 0) begin
+        boundary = edges;
+      end
+      cfg_write(16'h0004, 32'h0000_0001);
+    end
+    if (boundary <= 2) begin
+      fail("registers: the STATUS offsets do not straddle the sampling edge");
+    end
+  endtask
+
+  // A core reset alone clears every context field, and the first access
+  // after it reads a cleared entry
+  task automatic test_context_reset();
+    logic [31:0] data;
+    $display("[%0d] registers: core reset clears the context table", now);
+    for (int n = 5; n < 16; n += 3) begin
+      program_context(n, 16'(16'h5a00 + n), 1'b1, 20'(20'h5_a000 + n), 1'b1, n % 2 == 1);
+    end
+    fork
+      begin
+        pulse_resets(1'b1, 1'b0, 40.0);
+      end
+      begin
+        @(negedge rst_n);
+        @(posedge rst_n);
+        cfg_read(16'h0188, data);
+      end
+    join
+    if (data != 32'h0) begin
+      fail($sformatf("registers: CFG of context 8 reads %08h in the first access after a core reset", data));
+    end
+    wait_ready();
+    for (int n = 0; n < 16; n++) begin
+      for (int field = 0; field < 4; field++) begin
+        cfg_expect(16'h0100 + 16'(16 * n + 4 * field), 32'h0);
+      end
+      ctx_cfg[n] = '{1'b0, 1'b0, 1'b0, 16'h0, 20'h0};
+    end
   endtask
 
   // Random mixed traffic with invalidations, syncs, faults and stalls
