@@ -114,6 +114,16 @@ from that edge, and no request of it is admitted with the new entry before
 its local invalidation has ended. A request accepted after the write's
 ``cfg_ack`` always sees the new entry.
 
+The table keeps a held bit and a queued bit for each context. Both are set at
+the edge at which the written entry changes. The queued bit asks the engine
+for the local invalidation and clears when the engine takes it. The held bit
+clears when a local invalidation of the context ends while its queued bit is
+clear, that is, once a scan that started after the latest write has ended.
+The hold that the ingresses see is the held bit, or the write register in
+the cycle before that edge, so it is continuous from the write until that
+scan has ended, however long the engine is busy with other work. HOLD reads
+the same hold.
+
 The last-translation register holds the VPN, context and translation of the
 channel's latest bank hit. The egress clears it one edge after an invalidation
 starts and keeps it clear until the scan has ended. A head admitted at that
@@ -124,8 +134,10 @@ admitted while no invalidation was in progress, and only at a time when none
 is in progress, so no lookup admitted before a scan ended can load it.
 
 The bank request is decided with the class, one cycle ahead of admission. A
-head asks for its bank unless it matched the last-translation register on VPN
-and context in that earlier cycle, while ``ltr_block`` was low. A head that
+head asks for its bank only when its context is valid, not in bypass and not
+held in the cycle before the edge, so a held head makes no bank lookup. It
+also does not ask when it matched the last-translation register on VPN and
+context in that earlier cycle, while ``ltr_block`` was low. A head that
 matches the register in the admission cycle is admitted without a bank, unless
 it asked for its bank and won it, in which case it takes the bank lookup. That
 can happen only in the cycle after the register was loaded. A head that
@@ -376,6 +388,15 @@ WAIT       Has exactly one request on the link
 RESOLVED   Holds a translation; waiting requests can be released
 =========  ================================================================
 
+An entry goes from SEND to WAIT at the edge at which the link transmitter
+takes its translation request, and that is the edge at which the stream ID,
+substream ID and substream valid bit are read from the context table into the
+message. Until then the request register of the miss queue holds only the
+entry's index, page and context. A request that the transmitter took before
+a context-table write is therefore in WAIT when that write's local
+invalidation cancels the context, so its fill is discarded, and a request
+taken after the write carries the new entry's stream ID.
+
 An entry has at most one request on the link at a time. A fill names its entry
 by index. A fill for an entry in WAIT resolves it, unless the entry was
 cancelled while waiting: the fill is then discarded and the entry returns to
@@ -537,6 +558,14 @@ The engine takes one message at a time, so a second sync waits until the first
 has completed. Invalidations and syncs arrive on their own link queue and
 credits, so a waiting sync never blocks a fill.
 
+Local invalidations from the context table share the engine with the link
+messages. When both wait, the engine alternates: after a link message it
+takes a local invalidation, and after a local invalidation a link message.
+Queued contexts are taken lowest index first. A stream of link
+invalidations therefore delays a queued local invalidation by one message
+at a time. A local invalidation queued while a sync waits for retirements
+starts after that sync has completed, and its context is held until then.
+
 Every write of a context's SID, SSID or CFG starts a local invalidation of
 that context, whether or not the context is valid. Requests of that context
 wait at ingress from the write until its scan has ended. A local
@@ -635,12 +664,28 @@ Edge after the access cycle     Register access
                                 edge 1.
 ==============================  ==============================================
 
+A STATUS write clears its sticky bits at edge 1, from the access register.
+An error that sets a bit at that edge survives the clear. A read samples
+STATUS at the same edge, so a new error survives a clear exactly when a read
+at the same point would not have shown it.
+
+The table's write register and ``cfg_err`` come from one decode of the access
+register. The write register loads only for a write to an aligned SID, SSID
+or CFG address (``cfg_addr[15:8]`` 0x01, ``cfg_addr[1:0]`` 0, field not
+HOLD), which is exactly a context write that ends without ``cfg_err``. A
+refused write therefore changes no entry, raises no hold and starts no local
+invalidation.
+
 The hold and the clock-gate enables of the entries come from the table's
 write register, which sits in the context table, and never from the access
 register in the same cycle, because the access register stands at the
 west-edge pins, a wire across the block away from the table and the
 ingresses. For the same reason the read data and ``cfg_err`` are formed from
-the decode registered at edge 1, not from the access register. The data of a
+the decode registered at edge 1, not from the access register. The edge-1
+registers load at every edge, and the acknowledge's data register takes the
+read data and ``cfg_err`` from them once, at edge 2, and holds them until the
+synchronized request falls. ``cfg_rdata`` is therefore stable from edge 2
+until the front end has taken it, whatever the sources do meanwhile. The data of a
 write is taken straight from the access register, which keeps it until the
 next access, since a new request can rise only after this acknowledge has
 crossed into ``cfg_clk``. Assertions in the table check that no write
@@ -693,7 +738,9 @@ both together    40 ns                  the longer of the two
 ===============  =====================  =====================================
 
 A reset of ``rst_n`` alone clears every core unit, the cache, the miss queue
-and the trackers, and restarts the link. The SMMU and whatever returns
+and the trackers, and restarts the link. The context-table entries sit behind
+clock gates, and each gate is enabled while the table's reset register is
+asserted, so the synchronous reset clears every field to zero. The SMMU and whatever returns
 responses on ``rsp0_*`` and ``rsp1_*`` must be reset with it. A reset of
 ``cfg_rst_n`` alone clears the register-port front end; an access in flight on
 the core side completes there, and the front end waits for the acknowledge to
