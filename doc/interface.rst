@@ -466,15 +466,26 @@ Address            Access  Contents
 0x010C + 16n HOLD  RO      context n: [0] local invalidation in progress
 =================  ======  ====================================================
 
-Context n runs from 0 to 15. Unused bits read as zero. A write of any of SID,
-SSID or CFG to a context whose valid bit was set starts a local invalidation
-of that context, and new requests of the context wait at ingress until it has
-finished, as HOLD shows.
+Context n runs from 0 to 15. Unused bits read as zero. After a core reset
+every SID, SSID, CFG and HOLD register reads 0, STATUS bits 0, 1, 4 and 5
+read 0, and bits 2 and 3 read 0 until the link is up and the banks are
+cleared.
+
+Every write of SID, SSID or CFG that ends without ``cfg_err`` starts a local
+invalidation of its context, whether or not the context is valid, and new
+requests of the context wait at ingress until it has finished, as HOLD shows.
+A write that ends with ``cfg_err`` changes nothing and starts no invalidation.
 
 HOLD of the written context reads 1 from that write's ``cfg_ack`` until the
-local invalidation has ended. A write to a context that is already held is
-applied at once, and HOLD then stays 1 until a local invalidation that started
-after that write has ended.
+local invalidation has ended. The invalidation can wait for the one in
+progress, for one link invalidation and for a sync that waits for
+retirements, and HOLD reads 1 all that time. A write to a context that is
+already held is applied at once, and HOLD then stays 1 until a local
+invalidation that started after that write has ended.
+
+A read takes its data at the core's first edge after the access cycle and
+holds it until ``cfg_ack``. A STATUS write clears at that same edge, so a
+new error that a read at that point would not show survives the clear.
 
 Port budgets
 ------------
@@ -527,7 +538,10 @@ Output                              During ``rst_n``                      During
 ``lrx_credit``                      0                                     unaffected
 ``cfg_ack``                         0, except that an access already      0
                                     inside the core ends with
-                                    ``cfg_ack`` and ``cfg_err``
+                                    ``cfg_ack`` and ``cfg_err``, or
+                                    with its own data and no error
+                                    when the front end saw the core's
+                                    acknowledge before the reset
 ==================================  ====================================  ====================
 
 A register access that you raise while the core is in reset waits and
@@ -641,16 +655,21 @@ either order.
        invalidation ends. Software must stop the context's traffic before the
        write. A request of that context already past ingress still leaves
        once and in order, but its translation may come from the old or the
-       new entry.
+       new entry, or from a later entry when several writes follow each
+       other. A translation request that the block sends after the write
+       carries the new stream ID, and the fill of one sent before it is
+       discarded. Requests accepted after the last write's ``cfg_ack`` never
+       see an earlier entry's translation.
    * - Context write against traffic of other contexts
      - A held request at the head of a channel also stops the requests
        behind it on that channel. Other channels go on.
    * - Write to a context whose valid bit is clear
-     - No hold and no invalidation. Requests accepted after the write's
-       ``cfg_ack`` see the new entry. A request accepted before it can see
-       the old or the new entry, since the ingress takes a change of valid or
-       bypass one edge after the write.
+     - Held and invalidated like a write to a valid context, because fills
+       requested under the context's earlier stream ID can still be in the
+       banks. Requests accepted after the write's ``cfg_ack`` wait for the
+       local invalidation and then see the new entry.
    * - STATUS clear against a new retirement error
-     - A new error in the cycle of the clear leaves the bit set.
+     - The clear acts at the core's first edge after the access cycle. An
+       error that sets the bit at that edge or later leaves it set.
    * - Core reset against a register access
      - See Resets above.
