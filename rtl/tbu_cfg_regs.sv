@@ -13,7 +13,8 @@ module tbu_cfg_regs
   input  logic [31:0]               cross_wdata,
   output logic                      cross_ack,
   output logic                      cross_err,
-  output logic [31:0]               cross_rdata,
+  // Keep this name on the read data flops, which the crossing constraints select by it
+  (* keep *) output logic [31:0]    cross_rdata,
   input  context_t [NUM_CTX-1:0]    ctx_entries,
   input  logic [NUM_CTX-1:0]        ctx_hold,
   output logic                      ctx_write_valid,
@@ -185,24 +186,18 @@ module tbu_cfg_regs
   end
 
   // Acknowledge until the request falls
+  // The core reset clears only the acknowledge. The front end can see the
+  // acknowledge a cfg_clk edge before it sees the reset, and it then takes
+  // the read data and error bit, so only the handshake clears them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cross_ack <= 1'b0;
     end else if (answer) begin
       cross_ack <= 1'b1;
-    end else if (!req_seen) begin
-      cross_ack <= 1'b0;
-    end
-  end
-
-  // Hold the answer through a core reset
-  // The front end can see the acknowledge a cfg_clk edge before it sees the
-  // reset, and it then takes this data, so only the handshake clears it.
-  always_ff @(posedge clk) begin
-    if (answer) begin
       cross_err <= answer_error;
       cross_rdata <= read_data;
     end else if (!req_seen) begin
+      cross_ack <= 1'b0;
       cross_err <= 1'b0;
       cross_rdata <= '0;
     end
