@@ -5,7 +5,8 @@ This table keeps the faults found in the plan of Pipal-TBU, each with its
 failing case, before any design work began. R1 to R12 come from the first
 review of the plan against the requirements, and S1 to S6 from a second
 reading. The specification then changed parts of the plan, which rows A1
-to A5 record. Every fix below is part of the specification.
+to A6 record, and P1 to P8 and Q1 to Q9 come from reviews of A5 and A6.
+Every fix below is part of the specification.
 
 A test is a testbench run, named by its plusarg. ``make model`` runs the two
 Murphi models, one of the link messages and one of the bank pipeline with
@@ -365,7 +366,131 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
        a write in a stream of its own context's requests, which fails on a
        table whose hold rises two edges after the entry changes. Placed
        timing of runs 13a to 13d (``runs/r13_register_port_hold.rst``).
-       Not yet reviewed.
+       Reviewed once, against the requirements and the specification
+       alone, findings Q1 to Q9.
+   * - Q1
+     - Review of A6. Software disables context n, writes a new stream ID
+       and enables it, while requests of n are past ingress. A request
+       admitted just before the hold misses after the disable's cancel,
+       and its translation request carries the old stream ID. Its fill
+       lands in a set that the scan has already stepped. The two later
+       writes find n invalid and start no scan, so a request accepted after
+       the enable's ``cfg_ack`` hits the old stream's page.
+     - Serious
+     - Fault of the RTL, fixed: every write of SID, SSID or CFG starts a
+       local invalidation and holds its context, valid or not. Starting
+       one only for a context that is valid or held is not enough. When
+       software waits for HOLD to clear after the disable, a miss that the
+       cancel made discard its fill asks again under the old stream ID
+       during the scan, and its fill is still in the bank when the rewrite
+       finds the context neither valid nor held. Writes to invalid contexts
+       now cost a scan of about 770 cycles each.
+     - The disable part of ``+test=inval``, without and with polling of
+       HOLD. Before the fix, the first form fails (34 errors). On a table
+       that scans for valid or held contexts, the first form passes and
+       the polled form fails (18 errors). Placed timing of run 15
+       (``runs/r15_register_port_review.rst``).
+   * - Q2
+     - Review of A6. A translation request formed with the old stream ID
+       in the cycle before the entry changes waits for class-0 credits. If
+       its entry still counts as SEND, the local invalidation's cancel
+       leaves it alone, and its fill lands after the scan.
+     - Moderate as written
+     - No fault in the RTL: the stream ID is read from the table at the
+       edge at which the link transmitter takes the request, and the entry
+       enters WAIT at that edge, so a request formed before the write is
+       cancelled and one taken after it carries the new stream ID. The
+       specification now says so.
+     - The sid_credits part of ``+test=inval``, which fails on a copy of
+       the transmitter that takes the stream ID from the cycle in which
+       the request first stalled
+   * - Q3
+     - Review of A6. The core reset falls after the front end has sampled
+       the acknowledge of a read of INFO but before it takes the data. The
+       reset clears the read data and error bit, and the read completes
+       without ``cfg_err`` and with zero data.
+     - Moderate
+     - Fault of the RTL, fixed: the core reset clears only the
+       acknowledge, and the read data and error bit are cleared by the
+       handshake alone. The specification and the interface's Resets
+       table give one rule.
+     - A core reset at each quarter ``cfg_clk`` period of a read of INFO
+       in ``+test=resets`` (16 reads end normally and 8 with
+       ``cfg_err``). Before the fix, 8 reads end without ``cfg_err`` and
+       with zero data.
+   * - Q4
+     - Review of A6. The hold of a rewritten context comes from the
+       table's write register, which empties at the edge at which the
+       entry changes. If the engine is busy, nothing holds the context
+       until its local invalidation starts, and a stream of link
+       invalidations could keep that invalidation from ever starting.
+     - Moderate as written
+     - No fault in the RTL: the table sets a held bit and a queued bit at
+       that edge, and the held bit clears only when a scan that started
+       after the latest write has ended. The engine alternates link
+       messages and local invalidations. The specification now states the
+       bits and the order.
+     - The pending part of ``+test=inval``, which fails on a copy of the
+       table whose held bit is set only when the engine takes the context
+       (a stale hit and HOLD reading 0), and on a copy of the engine that
+       serves link messages first (HOLD clears 3,022 cycles after the
+       rewrite, against at most 2,700)
+   * - Q5
+     - Review of A6. The entries sit behind clock gates that only the
+       write register enables, so the synchronous core reset never reaches
+       them and a read after reset returns an old or unknown value.
+     - Moderate as written
+     - No fault in the RTL: each gate's enable includes the table's reset.
+       The interface now lists the reset value of every register.
+     - The context_reset part of ``+test=registers``, which programs four
+       contexts and reads CFG in the first access after a core reset. It
+       fails on a copy without the reset in the gate enables. The reset
+       values read at the start of that run pass on that copy, because the
+       testbench starts its flops at zero. The four-state run of
+       ``scripts/xprop_sim.py`` makes no register access and does not
+       cover this.
+   * - Q6
+     - Review of A6. If the table's write decode ignores ``cfg_addr[1:0]``
+       or the HOLD field, a refused write still changes an entry and starts
+       a local invalidation while it ends with ``cfg_err``.
+     - Minor as written
+     - No fault in the RTL: one decode drives the write register and
+       ``cfg_err``. The specification now says so.
+     - The refused part of ``+test=registers`` on a valid context, and the
+       misaligned writes of that run, which fail on a copy whose write
+       decode ignores ``cfg_addr[1:0]``
+   * - Q7
+     - Review of A6. If the sampled read sources run free, ``cfg_rdata``
+       can change between the acknowledge and the front end's capture.
+     - Minor as written
+     - No fault in the RTL: the sources do load at every edge, but the
+       acknowledge's data register takes the read data once, at edge 2,
+       and holds it until the request falls. The specification now says
+       so.
+     - The status_edge part of ``+test=registers``, with a new retirement
+       error between the sampling edge and the capture, which fails on a
+       copy whose data register follows the sources while the acknowledge
+       is high
+   * - Q8
+     - Review of A6. If the registered bank request leaves out the hold of
+       the cycle before the edge, a held head wins its bank and is looked
+       up with the new entry.
+     - Minor as written
+     - No fault in the RTL: a held head does not ask for its bank. The
+       specification now says so.
+     - The rewrite part of ``+test=inval``, which fails on a copy whose
+       bank request leaves out the hold
+   * - Q9
+     - Review of A6. The edge at which a STATUS clear acts is not given, so
+       the outcome of a new error in the cycle of the clear cannot be
+       checked.
+     - Minor as written
+     - No fault in the RTL: the clear acts at edge 1, the edge at which a
+       read samples STATUS, and an error that sets the bit at that edge
+       survives. The specification and the interface now say so.
+     - The status_edge part of ``+test=registers``: at each of 14 offsets
+       an error that a read misses must survive a clear. It fails at one
+       offset on a copy in which the clear wins over a new error.
 
 The Murphi models and the testbench runs named here have been run; the
 results and the runs that still fail are in ``doc/model_checking.rst`` and
@@ -377,5 +502,8 @@ faults, of which the final form removes four (a drop that could pass its
 own chain, a first entry copied twice into the stage, two arrivals on one
 tracker read, and a drop racing a release in the cycle of its choice), and
 P1 to P7 come from the final form. P1 to P4 are not faults of the RTL but
-of the specification's wording, which now follows the RTL. A6 has not had a
-review of its own.
+of the specification's wording, which now follows the RTL. A6 was reviewed
+once, against the requirements and the specification alone. Q1 and Q3 are
+faults of the RTL and are fixed, and the other seven are of the
+specification's wording, each with a test that fails on a copy of the RTL
+without the protection that the RTL has.
