@@ -48,6 +48,9 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 13b  repair        138,207  +14.0      0          +11.9      not run   not run  35,303    r13_register_port_hold.rst
 13c  placement     139,709  -32.8      -0.14      +33.3      not run   not run  34,242    r13_register_port_hold.rst
 13d  repair        139,709  +2.3       0          +13.8      not run   not run  35,404    r13_register_port_hold.rst
+15a  placement     lost     -258       -2.30      +24.5      not run   not run  34,201    r15_register_port_review.rst
+15b  placement     138,984  -85.0      -0.50      +29.6      not run   not run  34,220    r15_register_port_review.rst
+15c  placement     139,709  -32.8      -0.14      +33.3      not run   not run  34,242    r15_register_port_review.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -70,4 +73,5 @@ after its fourteenth pass. Run 12e joins the park handshake of run 12d with
 the clock stage of run 10b and ran at four threads; its hold figure is at
 FF after the repair with the global routes. Run 13 counts the cells of its
 synthesized netlist, and its repair rows are timed with the tree on the
-placement estimate, with the hold figure at FF.
+placement estimate, with the hold figure at FF. Run 15a has no cell count (lost),
+since its synthesis log was overwritten before it was read.
