@@ -51,6 +51,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 15a  placement     lost     -258       -2.30      +24.5      not run   not run  34,201    r15_register_port_review.rst
 15b  placement     138,984  -85.0      -0.50      +29.6      not run   not run  34,220    r15_register_port_review.rst
 15c  placement     139,709  -32.8      -0.14      +33.3      not run   not run  34,242    r15_register_port_review.rst
+15d  repair        138,984  -4.1       -0.004     +10.8      not run   not run  35,417    r15_register_port_review.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -73,5 +74,6 @@ after its fourteenth pass. Run 12e joins the park handshake of run 12d with
 the clock stage of run 10b and ran at four threads; its hold figure is at
 FF after the repair with the global routes. Run 13 counts the cells of its
 synthesized netlist, and its repair rows are timed with the tree on the
-placement estimate, with the hold figure at FF. Run 15a has no cell count (lost),
+placement estimate, with the hold figure at FF. Run 15d is timed
+in the same way. Run 15a has no cell count (lost),
 since its synthesis log was overwritten before it was read.

@@ -69,6 +69,18 @@ has 725 cells fewer than run 15c, far more than the two fixes remove, so
 the flat technology mapping changed beyond the two units, and the placement
 with it.
 
+Run 15d takes run 15b through the tree, the chains and repair (``make repair
+NUM_CORES=4``). Its ``logs/repair.log`` ends::
+
+   After the tree:  SS setup -129.5  SS hold -86.2  FF setup 185.5  FF hold -66.0  slew misses 6650
+   After setup repair:  SS setup -4.1  SS hold -86.2  FF setup 228.3  FF hold -66.0  slew misses 20
+   Placed with the tree:  SS setup -4.1  SS hold 30.3  FF setup 228.3  FF hold 10.8  slew misses 33
+   Design area 35417 um^2 66% utilization.
+
+Its worst path is the same fabric pin into the class register (-4.1 ps),
+against +2.3 ps in run 13d, and the engine's ``ltr_block`` into the egress
+follows at +3.4 ps.
+
 Tests
 -----
 
@@ -88,7 +100,8 @@ its context setup.
 Not checked
 -----------
 
-Run 15b misses the placed bar, and no change has been tried on the fabric
-pin's path into the class register. None of the runs was routed, and no
+Run 15b misses the placed bar, and run 15d misses setup by 4.1 ps after the
+tree and repair. No change has been tried on the fabric pin's path into the
+class register. None of the runs was routed, and no
 equivalence, gate-level simulation, crossing check or scan check was run on
 these netlists.
