@@ -389,7 +389,10 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
        HOLD. Before the fix, the first form fails (34 errors). On a table
        that scans for valid or held contexts, the first form passes and
        the polled form fails (18 errors). Placed timing of run 15
-       (``runs/r15_register_port_review.rst``).
+       (``runs/r15_register_port_review.rst``) misses the -55 ps bar at
+       -85.0 ps on a fabric pin's path into a class register, which the
+       fix does not touch, against -32.8 ps before it, and reads -4.1 ps
+       after the tree and repair.
    * - Q2
      - Review of A6. A translation request formed with the old stream ID
        in the cycle before the entry changes waits for class-0 credits. If
@@ -417,7 +420,7 @@ park and release. Timing runs are ``signoff run`` on the extracted layout.
      - A core reset at each quarter ``cfg_clk`` period of a read of INFO
        in ``+test=resets`` (16 reads end normally and 8 with
        ``cfg_err``). Before the fix, 8 reads end without ``cfg_err`` and
-       with zero data.
+       with zero data. Placed timing as for Q1.
    * - Q4
      - Review of A6. The hold of a rewritten context comes from the
        table's write register, which empties at the edge at which the
