@@ -399,10 +399,11 @@ repairs the routed A0 database with the A0 constraints into
 ``build/pipal_tbu/5_4_eco.odb`` when you run ``make eco-a0``. The A0 final
 stage does not read that database yet.
 
-No B0 database has been built yet. ``flow/eco.tcl`` has run only on placed
-databases of the A0 flow, with placement parasitics in place of extraction and
-without detailed routing, so its extraction, detailed routing and SPEF steps
-have not run on a routed layout.
+No B0 database has been built yet. On run 14, ``flow/eco.tcl`` extracted the
+routed A0 layout and repaired it in under six minutes, but its detailed
+routing of the changed nets did not complete: in the same session it ran
+out of memory or reported over three million violations against the kept
+wires in its first pass (``runs/r14_routed_layout.rst``).
 
 Constraints
 ~~~~~~~~~~~

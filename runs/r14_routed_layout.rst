@@ -121,3 +121,50 @@ Not run
 
 The own checks (``make own-checks``) and the shift timing with scan enable
 free have not run on this layout.
+
+Repair on the routed database
+-----------------------------
+
+``make eco-a0`` and ``make b0`` ran ``flow/eco.tcl`` on run 14. The repair
+steps worked on the routed layout and took under six minutes together:
+
+===================================  ==========  ==========
+Step (A0 margins, scan nets free)    Seconds     Result
+===================================  ==========  ==========
+Extraction of both corners           203         SS setup -26.4 ps, FF hold +4.4 ps,
+                                                 8,235 pins over 90 ps
+repair_design                        54          3,614 buffers in 2,336 nets, 741
+                                                 resized, 93 pins over 90 ps left
+Setup repair, up to ten passes       27          -12.7 ps, 128 Vt swaps
+Hold repair at SS and FF             10          1 buffer, FF hold +7.3 ps
+Legalization of new and moved cells  5           329 cells moved, at most 1.86 um
+Incremental global route             24          7,390 nets to route again
+===================================  ==========  ==========
+
+With B0's margins the start read -0.6 ps of hold at FF, and the repair left
+it at +5.1 ps with 15 hold buffers, again with 93 pins over 90 ps. With the
+scan nets frozen, as the stage first had it, repair_design left 1,210 pins
+over 90 ps. An SDFH flop drives its scan successor and its logic from one
+QN pin, so the scan-input nets are mostly functional nets as well. B0 now
+leaves them free, and ``make b0-checks`` holds each chain's source through
+buffers instead of each scan pin's net (commit 511ea59).
+
+Detailed routing of the changed nets failed in every form tried:
+
+* In the repair's own session at eight threads, beside a 12 GB sign-off
+  job, the router passed 33 GB in its first pass and was killed for memory.
+* In a second session that read the repaired database, the router took
+  the stored guides of all 182,062 nets beside the wires that were kept,
+  and its first pass reported 3,115,017 violations at 30% and 7.9 million
+  at its end, then crashed in checkConnectivity (commit ad1da11, reverted
+  by 30dd61f).
+* In the repair's own session at eight threads, alone on the machine
+  (B0's margins), the first pass reported 3,114,069 violations at 30% and
+  40 GB, and the run was stopped.
+
+The counts of the last two attempts agree to within 0.03%, so the router
+treats the kept wires the same way whether the global route's incremental
+state is in memory or not. Neither attempt reached the end of its first
+pass with a report, so the rules and places of these violations are not
+known yet. No ECO database of run 14 exists, and the A0 final stage still
+reads the detailed route.

@@ -69,8 +69,11 @@ built from it.
   RTL.
 * **Revision B0** has its ECO stage (`flow/eco.tcl`), constraints,
   configuration (`signoff/pipal_tbu_b0.toml`) and own checks, each check
-  seen to fail on a broken copy. The stage has not yet run on a routed
-  database. The A0 repairs now work to B0's 90 ps transition limit
+  seen to fail on a broken copy. On run 14 its repair steps took under six
+  minutes and brought the routed layout to -12.7 ps at SS with 93 pins over
+  90 ps, but detailed routing of the changed nets failed in each of three
+  forms (memory, then millions of violations against the kept wires), so
+  no B0 database exists yet (`runs/r14_routed_layout.rst`). The A0 repairs now work to B0's 90 ps transition limit
   (`constraints/flow_margins.sdc`), since the step from 120 to 90 ps alone
   touched 6.7% of the instances in a trial, against the 4% that B0 may.
 
@@ -130,7 +133,7 @@ The project needs these tools, installed as on the `chip` machine:
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | The two Murphi models, outside CI (a few minutes each) |
 | `make cts`, `make chains`, `make repair`, `make gr_repair`, `make route`, `make final` | Clock trees from cluster cells with the trunk from the west edge, scan stitching by clock leaf, setup and hold repair, global routing and repair with its parasitics, detailed routing, filler and the GDS |
-| `make eco-a0` | The repair on the routed A0 database with extracted parasitics, rerouting only the changed nets (`flow/eco.tcl`, not yet run on a routed database) |
+| `make eco-a0` | The repair on the routed A0 database with extracted parasitics, rerouting only the changed nets (`flow/eco.tcl`; its routing step has not yet completed on a routed database) |
 | `make b0`, `make b0-checks`, `make b0-signoff` | Revision B0 from the final A0 database by the same ECO script, its own checks against its start, and its sign-off run; `make b0-checks-selftest` shows each check failing on a broken copy |
 | `make signoff` | The design rebuilt to GDS, the whole sign-off run, `make own-checks`, then revision B0 from the final A0 database with its own sign-off run and checks (`make b0-signoff`) |
 | `make own-checks` | The project's own checks: scan shift through every chain, a four-state run in Icarus, utilization, SLVT and hold-buffer shares, and the clock report; `make own-checks-selftest` shows each failing on a bad input |
