@@ -116,6 +116,18 @@ from that edge, and no request of it is admitted with the new entry before
 its local invalidation has ended. A request accepted after the write's
 ``cfg_ack`` always sees the new entry.
 
+The class of every context is kept in each ingress as a register of its own
+(48 flops: lookup, direct and pass for each of the 16 contexts). The table
+computes the class that its registers will give after each edge, from the
+same terms that load them, and every ingress copy loads that value at the
+edge. The copy therefore equals the class that the table presents in every
+cycle, and the decode by the context index of a request at the fabric pins
+reads only flops of its own channel. Without the copies, flat synthesis
+shares one decode of the table between the four channels, and the context
+index of channel 3 ran about 70 um west to that decode and back to the class
+register (run 15b). An assertion in the table checks in simulation that its
+class equals the value that it predicted one edge earlier.
+
 The table keeps a held bit and a queued bit for each context. Both are set at
 the edge at which the written entry changes. The queued bit asks the engine
 for the local invalidation and clears when the engine takes it. The held bit
@@ -128,7 +140,9 @@ the same hold.
 
 The last-translation register holds the VPN, context and translation of the
 channel's latest bank hit. The egress clears it one edge after an invalidation
-starts and keeps it clear until the scan has ended. A head admitted at that
+starts and keeps it clear until the scan has ended. The engine raises
+``ltr_block`` for that time and keeps one copy of it for each channel, loaded
+on the same edges, so that each copy sits beside its own ingress and egress. A head admitted at that
 first edge can therefore still take the old translation, as a bank lookup
 admitted at the same edge would, and it carries the old epoch tag, so the next
 sync waits for it. The register is loaded only by a hit whose lookup was
