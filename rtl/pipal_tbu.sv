@@ -283,6 +283,7 @@ module pipal_tbu
   // Context table
   context_t [NUM_CTX-1:0] ctx_entries;
   logic [NUM_CTX-1:0] ctx_hold;
+  ctx_class_t [NUM_CTX-1:0] ctx_class_next;
   logic ctx_write_valid;
   logic [CTX_W-1:0] ctx_write_index;
   logic [1:0] ctx_write_field;
@@ -302,6 +303,7 @@ module pipal_tbu
     .write_data        (ctx_write_data),
     .entries           (ctx_entries),
     .hold              (ctx_hold),
+    .class_next        (ctx_class_next),
     .local_inval_valid (local_inval_valid),
     .local_inval_ctx   (local_inval_ctx),
     .local_inval_ready (local_inval_ready),
@@ -405,35 +407,34 @@ module pipal_tbu
     tbu_ingress #(
       .CHANNEL (ch)
     ) u_ingress (
-      .clk           (clk),
-      .rst_n         (ingress_rst_n[ch]),
-      .accept_enable (init_done),
-      .s_valid       (s_valid[ch]),
-      .s_ready       (s_ready[ch]),
-      .s_addr        (s_addr[ch]),
-      .s_id          (s_id[ch]),
-      .s_user        (s_user[ch]),
-      .s_sideband    (s_sideband[ch]),
-      .ctx_entries   (ctx_entries),
-      .ctx_hold      (ctx_hold),
-      .ltr_block     (ltr_block),
-      .ltr_valid     (ltr_valid[ch]),
-      .ltr_vpn       (ltr_vpn[ch]),
-      .ltr_ctx       (ltr_ctx[ch]),
-      .ltr_xlat      (ltr_xlat[ch]),
-      .lookup_valid  (lookup_valid[ch]),
-      .lookup        (lookup[ch]),
-      .lookup_bank   (lookup_bank[ch]),
-      .lookup_grant  (lookup_grant[ch]),
-      .slot_free     (slot_free[ch]),
-      .slot_index    (slot_index[ch]),
-      .admit_valid   (admit_valid[ch]),
-      .admit         (admit[ch]),
-      .admit_clean   (admit_clean[ch]),
-      .epoch_in      (tracker_epoch[ch/2]),
-      .direct_valid  (direct_valid[ch]),
-      .direct        (direct[ch]),
-      .epoch_pending (epoch_pending_ingress[ch])
+      .clk            (clk),
+      .rst_n          (ingress_rst_n[ch]),
+      .accept_enable  (init_done),
+      .s_valid        (s_valid[ch]),
+      .s_ready        (s_ready[ch]),
+      .s_addr         (s_addr[ch]),
+      .s_id           (s_id[ch]),
+      .s_user         (s_user[ch]),
+      .s_sideband     (s_sideband[ch]),
+      .ctx_class_next (ctx_class_next),
+      .ltr_block      (ltr_block),
+      .ltr_valid      (ltr_valid[ch]),
+      .ltr_vpn        (ltr_vpn[ch]),
+      .ltr_ctx        (ltr_ctx[ch]),
+      .ltr_xlat       (ltr_xlat[ch]),
+      .lookup_valid   (lookup_valid[ch]),
+      .lookup         (lookup[ch]),
+      .lookup_bank    (lookup_bank[ch]),
+      .lookup_grant   (lookup_grant[ch]),
+      .slot_free      (slot_free[ch]),
+      .slot_index     (slot_index[ch]),
+      .admit_valid    (admit_valid[ch]),
+      .admit          (admit[ch]),
+      .admit_clean    (admit_clean[ch]),
+      .epoch_in       (tracker_epoch[ch/2]),
+      .direct_valid   (direct_valid[ch]),
+      .direct         (direct[ch]),
+      .epoch_pending  (epoch_pending_ingress[ch])
     );
 
     tbu_egress #(

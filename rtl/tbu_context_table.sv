@@ -14,6 +14,7 @@ module tbu_context_table
   // verilator lint_on UNUSEDSIGNAL
   output context_t [NUM_CTX-1:0]    entries,
   output logic [NUM_CTX-1:0]        hold,
+  output ctx_class_t [NUM_CTX-1:0]  class_next,
   output logic                      local_inval_valid,
   output logic [CTX_W-1:0]          local_inval_ctx,
   input  logic                      local_inval_ready,
@@ -29,16 +30,21 @@ module tbu_context_table
   // The access register that drives the write stands at the west-edge pins.
   // Decoding it here one edge ahead keeps that wire out of the hold and the
   // gate enables, and the entry then changes at the edge of the acknowledge.
+  logic [NUM_CTX-1:0] select_next;
   logic [NUM_CTX-1:0] write_select;
   logic [1:0] select_field;
+
+  always_comb begin
+    for (int n = 0; n < NUM_CTX; n++) begin
+      select_next[n] = write_valid && write_index == CTX_W'(n);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= '0;
     end else begin
-      for (int n = 0; n < NUM_CTX; n++) begin
-        write_select[n] <= write_valid && write_index == CTX_W'(n);
-      end
+      write_select <= select_next;
     end
   end
 
@@ -169,6 +175,19 @@ module tbu_context_table
 
   // Hold a context until its last queued invalidation has finished
   logic [NUM_CTX-1:0] held;
+  logic [NUM_CTX-1:0] held_next;
+
+  always_comb begin
+    for (int n = 0; n < NUM_CTX; n++) begin
+      if (queue_set[n]) begin
+        held_next[n] = 1'b1;
+      end else if (local_inval_done && active_ctx == CTX_W'(n) && !queued[n]) begin
+        held_next[n] = 1'b0;
+      end else begin
+        held_next[n] = held[n];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,22 +196,53 @@ module tbu_context_table
       active_ctx <= '0;
     end else begin
       queued <= queued_next;
+      held <= held_next;
       if (take) begin
         active_ctx <= local_inval_ctx;
-      end
-      for (int n = 0; n < NUM_CTX; n++) begin
-        if (queue_set[n]) begin
-          held[n] <= 1'b1;
-        end else if (local_inval_done && active_ctx == CTX_W'(n) && !queued[n]) begin
-          held[n] <= 1'b0;
-        end
       end
     end
   end
 
   // Raise the hold in the cycle of the registered write. Each ingress
-  // registers its own copy of the hold, which is then set by the edge at which
+  // registers the class with this hold, which is then set by the edge at which
   // the entry changes.
   assign hold = held | queue_set;
+
+  // Classify each context as the table stands
+  ctx_class_t [NUM_CTX-1:0] class_now;
+
+  always_comb begin
+    for (int n = 0; n < NUM_CTX; n++) begin
+      class_now[n].lookup = entries[n].valid && !entries[n].bypass && !hold[n];
+      class_now[n].direct = !(entries[n].valid && !entries[n].bypass) && !hold[n];
+      class_now[n].pass = entries[n].valid && entries[n].bypass;
+    end
+  end
+
+  // Predict the class after this edge from the terms that load the table
+  // Each ingress registers this prediction, so that its copy equals class_now
+  // in every cycle and the decode at its fabric pins reads nearby flops.
+  always_comb begin
+    for (int n = 0; n < NUM_CTX; n++) begin
+      logic valid_next;
+      logic bypass_next;
+      logic hold_next;
+
+      valid_next = write_cfg[n] ? write_data[0] : entries[n].valid;
+      bypass_next = write_cfg[n] ? write_data[1] : entries[n].bypass;
+      hold_next = held_next[n] || select_next[n];
+      if (!rst_n) begin
+        valid_next = 1'b0;
+        bypass_next = 1'b0;
+        hold_next = 1'b0;
+      end
+      class_next[n].lookup = valid_next && !bypass_next && !hold_next;
+      class_next[n].direct = !(valid_next && !bypass_next) && !hold_next;
+      class_next[n].pass = valid_next && bypass_next;
+    end
+  end
+
+  // Check the prediction against the table one edge later
+  class_predicted: assert property (@(posedge clk) disable iff (!rst_n) class_now == $past(class_next));
 
 endmodule

@@ -14,8 +14,7 @@ module tbu_ingress
   input  logic [ID_W-1:0]           s_id,
   input  logic [CTX_W-1:0]          s_user,
   input  sideband_t                 s_sideband,
-  input  context_t [NUM_CTX-1:0]    ctx_entries,
-  input  logic [NUM_CTX-1:0]        ctx_hold,
+  input  ctx_class_t [NUM_CTX-1:0]  ctx_class_next,
   input  logic                      ltr_block,
   input  logic                      ltr_valid,
   input  logic [VPN_W-1:0]          ltr_vpn,
@@ -46,19 +45,36 @@ module tbu_ingress
     sideband_t sideband;
   } request_t;
 
-  // Class of each context as it stands after this edge
-  // A hold that the table raises in the cycle of its write is seen here, so
-  // no request of that context is admitted from the edge at which its entry
-  // changes.
+  // Copy the class of each context beside this channel's pins
+  // The table predicts its class after each edge, so this copy equals the
+  // table's class in every cycle. A hold that the table raises in the cycle
+  // of its write is seen here, so no request of that context is admitted from
+  // the edge at which its entry changes.
+  ctx_class_t [NUM_CTX-1:0] ctx_class;
   logic [NUM_CTX-1:0] ctx_lookup;
   logic [NUM_CTX-1:0] ctx_direct;
   logic [NUM_CTX-1:0] ctx_pass;
 
+  always_ff @(posedge clk) begin
+    ctx_class <= ctx_class_next;
+  end
+
   always_comb begin
     for (int n = 0; n < NUM_CTX; n++) begin
-      ctx_lookup[n] = ctx_entries[n].valid && !ctx_entries[n].bypass && !ctx_hold[n];
-      ctx_direct[n] = !(ctx_entries[n].valid && !ctx_entries[n].bypass) && !ctx_hold[n];
-      ctx_pass[n] = ctx_entries[n].valid && ctx_entries[n].bypass;
+      ctx_lookup[n] = ctx_class[n].lookup;
+      ctx_direct[n] = ctx_class[n].direct;
+      ctx_pass[n] = ctx_class[n].pass;
+    end
+  end
+
+  // Mark the contexts whose bank request the last translation can cover
+  logic [NUM_CTX-1:0] ltr_covers;
+  logic [NUM_CTX-1:0] ctx_lookup_covered;
+
+  always_comb begin
+    for (int n = 0; n < NUM_CTX; n++) begin
+      ltr_covers[n] = ltr_valid && !ltr_block && ltr_ctx == CTX_W'(n);
+      ctx_lookup_covered[n] = ctx_lookup[n] && !ltr_covers[n];
     end
   end
 
@@ -134,13 +150,10 @@ module tbu_ingress
     logic [1:0] bank;
   } head_class_t;
 
-  function automatic logic ltr_match(logic [VPN_W-1:0] vpn, logic [CTX_W-1:0] user);
-    return ltr_valid && ltr_vpn == vpn && ltr_ctx == user;
-  endfunction
-
-  function automatic head_class_t classify(logic [1:0] bank, logic [CTX_W-1:0] user, logic match);
+  // Index by the context first, so that the VPN compare picks one of two bits
+  function automatic head_class_t classify(logic [1:0] bank, logic [CTX_W-1:0] user, logic vpn_match);
     head_class_t result;
-    result.request = ctx_lookup[user] && !(match && !ltr_block);
+    result.request = vpn_match ? ctx_lookup_covered[user] : ctx_lookup[user];
     result.paged = ctx_lookup[user];
     result.direct = ctx_direct[user];
     result.pass = ctx_pass[user];
@@ -149,7 +162,8 @@ module tbu_ingress
   endfunction
 
   logic [1:0] entry_match;
-  logic incoming_match;
+  logic [1:0] entry_vpn_match;
+  logic incoming_vpn_match;
   head_class_t entry_class [2];
   head_class_t incoming_class;
   head_class_t kept_class;
@@ -158,11 +172,12 @@ module tbu_ingress
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      entry_match[k] = ltr_match(entry[k].addr[VA_W-1:OFF_W], entry[k].user);
-      entry_class[k] = classify(entry[k].addr[OFF_W+1:OFF_W], entry[k].user, entry_match[k]);
+      entry_vpn_match[k] = ltr_vpn == entry[k].addr[VA_W-1:OFF_W];
+      entry_match[k] = ltr_valid && entry_vpn_match[k] && ltr_ctx == entry[k].user;
+      entry_class[k] = classify(entry[k].addr[OFF_W+1:OFF_W], entry[k].user, entry_vpn_match[k]);
     end
-    incoming_match = ltr_match(s_addr[VA_W-1:OFF_W], s_user);
-    incoming_class = push ? classify(s_addr[OFF_W+1:OFF_W], s_user, incoming_match) : '0;
+    incoming_vpn_match = ltr_vpn == s_addr[VA_W-1:OFF_W];
+    incoming_class = push ? classify(s_addr[OFF_W+1:OFF_W], s_user, incoming_vpn_match) : '0;
   end
 
   // Select the entry first, so that the pins pass one mux only

@@ -176,4 +176,11 @@ package tbu_pkg;
     logic [SSID_W-1:0] ssid;
   } context_t;
 
+  // Admission class of a context
+  typedef struct packed {
+    logic lookup;
+    logic direct;
+    logic pass;
+  } ctx_class_t;
+
 endpackage
