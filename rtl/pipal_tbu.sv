@@ -313,7 +313,7 @@ module pipal_tbu
   // Engine status and epoch
   logic epoch_flip;
   logic init_done;
-  logic ltr_block;
+  logic [NUM_CH-1:0] ltr_block;
   logic inval_busy;
   logic [1:0] epoch_pending_bank [NUM_BANKS];
   logic [1:0] epoch_pending_ingress [NUM_CH];
@@ -417,7 +417,7 @@ module pipal_tbu
       .s_user         (s_user[ch]),
       .s_sideband     (s_sideband[ch]),
       .ctx_class_next (ctx_class_next),
-      .ltr_block      (ltr_block),
+      .ltr_block      (ltr_block[ch]),
       .ltr_valid      (ltr_valid[ch]),
       .ltr_vpn        (ltr_vpn[ch]),
       .ltr_ctx        (ltr_ctx[ch]),
@@ -452,7 +452,7 @@ module pipal_tbu
       .result         (ch_result[ch]),
       .direct_valid   (direct_valid[ch]),
       .direct         (direct[ch]),
-      .ltr_block      (ltr_block),
+      .ltr_block      (ltr_block[ch]),
       .ltr_valid      (ltr_valid[ch]),
       .ltr_vpn        (ltr_vpn[ch]),
       .ltr_ctx        (ltr_ctx[ch]),

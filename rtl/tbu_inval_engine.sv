@@ -20,7 +20,7 @@ module tbu_inval_engine
   input  logic [NUM_BANKS-1:0]      scan_ready,
   output logic                      cancel_valid,
   output scope_t                    cancel_scope,
-  output logic                      ltr_block,
+  output logic [NUM_CH-1:0]         ltr_block,
   output logic                      epoch_flip,
   input  logic [1:0]                epoch_pending,
   output logic                      sync_ack_valid,
@@ -130,7 +130,6 @@ module tbu_inval_engine
       bank_done <= '0;
       countdown <= '0;
       init_done <= 1'b0;
-      ltr_block <= 1'b0;
       cancel_valid <= 1'b0;
       epoch_flip <= 1'b0;
       sync_ack_valid <= 1'b0;
@@ -169,14 +168,12 @@ module tbu_inval_engine
               countdown <= 3'(FLIP_CYCLES - 1);
               state <= STATE_FLIP;
             end else begin
-              ltr_block <= 1'b1;
               state <= STATE_SCOPE;
             end
           end else if (take_local) begin
             message_local <= 1'b1;
             message_ctx <= local_inval_ctx;
             prefer_local <= 1'b0;
-            ltr_block <= 1'b1;
             state <= STATE_SCOPE;
           end
         end
@@ -212,7 +209,6 @@ module tbu_inval_engine
 
         STATE_DRAIN: begin
           if (countdown == '0) begin
-            ltr_block <= 1'b0;
             local_inval_done <= message_local;
             state <= STATE_IDLE;
           end else begin
@@ -247,6 +243,32 @@ module tbu_inval_engine
         end
       endcase
     end
+  end
+
+  // Block the last-translation registers from the start of an invalidation
+  // to its end. Give each channel its own copy, kept apart in synthesis, so
+  // that each sits beside its channel. A single flop led its net through all
+  // four channels, with the egress of channel 3 last.
+  logic block_set;
+  logic block_clear;
+
+  assign block_set = take_link ? !inval.is_sync : take_local;
+  assign block_clear = state == STATE_DRAIN && countdown == '0;
+
+  for (genvar ch = 0; ch < NUM_CH; ch++) begin : g_block
+    (* keep *) logic block_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        block_copy <= 1'b0;
+      end else if (block_set) begin
+        block_copy <= 1'b1;
+      end else if (block_clear) begin
+        block_copy <= 1'b0;
+      end
+    end
+
+    assign ltr_block[ch] = block_copy;
   end
 
   // Register the pending epochs, since they are gathered across the whole block
