@@ -49,13 +49,14 @@ module tbu_ingress
   // The table predicts its class after each edge, so this copy equals the
   // table's class in every cycle. A hold that the table raises in the cycle
   // of its write is seen here, so no request of that context is admitted from
-  // the edge at which its entry changes.
-  ctx_class_t [NUM_CTX-1:0] ctx_class;
+  // the edge at which its entry changes. The attribute on the process stops
+  // synthesis from merging the four channels' copies into one.
+  (* keep *) ctx_class_t [NUM_CTX-1:0] ctx_class;
   logic [NUM_CTX-1:0] ctx_lookup;
   logic [NUM_CTX-1:0] ctx_direct;
   logic [NUM_CTX-1:0] ctx_pass;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     ctx_class <= ctx_class_next;
   end
 
