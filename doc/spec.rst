@@ -476,6 +476,11 @@ release choice and while the release register is full, and a channel whose
 drop flag is set offers no release, so a drop never loads a release register
 that a release has loaded or is about to load.
 
+The release-free flop of each channel is kept as two copies with the same
+input, one for the release choice and one for the drop. A single flop was
+drawn towards the channel's egress by the loads of the drop, and its path to
+the SRAM read address then crossed the block twice (run 15f).
+
 A release and a join of one chain, miss entry or parked-hit entry at one edge
 leave its count unchanged (count - 1 + 1), and it stays valid. A chain ends,
 and an entry is freed, only at an edge at which nothing joins it.
