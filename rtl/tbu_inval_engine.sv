@@ -271,6 +271,8 @@ module tbu_inval_engine
     assign ltr_block[ch] = block_copy;
   end
 
+  block_copies_agree: assert property (@(posedge clk) disable iff (!rst_n) ltr_block == '0 || ltr_block == '1);
+
   // Register the pending epochs, since they are gathered across the whole block
   always_ff @(posedge clk) begin
     if (!rst_n) begin
