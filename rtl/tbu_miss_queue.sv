@@ -614,16 +614,29 @@ module tbu_miss_queue
   // registered ready does not show the release register loaded yet, and
   // likewise in the cycle after a drop. The three terms are folded into one
   // flop beside the release choice, since the copy of the grant stood 100 um
-  // away on the placed die.
-  logic [NUM_CH-1:0] release_free;
+  // away on the placed die. The drop takes a second copy of that flop, kept
+  // apart in synthesis, because the drop's loads in the egress drew a single
+  // flop 150 um west of the SRAM read address that the choice drives.
+  (* keep *) logic [NUM_CH-1:0] release_free;
+  (* keep *) logic [NUM_CH-1:0] drop_free;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_free <= '0;
     end else begin
       release_free <= release_ready & ~release_grant & ~release_reading & ~park_drop;
     end
   end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_free <= '0;
+    end else begin
+      drop_free <= release_ready & ~release_grant & ~release_reading & ~park_drop;
+    end
+  end
+
+  free_copies_agree: assert property (@(posedge clk) disable iff (!rst_n) drop_free == release_free);
 
   // Drop a queued hit into its release register when no chain of its key is
   // left, so that it issues as it would have from the head. The check is
@@ -656,7 +669,7 @@ module tbu_miss_queue
     end
   end
 
-  assign park_drop = drop_ready & release_free & ~stage_held & ~pick_held;
+  assign park_drop = drop_ready & drop_free & ~stage_held & ~pick_held;
 
   // Remember what the park of this edge allocates, for the next staged request
   always_ff @(posedge clk) begin
