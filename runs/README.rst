@@ -52,6 +52,9 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 15b  placement     138,984  -85.0      -0.50      +29.6      not run   not run  34,220    r15_register_port_review.rst
 15c  placement     139,709  -32.8      -0.14      +33.3      not run   not run  34,242    r15_register_port_review.rst
 15d  repair        138,984  -4.1       -0.004     +10.8      not run   not run  35,417    r15_register_port_review.rst
+15e  placement     138,738  -111       -7.32      +31.9      not run   not run  34,236    r15_register_port_review.rst
+15f  placement     140,171  -172       -2.71      +21.3      not run   not run  not read  r15_register_port_review.rst
+15g  placement     140,156  -44.5      -0.061     +33.2      not run   not run  34,330    r15_register_port_review.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
