@@ -55,6 +55,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 15e  placement     138,738  -111       -7.32      +31.9      not run   not run  34,236    r15_register_port_review.rst
 15f  placement     140,171  -172       -2.71      +21.3      not run   not run  not read  r15_register_port_review.rst
 15g  placement     140,156  -44.5      -0.061     +33.2      not run   not run  34,330    r15_register_port_review.rst
+15h  repair        140,156  +19.3      0          +13.0      not run   not run  35,443    r15_register_port_review.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -77,6 +78,6 @@ after its fourteenth pass. Run 12e joins the park handshake of run 12d with
 the clock stage of run 10b and ran at four threads; its hold figure is at
 FF after the repair with the global routes. Run 13 counts the cells of its
 synthesized netlist, and its repair rows are timed with the tree on the
-placement estimate, with the hold figure at FF. Run 15d is timed
+placement estimate, with the hold figure at FF. Runs 15d and 15h are timed
 in the same way. Run 15a has no cell count (lost),
 since its synthesis log was overwritten before it was read.

@@ -196,6 +196,30 @@ Run    Commit   Cells        Placed WNS   Placed TNS   Hold, SS     Area
 15g    8fbf78b  140,156      -44.5        -61.5        +33.2        34,330
 =====  =======  ===========  ===========  ===========  ===========  =========
 
+On commit 8fbf78b with its testbench, ``signoff run --only
+lock,design,bench,coverage,mutants -j 4`` reads::
+
+   PASS  bench        16 of 16 items passed, 557 s
+   PASS  coverage     3 of 3 items passed, 567 s
+   PASS  mutants      2 of 2 items passed, 1078 s
+
+with 100% of lines, 99.8% of branches, and 27 of 30 and 20 of 20 mutants
+caught. The three survivors are those of ``signoff/pending``. One drawn
+mutant falls in the new code (``active_ctx`` stuck in the table's
+``held_next``) and is caught by ``+test=registers``. The twelve bench runs
+take 33.1 s of the 40 s allowed.
+
+Run 15h takes run 15g through the tree, the chains and repair (``make repair
+NUM_CORES=4``). Its ``logs/repair.log`` ends::
+
+   After the tree:  SS setup -72.9  SS hold -48.9  FF setup 287.5  FF hold -37.0  slew misses 6799
+   After setup repair:  SS setup 19.5  SS hold -48.9  FF setup 287.6  FF hold -37.0  slew misses 0
+   Placed with the tree:  SS setup 19.3  SS hold 30.9  FF setup 287.6  FF hold 13.0  slew misses 8
+   Design area 35443 um^2 66% utilization.
+
+Its worst path at SS is the miss queue's ``entry_send[1]`` into ``treq_vpn[3]``
+(+19.3 ps), against -4.1 ps in run 15d and +2.3 ps in run 13d.
+
 Run 15g meets the placed bar of -55 ps, but not run 13c's -32.8 ps. The
 leading path moves between runs (from the class register in 15b to the miss
 queue's release and pick registers in 15e to 15g), so much of the change in
@@ -205,8 +229,10 @@ Not checked
 -----------
 
 Run 15b misses the placed bar, and run 15d misses setup by 4.1 ps after the
-tree and repair. Run 15g was not taken through the tree and repair, and the
-pick register's path into the parked-hit compare was not changed. Run 15f's
+tree and repair. The pick register's path into the parked-hit compare, which
+leads run 15g, was not changed. No copy of the table was built with a wrong
+prediction to show that the assertion ``class_predicted`` fires, so that
+assertion has only been seen to pass. Run 15f's
 area was not read before run 15g overwrote its report. None of the runs was
 routed, and no equivalence, gate-level simulation, crossing check or scan
 check was run on these netlists.
