@@ -54,6 +54,10 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 15b  placement     138,984  -85.0      -0.50      +29.6      not run   not run  34,220    r15_register_port_review.rst
 15c  placement     139,709  -32.8      -0.14      +33.3      not run   not run  34,242    r15_register_port_review.rst
 15d  repair        138,984  -4.1       -0.004     +10.8      not run   not run  35,417    r15_register_port_review.rst
+15e  placement     138,738  -111       -7.32      +31.9      not run   not run  34,236    r15_register_port_review.rst
+15f  placement     140,171  -172       -2.71      +21.3      not run   not run  not read  r15_register_port_review.rst
+15g  placement     140,156  -44.5      -0.061     +33.2      not run   not run  34,330    r15_register_port_review.rst
+15h  repair        140,156  +19.3      0          +13.0      not run   not run  35,443    r15_register_port_review.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -79,6 +83,6 @@ synthesized netlist, and its repair rows are timed with the tree on the
 placement estimate, with the hold figure at FF. Run 14b takes its setup
 figure from the sign-off command (SS, func mode) and its hold figure from
 the flow's own extraction at FF, since the command passed every hold check;
-its DRC figure is the router's count. Run 15d is timed in the same way as
-run 13's repair rows. Run 15a has no cell count (lost), since its synthesis
-log was overwritten before it was read.
+its DRC figure is the router's count. Runs 15d and 15h are timed in the
+same way as run 13's repair rows. Run 15a has no cell count (lost), since
+its synthesis log was overwritten before it was read.
