@@ -34,7 +34,11 @@ RTL (Q1 and Q3 in `doc/design_review.rst`): a context rewritten through a
 disable could keep a translation of its old stream, and a core reset just
 after an acknowledge could end a read with the wrong data. Both are fixed,
 so run 14's layout is not of the current RTL, and the next layout must be
-built from it.
+built from it. The fixes moved a fabric pin's path into channel 3's class
+register to -85.0 ps placed; per-channel copies of the class, of
+`ltr_block` and of a miss-queue flop bring the placement back to -44.5 ps
+with ideal clocks and +19.3 ps after the tree and repair
+(`runs/r15_register_port_review.rst`).
 
 * **RTL.** The park handshake between the egress units and the miss queue
   is redesigned so that no cycle crosses between the two units more than
