@@ -41,7 +41,7 @@ own-checks:
 
 # Cell models from the kit's Liberty
 cell-models: $(CELL_MODELS)
-$(CELL_MODELS): scripts/cell_models.py
+$(CELL_MODELS): scripts/cell_models.py scripts/clock_gate_model.py
 	python3 scripts/cell_models.py $(CHECKS)/cells --platform $(PLATFORM_DIR)
 
 # Shift patterns through every scan chain

@@ -11,22 +11,10 @@ import subprocess
 import sys
 import time
 
-# Same model as scripts/cell_models.py gives the kit's clock gate
-CLOCK_GATE = """`timescale 1ns/1ps
-module ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK);
-  input CLK;
-  input ENA;
-  input SE;
-  output GCLK;
-  reg open;
+from clock_gate_model import CLOCK_GATE as CLOCK_MODEL
 
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open = ENA | SE;
-
-  assign GCLK = CLK & open;
-endmodule
-"""
+# The kit's clock gate, as the cell models give it
+CLOCK_GATE = "`timescale 1ns/1ps\n" + CLOCK_MODEL.format(name="ICGx1_ASAP7_75t_L")
 
 FAILED = re.compile(r"^\[(\d+)\] %Error: (\S+): Assertion failed in ([^:\s]+)", re.M)
 

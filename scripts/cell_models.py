@@ -9,25 +9,11 @@ import re
 import subprocess
 import sys
 
+from clock_gate_model import CLOCK_GATE
+
 FLAVOURS = ("LVT", "RVT", "SLVT")
 GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 
-# Yosys skips cells that are described by a statetable, which in this kit are
-# the clock gates. Each gets this model: the latch is open while CLK is low.
-CLOCK_GATE = """module {name} (CLK, ENA, SE, GCLK);
-  input CLK;
-  input ENA;
-  input SE;
-  output GCLK;
-  reg open;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open = ENA | SE;
-
-  assign GCLK = CLK & open;
-endmodule
-"""
 
 parser = argparse.ArgumentParser()
 parser.add_argument("out", type=pathlib.Path)
