@@ -168,3 +168,12 @@ state is in memory or not. Neither attempt reached the end of its first
 pass with a report, so the rules and places of these violations are not
 known yet. No ECO database of run 14 exists, and the A0 final stage still
 reads the detailed route.
+
+As a control, the routed database of run 14 went through the same
+incremental global route with no change and then one pass of detailed
+routing at eight threads. That pass had 0 violations at 60% and 27.1 GB
+when it was stopped, so the router keeps untouched wires, and the millions
+of violations above come from the repair's changes (3,614 new buffers,
+resized and moved cells and 7,390 nets without wires), not from routing
+over a routed layout as such. The next attempt runs one pass with a
+report at its end and sorts the violations with ``scripts/drc_summary.py``.
