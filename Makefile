@@ -86,10 +86,10 @@ DRT_END_ITER ?= 64
 # left it out: its hold repair, from -98.6 ps at FF over 6,278 endpoints, had
 # not ended after 40 minutes.
 GR_REPAIR ?= 1
-# Setup repair with the global routes' parasitics, 1 to take it. It is left
-# out because it does not end within a session: on run 06 its first pass had
-# not reported after 13 minutes, and run 08 went into it at -445 ps.
-GR_SETUP_REPAIR ?= 0
+# Setup repair with the global routes' parasitics, 0 to leave it out. On
+# run 06 its first pass had not reported after 13 minutes, when run 08 went
+# into it at -445 ps; run 14 came to this stage at -12.6 ps.
+GR_SETUP_REPAIR ?= 1
 STAGE_ENV := RUN_DIR=$(RUN) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
 	HOLD_REPAIR=$(HOLD_REPAIR) GRT_ITERATIONS=$(GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) \
 	DRT_END_ITER=$(DRT_END_ITER) GR_SETUP_REPAIR=$(GR_SETUP_REPAIR)

@@ -11,13 +11,19 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
+
+# Scale the platform's signal wire to the extraction of run 14. On its
+# 30,121 nets of 3 to 10 fF the routed wires had 1.17 times the estimated
+# capacitance and 1.22 times the resistance, and on shorter nets, where vias
+# weigh more, up to 1.77 times the resistance.
+set_wire_rc -signal -resistance [expr {3.23151e-02 * 1.4}] -capacitance [expr {1.73323e-01 * 1.15}]
 estimate_parasitics -placement
 
 slack_line "After the tree:"
 
 # Repair slew and capacitance on the data nets, test mode free
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports test_mode]
 slack_line "After repair_design:"
 

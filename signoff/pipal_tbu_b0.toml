@@ -35,13 +35,13 @@ uncertainty_ns = [0.010, 0.033]
 start = "$build/pipal_tbu/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
-# At most 4% of the cells touched, taken as 6,562 of the 164,056 cells of
-# the run 08 final database. make b0-checks takes the share of the actual
-# start, with Vt swaps.
+# At most 4% of the cells touched, as a share of the start's placed cells
+# (no fill, decap or tap). make b0-checks takes the share of every instance
+# of the start, with Vt swaps.
 [[goal]]
-figure = "b0_touched_cells"
-value = "cells_added + cells_resized + cells_moved"
-max = 6562
+figure = "b0_touched_share"
+value = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.04
 
 # Nets that B0 rerouted, recorded only
 [[goal]]
