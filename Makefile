@@ -103,11 +103,13 @@ endef
 
 # The stages after synthesis follow the netlist's content, so that an RTL
 # edit that leaves the netlist as it was (an assertion, a comment) reruns
-# synthesis alone
+# synthesis alone. The source attributes are left out, since they carry the
+# RTL's line numbers and the layout never reads them.
 NETLIST_STAMP := $(HASH)/netlist.md5
+NETLIST_CONTENT = sed '/^ *(\* src = "[^"]*" \*)$$/d' $(RUN)/synth/1_synth.v | md5sum
 $(NETLIST_STAMP): $(RUN)/synth/1_synth.v
 	@mkdir -p $(@D)
-	@md5sum < $< | cmp -s - $@ 2> /dev/null || { echo "netlist changed"; md5sum < $< > $@; }
+	@$(NETLIST_CONTENT) | cmp -s - $@ 2> /dev/null || { echo "netlist changed"; $(NETLIST_CONTENT) > $@; }
 
 $(RUN)/2_1_floorplan.odb: $(NETLIST_STAMP) $(call content,flow/floorplan.tcl flow/setup.tcl)
 	$(call stage,floorplan)
