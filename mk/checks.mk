@@ -143,18 +143,20 @@ assertion-selftest:
 
 # Prove that the miss entry states exclude each other, from which the
 # surviving mutant entry_wait[6] in the entry_free branch changes nothing.
-# A copy that breaks those states must fail within 7 cycles from reset.
+# A copy that breaks those states must fail within 7 cycles from reset, and
+# a proof or check that ends in a time-out fails the target.
 PROOFS := $(CHECKS)/proofs
 
 .PHONY: mutant-proofs
 mutant-proofs:
 	rm -rf $(PROOFS)
 	mkdir -p $(PROOFS)/broken
-	cd tests/formal && sby -f -d $(PROOFS)/entry_state entry_state.sby prove
-	grep -q "^PASS" $(PROOFS)/entry_state/status
+	cd tests/formal && sby -f -d $(PROOFS)/entry_state entry_state.sby prove || true
+	@status=$$(cut -d' ' -f1 $(PROOFS)/entry_state/status 2>/dev/null); \
+	if [ "$$status" != PASS ]; then echo "MUTANT PROOFS FAIL: the entry state proof gives $${status:-no verdict}, not PASS"; exit 1; fi
 	cp -r rtl tb tests $(PROOFS)/broken/
 	patch -p1 --batch --forward --fuzz=0 -d $(PROOFS)/broken -i $(abspath tests/cases/proof_entry_alloc_waiting.patch)
 	cd $(PROOFS)/broken/tests/formal && sby -f -d $(PROOFS)/entry_state_broken entry_state.sby bmc || true
-	@if ! grep -q "^FAIL" $(PROOFS)/entry_state_broken/status; then \
-	  echo "MUTANT PROOFS FAIL: the entry state check does not fail on a broken miss queue"; exit 1; fi
-	@echo "MUTANT PROOFS PASS: entry states proved exclusive, and the check fails on a broken copy"
+	@status=$$(cut -d' ' -f1 $(PROOFS)/entry_state_broken/status 2>/dev/null); \
+	if [ "$$status" != FAIL ]; then echo "MUTANT PROOFS FAIL: the entry state check gives $${status:-no verdict} on a broken miss queue, not FAIL"; exit 1; fi
+	@echo "MUTANT PROOFS PASS: entry states proved exclusive, and the check fails on a broken copy: $$(grep -m1 -o 'failed assertion.*' $(PROOFS)/entry_state_broken/logfile.txt)"
