@@ -53,9 +53,13 @@ def build(copy, log):
         return subprocess.run(verilate, stdout=out, stderr=subprocess.STDOUT).returncode
 
 
-def run(copy, plusargs, log):
+# Stop after as many failed assertions as the patch names. Verilator stops
+# at the first one by default, so a second that fails at the same edge would
+# not be reported.
+def run(copy, plusargs, log, errors=1):
     with open(log, "w") as out:
-        subprocess.run([str(copy / "obj" / "bench"), *plusargs, f"+period_ns={period:g}"], cwd=copy,
+        subprocess.run([str(copy / "obj" / "bench"), *plusargs, f"+period_ns={period:g}",
+                        f"+verilator+error+limit+{errors}"], cwd=copy,
                        stdout=out, stderr=subprocess.STDOUT, timeout=args.minutes * 60)
     return log.read_text(errors="replace")
 
@@ -119,7 +123,7 @@ for patch in args.patches:
     # Run the bench part, stopping at the first failed assertion
     start = time.time()
     try:
-        text = run(copy, plusargs, copy / "run.log")
+        text = run(copy, plusargs, copy / "run.log", len(expected))
     except subprocess.TimeoutExpired:
         print(f"SELFTEST FAIL: {name}: no verdict after {args.minutes:g} minutes")
         failures.append(name)
