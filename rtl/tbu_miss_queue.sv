@@ -1573,6 +1573,42 @@ module tbu_miss_queue
       !(phit_release[h] && !phit_merge[h] && phit_count[h] == '0));
   end
 
+`ifndef SYNTHESIS
+  // Check that the chain counts, the entry and parked-hit counts and the
+  // epoch counts each add up to the parked requests
+  // A request counts from the edge of its park, one edge before its slot is
+  // marked, so the park of the last edge is added to the marked slots.
+  function automatic int chain_total();
+    int total;
+    total = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      total += int'(chain_count[k]);
+    end
+    return total;
+  endfunction
+
+  function automatic int entry_total();
+    int total;
+    total = 0;
+    for (int e = 0; e < MISS_DEPTH; e++) begin
+      total += int'(entry_count[e]);
+    end
+    for (int h = 0; h < PHIT_DEPTH; h++) begin
+      total += int'(phit_count[h]);
+    end
+    return total;
+  endfunction
+
+  function automatic int parked_total();
+    return $countones(slot_valid) + int'(slot_taken);
+  endfunction
+
+  chain_counts_add_up: assert property (@(posedge clk) disable iff (!rst_n) chain_total() == parked_total());
+  entry_counts_add_up: assert property (@(posedge clk) disable iff (!rst_n) entry_total() == parked_total());
+  epoch_counts_add_up: assert property (@(posedge clk) disable iff (!rst_n)
+    int'(epoch_count[0]) + int'(epoch_count[1]) == parked_total());
+`endif
+
   // Check that a chain head never moves and takes a park on one edge
   head_move_alone: assert property (@(posedge clk) disable iff (!rst_n) !(|(head_moving & head_from_park)));
 
