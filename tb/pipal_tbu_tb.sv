@@ -3187,9 +3187,72 @@ module pipal_tbu_tb;
       drain();
     end
 
+    // Warm the hit pages again, since the rounds above missed pages in their
+    // sets. The pages missed below sit in other sets.
+    warm(1, pages);
+    warm(2, pages, 2);
+
+    // A queued ID-7 hit waits for a parked-hit entry ahead of a queued ID-3
+    // hit, while the ID-7 chain releases and the ID-3 chain ends. When AR1
+    // frees an entry, the ID-7 hit parks and the ID-3 hit behind it finds
+    // neither an entry nor a chain, so its drop is ready two cycles later.
+    // Each round frees the entry one cycle later, so that in some rounds a
+    // release of AR0 is chosen in the cycle between and the drop must wait.
+    for (int round = 0; round < 10; round++) begin
+      int queued_hit;
+      int drop_hit;
+      $display("[%0d] park races: a queued ID-3 hit drops behind a queued ID-7 hit, round %0d", now, round);
+      hold_vpn = 36'h0_0005_7100 + 36'(round);
+      drop_vpn = 36'h0_0005_8100 + 36'(round);
+      chain_vpn = 36'h0_0005_9100 + 36'(round);
+      hold_key = key_of(2, hold_vpn);
+      drop_key = key_of(1, drop_vpn);
+      chain_key = key_of(1, chain_vpn);
+      hold_page(hold_key);
+      hold_page(drop_key);
+      hold_page(chain_key);
+
+      // Take every parked-hit entry behind a held miss on AR1
+      void'(send(2, page_addr(hold_vpn, 0), 6'd9, 4'd2));
+      for (int k = 0; k < 16; k++) begin
+        void'(send(2, page_addr(pages[k], 8 * k), 6'd9, 4'd2));
+      end
+      wait_cycles(60);
+
+      // Queue an ID-7 hit and an ID-3 hit behind their chains
+      chained.delete();
+      for (int k = 0; k < 24; k++) begin
+        chained.push_back(send(0, page_addr(chain_vpn, 8 * k), 6'd7, 4'd1));
+      end
+      drop_miss = send(0, page_addr(drop_vpn, 0), 6'd3, 4'd1);
+      queued_hit = send(0, page_addr(pages[16], 64), 6'd7, 4'd1);
+      drop_hit = send(0, page_addr(pages[17], 64), 6'd3, 4'd1);
+      wait_treq(chain_key, 1, 200, "park races");
+      wait_treq(drop_key, 1, 200, "park races");
+      wait_cycles(20);
+
+      // Fill ID 7, then ID 3, then free AR1's entries during the ID-7 releases
+      release_page(chain_key);
+      wait_cycles(8);
+      release_page(drop_key);
+      wait_cycles(20 + round);
+      release_page(hold_key);
+      drain();
+      if (txns[drop_hit].issued < txns[drop_miss].issued) begin
+        fail($sformatf("park races: an ID-3 hit overtook the ID-3 miss ahead of it (round %0d)", round));
+      end
+      foreach (chained[i]) begin
+        if (txns[queued_hit].issued < txns[chained[i]].issued) begin
+          fail($sformatf("park races: a queued ID-7 hit overtook its chain (round %0d)", round));
+          break;
+        end
+      end
+    end
+
     // A new ID-5 miss parks into the ID-5 chain while the chain releases.
-    // Each round sends it one cycle later, so that one round joins the
-    // chain at the edge of its last release.
+    // Each round sends it one cycle later, from before the chain's first
+    // release to well after its last, so that some rounds join the chain
+    // beside a release and one joins it at the edge of its last release.
     for (int round = 0; round < 48; round++) begin
       logic [35:0] first_vpn;
       logic [35:0] late_vpn;
@@ -3202,7 +3265,7 @@ module pipal_tbu_tb;
       first_key = key_of(1, first_vpn);
       late_key = key_of(1, late_vpn);
       if (round % 8 == 0) begin
-        $display("[%0d] park races: an ID-5 miss joins its chain at the last release, rounds %0d to %0d", now, round, round + 7);
+        $display("[%0d] park races: an ID-5 miss joins its chain as it releases, rounds %0d to %0d", now, round, round + 7);
       end
       hold_page(first_key);
       first_miss = send(0, page_addr(first_vpn, 0), 6'd5, 4'd1);
@@ -3212,7 +3275,7 @@ module pipal_tbu_tb;
       wait_treq(first_key, 1, 200, "park races");
       wait_cycles(20);
       release_page(first_key);
-      wait_cycles(16 + round);
+      wait_cycles(round);
       late_miss = send(0, page_addr(late_vpn, 0), 6'd5, 4'd1);
       drain();
       if (txns[late_miss].issued < txns[first_miss].issued) begin
