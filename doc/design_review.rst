@@ -13,7 +13,8 @@ Murphi models, one of the link messages and one of the bank pipeline with
 park and release. Timing runs are ``signoff run`` on the extracted layout.
 ``make assertion-selftest`` applies each patch ``tests/cases/assert_*.patch``
 to a copy of the RTL, runs the bench part that the patch names, and passes
-for that patch only if the assertion that it names fails first.
+for that patch only if every assertion that it names fails at the first
+edge at which any assertion fails.
 ``+test=park_races`` is the part of ``+test=misses`` that runs alone there.
 
 .. list-table::
@@ -295,14 +296,15 @@ for that patch only if the assertion that it names fails first.
        so.
      - Egress assertions ``release_into_empty`` and ``one_release_source``,
        miss-queue assertion ``drop_closed``, and the park races of
-       ``+test=misses``. In ``make assertion-selftest``,
+       ``+test=misses``. In two of their rounds a queued hit is ready to
+       drop in the cycle after a release choice of its channel, once the
+       queued hit ahead of it parks. In ``make assertion-selftest``,
        ``release_into_empty`` fires on ``assert_p2_release_grant`` and
        ``assert_p2_release_read`` in ``+test=ordering`` and on
-       ``assert_p2_release_drop`` in ``+test=park_races``, and
-       ``drop_closed`` fires on ``assert_p2_choice_beside_drop`` in
-       ``+test=park_races``. No patch has made ``one_release_source`` fire,
-       and ``assert_p2_drop_after_choice`` fires nothing (listed in
-       ``signoff/pending``)
+       ``assert_p2_release_drop`` in ``+test=park_races``, ``drop_closed``
+       fires on ``assert_p2_choice_beside_drop`` in ``+test=park_races``,
+       and ``drop_closed`` and ``one_release_source`` both fire on
+       ``assert_p2_drop_after_choice`` in ``+test=park_races``
    * - P3
      - Review of A5. One key can reach a count of 130 in its egress (128
        parked slots and two queue entries); a narrower count wraps and a
@@ -317,9 +319,11 @@ for that patch only if the assertion that it names fails first.
        (``assert_p3_chain_width``), and parking without a free slot fires
        ``chain_count_bound`` (``assert_p3_slot_limit``), all in
        ``+test=ordering``. The bounds tightened by one fire there as well,
-       so a chain reaches 128 and a key count 130. No break of a count has
-       made ``count_bound`` fire first (``assert_p3_key_bound``, listed in
-       ``signoff/pending``)
+       so a chain reaches 128 and a key count 130. No break has made
+       ``count_bound`` fire first (``assert_p3_key_bound``, listed in
+       ``signoff/pending``). A key count above 130 needs more than 128
+       parked requests of one key, and the first park without a free slot
+       breaks the miss queue's count sums one edge later
    * - P4
      - Reviews of A5. A chain, miss entry or parked-hit entry whose last
        request is released at the edge at which the stage joins a new
@@ -332,16 +336,21 @@ for that patch only if the assertion that it names fails first.
        only at a count of zero with nothing merging. The specification now
        says so.
      - Assertions ``chain_kept_on_join``, ``entry_kept_on_join``,
-       ``phit_kept_on_join`` and the count steps, and the join rounds of
-       the park races of ``+test=misses``. In ``make assertion-selftest``,
-       ``entry_kept_on_join`` fires on ``assert_p4_entry_free``,
-       ``phit_kept_on_join`` on ``assert_p4_phit_free`` and
-       ``count_falls`` on ``assert_p4_key_step``, all in
-       ``+test=ordering``. A chain count or a shared count step that loses
-       its step up (``assert_p4_chain_step``, ``assert_p4_count_step``)
-       hangs ``+test=park_races`` but fires no assertion, and
-       ``chain_kept_on_join`` has not fired (``assert_p4_chain_end``), all
-       listed in ``signoff/pending``
+       ``phit_kept_on_join``, the count steps, and the count sums
+       ``chain_counts_add_up``, ``entry_counts_add_up`` and
+       ``epoch_counts_add_up``, each of which must equal the parked
+       requests. The join rounds of the park races of ``+test=misses``
+       join a chain beside its releases and at the edge of its last one.
+       In ``make assertion-selftest``, ``entry_kept_on_join`` fires on
+       ``assert_p4_entry_free``, ``phit_kept_on_join`` on
+       ``assert_p4_phit_free`` and ``count_falls`` on
+       ``assert_p4_key_step``, all in ``+test=ordering``.
+       ``chain_kept_on_join`` fires on ``assert_p4_chain_end``,
+       ``chain_counts_add_up`` on ``assert_p4_chain_step``, and
+       ``chain_counts_add_up`` with ``epoch_counts_add_up`` on
+       ``assert_p4_count_step``, all in ``+test=park_races``. The count
+       steps alone never fired on the last two, because a chain that loses
+       a step still ends by its own count
    * - P5
      - Reviews of A5. The next-head query treats a head whose result is
        written at the edge that ends the settle cycle as not done, so the
