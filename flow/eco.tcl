@@ -40,17 +40,13 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_layer_adjustments
 
-# Extract the routed wires with the kit's rules, or read the SPEF given in
-# ECO_SPEF, where {corner} stands for the corner's name
-define_process_corner -ext_model_index 0 X
-timed extract {
-  if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-    foreach corner $corners { read_spef -corner $corner [string map [list "{corner}" $corner] $::env(ECO_SPEF)] }
-  } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $base.start.spef
-    foreach corner $corners { read_spef -corner $corner $base.start.spef }
-  }
+# Read the start's extraction, written by a session of its own, since
+# extraction here would drop the router's patches from the kept wires. In
+# run 16 the router then reported 3.4 million violations at 30% of its first
+# pass over an ECO of 400 cells. {corner} in the path stands for the
+# corner's name.
+timed read_spef {
+  foreach corner $corners { read_spef -corner $corner [string map [list "{corner}" $corner] $::env(ECO_SPEF)] }
 }
 slack_line "Extracted start:"
 
@@ -319,6 +315,7 @@ timed write {
 }
 
 # Extract the new routes and time both corners on them
+define_process_corner -ext_model_index 0 X
 timed extract {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $base.spef

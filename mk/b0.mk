@@ -4,6 +4,7 @@
 # it with RUN pointed there
 B0_RUN := $(RUN)/b0
 B0_START ?= $(RUN)/final/final.odb
+B0_SPEF ?= $(RUN)/5_3_route.spef
 B0_ODB := $(B0_RUN)/final/final.odb
 B0_SDC := constraints/b0/b0.sdc
 B0_CORES ?= $(NUM_CORES)
@@ -18,16 +19,16 @@ ECO_SETUP_PASSES ?= 10
 # pins of run 14 over 90 ps. The chains' order is held by make b0-checks.
 define eco_session
 	start=$$(date +%s); \
-	ECO_START=$(1) ECO_OUT=$(2) ECO_SDC=$(3) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_FREEZE_SCAN=$(5) \
+	ECO_START=$(1) ECO_OUT=$(2) ECO_SDC=$(3) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_FREEZE_SCAN=$(5) ECO_SPEF=$(6) \
 	  $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(B0_CORES) flow/eco.tcl 2>&1 | tee $(4)/eco.log; \
 	echo "eco $(notdir $(2)): $$(( $$(date +%s) - start )) s at $(B0_CORES) threads" | tee -a $(4)/times.txt
 endef
 
 # Repair the final A0 layout to the B0 margins
 SETTINGS_b0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
-$(B0_ODB): $(B0_START) $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(B0_SDC)) $(call settings,b0)
+$(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(B0_SDC)) $(call settings,b0)
 	mkdir -p $(B0_RUN)/logs
-	$(call eco_session,$(B0_START),$@,$(B0_SDC),$(B0_RUN)/logs,0)
+	$(call eco_session,$(B0_START),$@,$(B0_SDC),$(B0_RUN)/logs,0,$(B0_SPEF))
 
 # Stream it by the final stage's rule. The database is given as old, so that
 # the inner make neither rebuilds it nor looks behind it for A0 stages.
@@ -41,9 +42,14 @@ b0: $(B0_RUN)/final/final.gds
 # The same repair on the routed A0 layout with the A0 margins and the scan
 # nets free, beside the A0 stages, which do not read it yet
 SETTINGS_eco_a0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
-$(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(call content,flow/eco.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
+$(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(RUN)/5_3_route.spef $(call content,flow/eco.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs
-	$(call eco_session,$<,$@,,$(RUN)/logs,0)
+	$(call eco_session,$<,$@,,$(RUN)/logs,0,$(RUN)/5_3_route.spef)
+
+# Extraction of the routed layout, which the final database shares, for the
+# repairs to start from
+$(RUN)/5_3_route.spef: $(RUN)/5_3_route.odb $(call content,flow/extract.tcl flow/setup.tcl)
+	$(call stage,extract)
 
 eco-a0: $(RUN)/5_4_eco.odb
 

@@ -230,9 +230,11 @@ Not checked
 
 Run 15b misses the placed bar, and run 15d misses setup by 4.1 ps after the
 tree and repair. The pick register's path into the parked-hit compare, which
-leads run 15g, was not changed. No copy of the table was built with a wrong
-prediction to show that the assertion ``class_predicted`` fires, so that
-assertion has only been seen to pass. Run 15f's
+leads run 15g, was not changed. When these runs were made, no copy of the table
+with a wrong prediction had been built, so the assertion
+``class_predicted`` had only been seen to pass. The patch
+``tests/cases/assert_copy_class_hold.patch`` of ``make
+assertion-selftest`` later made it fire. Run 15f's
 area was not read before run 15g overwrote its report. None of the runs was
 routed, and no equivalence, gate-level simulation, crossing check or scan
 check was run on these netlists.
