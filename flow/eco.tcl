@@ -265,19 +265,47 @@ timed global_route {
   global_route -end_incremental
 }
 
-# Route in this session, with the incremental global route's state. A
-# second session that read the written database took the guides of every
-# net beside the kept wires, and its first pass ended with 7.9 million
-# violations. The router here peaked over 33 GB at twelve threads beside
-# another 12 GB job and was killed, so it runs alone, at the stage's own
-# thread count.
-timed detail_route {
-  detailed_route \
-    -output_drc $base.route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -droute_end_iter $::env(DRT_END_ITER) \
-    -verbose 1
+# Route in this session, with the incremental global route's state. The
+# router here peaked over 33 GB at twelve threads beside another 12 GB job
+# and was killed, so it runs alone, at the stage's own thread count.
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net whose wires were kept. Each such net loses its wires as well, and the
+# route starts again.
+set route_attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    timed detail_route {
+      detailed_route \
+        -output_drc $base.route_drc.rpt \
+        -drc_report_iter_step 5 \
+        -droute_end_iter $::env(DRT_END_ITER) \
+        -verbose 1
+    }
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+
+  set stuck [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![llength $stuck] || [incr route_attempts] > 8} { error $message }
+  foreach {- pin} $stuck {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not in the block" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch]} { error "DRT-1231 on the frozen net [$net getName]" }
+    puts "Pin $pin has no access point: [expr {[info exists touched([$inst getName])] ? {changed} : {unchanged}}]\
+      cell, net [$net getName] routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend rerouted $net
+  }
 }
+puts "Routes started again after DRT-1231: $route_attempts"
 
 # Release the freeze, so that the database carries no mark of this stage
 foreach net $frozen { $net setDoNotTouch 0 }

@@ -58,6 +58,10 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 15f  placement     140,171  -172       -2.71      +21.3      not run   not run  not read  r15_register_port_review.rst
 15g  placement     140,156  -44.5      -0.061     +33.2      not run   not run  34,330    r15_register_port_review.rst
 15h  repair        140,156  +19.3      0          +13.0      not run   not run  35,443    r15_register_port_review.rst
+16a  global route  140,156  -6.0       -0.027     +7.6       0         not run  35,443    r16_routed_class_copies.rst
+16b  repair        140,156  -44.0      -0.045     +14.6      not run   not run  36,218    r16_routed_class_copies.rst
+16c  GR repair     140,156  +8.5       0          +10.3      0         not run  36,295    r16_routed_class_copies.rst
+16d  detail route  140,156  -27.4      not read   not read   0         0        36,295    r16_routed_class_copies.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas

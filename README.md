@@ -10,35 +10,46 @@ at 900 MHz, with nine SRAMs and a register port on its own 100 MHz clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 14's final GDS (`runs/r14_routed_layout.rst`), drawn by
-`make layout-picture` (`scripts/gds_image.py`): M5 to M7, the nine SRAMs
-in blue along the south edge (the kit's SRAMs have no layout, so their
-outlines come from their LEFs) and the block's pins in red on the north and
-west edges.
+The picture is run 16's final GDS (`runs/r16_routed_class_copies.rst`),
+drawn by `make layout-picture` (`scripts/gds_image.py`): M5 to M7, the
+nine SRAMs in blue along the south edge (the kit's SRAMs have no layout, so
+their outlines come from their LEFs) and the block's pins in red on the
+north and west edges.
 
 ## Status
 
-The design is **not signed off**. Run 14 (`runs/r14_routed_layout.rst`)
-routed the RTL of commit c85f3d3 to GDS with no routing violation, and the
-sign-off command passed on it every check that reported except four: setup
-at SS misses by 26.4 ps on 20 endpoints in the miss queue, 12 scan-enable
-pins of one net reach 128 ps against the 120 ps transition limit, `rtl` is
-open, and `drc` fails only on its stale pending row (the deck finds nothing
-outside the rules that stock blocks break). Every hold check passed at SS,
-TT and FF in both modes. The run was stopped after 88 minutes for memory,
-before routing, power, ir, clocks, sdc, constrained, exceptions and goals
-had reported.
+The design is **not signed off**. Run 16 (`runs/r16_routed_class_copies.rst`)
+routed the current RTL to GDS with no routing violation. The sign-off
+command has not run on it yet. Extracted with the kit's rules in the ECO
+stage, it reads -27.4 ps of setup at SS and 301 pins over B0's 90 ps
+transition limit, against +8.5 ps and none on its global routes. The repair
+on the routed database brings it to +0.5 ps with 18 pins over 90 ps by
+about 400 changed cells, but the route of those changes had not finished
+when it was stopped (see below), so the A0 final database does not take
+that repair yet.
+
+The last sign-off run is run 14's, on the RTL before the fixes below. It
+passed every check that reported except four: setup at SS missed by
+26.4 ps on 20 endpoints in the miss queue, 12 scan-enable pins of one net
+reached 128 ps against the 120 ps transition limit, `rtl` is open, and
+`drc` failed only on a stale pending row (the deck finds nothing outside
+the rules that stock blocks break). Every hold check passed at SS, TT and
+FF in both modes. That run was stopped after 88 minutes for memory, before
+routing, power, ir, clocks, sdc, constrained, exceptions and goals had
+reported.
 
 After run 14, a review of the register-port change found two faults of the
 RTL (Q1 and Q3 in `doc/design_review.rst`): a context rewritten through a
 disable could keep a translation of its old stream, and a core reset just
 after an acknowledge could end a read with the wrong data. Both are fixed,
-so run 14's layout is not of the current RTL, and the next layout must be
-built from it. The fixes moved a fabric pin's path into channel 3's class
-register to -85.0 ps placed; per-channel copies of the class, of
-`ltr_block` and of a miss-queue flop bring the placement back to -44.5 ps
-with ideal clocks and +19.3 ps after the tree and repair
-(`runs/r15_register_port_review.rst`).
+so run 14's layout is not of the current RTL. The fixes moved a fabric
+pin's path into channel 3's class register to -85.0 ps placed; per-channel
+copies of the class, of `ltr_block` and of a miss-queue flop bring the
+placement back to -44.5 ps with ideal clocks
+(`runs/r15_register_port_review.rst`). Run 16 routed that RTL, with the
+placement repair's wire scaled to run 14's extraction (1.4 times the
+resistance and 1.15 times the capacitance of the platform's estimate),
+which cut the slew misses on the global routes from 7,981 to 435.
 
 * **RTL.** The park handshake between the egress units and the miss queue
   is redesigned so that no cycle crosses between the two units more than
@@ -73,13 +84,16 @@ with ideal clocks and +19.3 ps after the tree and repair
   RTL.
 * **Revision B0** has its ECO stage (`flow/eco.tcl`), constraints,
   configuration (`signoff/pipal_tbu_b0.toml`) and own checks, each check
-  seen to fail on a broken copy. On run 14 its repair steps took under six
-  minutes and brought the routed layout to -12.7 ps at SS with 93 pins over
-  90 ps, but detailed routing of the changed nets failed in each of three
-  forms (memory, then millions of violations against the kept wires), so
-  no B0 database exists yet (`runs/r14_routed_layout.rst`). The A0 repairs now work to B0's 90 ps transition limit
-  (`constraints/flow_margins.sdc`), since the step from 120 to 90 ps alone
-  touched 6.7% of the instances in a trial, against the 4% that B0 may.
+  seen to fail on a broken copy. The A0 repairs work to B0's 90 ps
+  transition limit (`constraints/flow_margins.sdc`), so on run 16 the B0
+  repair changed about 400 cells: 311 buffers, 76 resized cells and +0.5 ps
+  of setup at SS. The stage now reads an extraction written by a session of
+  its own, since extraction in the repair's session dropped the router's
+  patches and gave the millions of routing violations of run 14's attempts.
+  Its route of the changed nets got past a pin without an access point
+  (DRT-1231) by routing that net again, and went from 6,231 violations
+  after its first pass to 1,042 after its second and 836 at 90% of its
+  third, when it was stopped. No B0 database exists yet (`runs/r16_routed_class_copies.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -87,6 +101,7 @@ with ideal clocks and +19.3 ps after the tree and repair
 | Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.0328 ns (TNS -0.14 ns) | run 13c, commit 8378d54 with the park handshake (`runs/r13_register_port_hold.rst`) |
 | Setup at SS after the tree and repair, placement estimate (aim) | slack >= 0 | +2.3 ps | run 13d, same RTL, four threads |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | -26.4 ps (20 of 52,517 endpoints, -0.21 ns in all), met at TT and FF | sign-off `slack` on run 14, commit c85f3d3 |
+| Setup at SS on run 16's routed layout, the ECO stage's extraction (not the sign-off command) | slack >= 0 | -27.4 ps, +8.5 ps on the global routes | run 16d, commit 2ca10e3 |
 | Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0 met at SS, TT and FF in both modes | sign-off `slack` on run 14, commit c85f3d3 |
 | Data-net transition | 120 ps (A0), 90 ps (B0) | A0: 12 scan-enable pins over at SS (worst 128.2 ps), 2 at TT and FF | sign-off `electrical` on run 14, commit c85f3d3 |
 | Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 79.2 ps, 9 of 22,206 pins over (run 14 was stopped before `clocks` reported) | sign-off `clocks` on run 08 |
@@ -152,14 +167,15 @@ settings (`build/hash`), not on their dates, so a new checkout beside a kept
 build folder reruns only what changed. Each stage adds its wall time to
 `build/pipal_tbu/logs/times.txt`.
 
-Wall times of run 14 at eight threads (`logs/times.txt`): synthesis about
-4 minutes, floorplan to scan swap 2.7, global placement 2.2, legalization
-and repair 4.6, clock trees 0.8, chains 0.2, repair after the tree 4.9,
-global routing 8.2 and the repair with the global routes 10.6. Detailed
-routing at twelve threads took 80 minutes and 27.1 GB, the final stage and
-the GDS 1 minute. The whole sign-off run at `-j 8` had not ended after 88
-minutes, when it was stopped (`runs/r14_routed_layout.rst`), so a full run
-takes longer than that.
+Wall times of run 16 at eight threads (`logs/times.txt`): synthesis about
+4 minutes, floorplan to scan swap 2.6, global placement 1.7, legalization
+and repair 4.2, clock trees 0.8, chains 0.2, repair after the tree 6.2,
+global routing 8.3 and the repair with the global routes 5.5. Detailed
+routing at twelve threads took 87 minutes and 27.4 GB, the final stage and
+the GDS 1 minute, and the extraction for the ECO stage 2.6 minutes. Run
+14's whole sign-off run at `-j 8` had not ended after 88 minutes, when it
+was stopped (`runs/r14_routed_layout.rst`), so a full run takes longer than
+that.
 
 ## Contents
 
