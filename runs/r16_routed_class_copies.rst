@@ -131,18 +131,29 @@ of such a pin's net and routes again in the same session.
 
 The third attempt took the wires of that net away and routed again. The
 second route ran pin access on the whole block (about 9 minutes) and then
-kept the other wires. At eight threads and 33 GB its passes went as
-follows:
+kept the other wires. At eight threads and 33 GB it ended clean after
+eight passes (6,231, 1,042, 734, 143, 16, 11, 11 and 0 violations), in
+47 minutes with both pin-access runs. The stage's report
+(``final.eco.rpt``):
 
-=========  ==========  =========
-Pass       Violations  Minutes
-=========  ==========  =========
-0          6,231       about 15
-1          1,042       about 12
-2          836 at 90%  about 3
-=========  ==========  =========
+===========================  ==========
+Change                       Count
+===========================  ==========
+Hold buffers added           7
+Other cells added            304
+Cells resized                41
+Vt swaps                     34
+Cells moved                  18
+Largest move                 1.687 um
+Nets rerouted                777
+Antenna violations           0
+===========================  ==========
 
-It was stopped in its third pass, so no B0 database exists yet.
+About 400 of some 183,000 cells were touched, 0.2%. Extracted again, the
+B0 layout reads -2.7 ps of setup at SS, +1.3 ps of hold at FF under B0's
+10 ps margin and 88 pins over 90 ps, so the new routes took back 3.2 ps of
+setup and 70 of the slew repairs, and B0 is not closed yet. Neither B0's
+sign-off nor ``make b0-checks`` has run on it.
 
 Not run
 -------

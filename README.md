@@ -24,9 +24,8 @@ command has not run on it yet. Extracted with the kit's rules in the ECO
 stage, it reads -27.4 ps of setup at SS and 301 pins over B0's 90 ps
 transition limit, against +8.5 ps and none on its global routes. The repair
 on the routed database brings it to +0.5 ps with 18 pins over 90 ps by
-about 400 changed cells, but the route of those changes had not finished
-when it was stopped (see below), so the A0 final database does not take
-that repair yet.
+about 400 changed cells, and the stage now routes such changes clean (see
+below), but the A0 final database does not take that repair yet.
 
 The last sign-off run is run 14's, on the RTL before the fixes below. It
 passed every check that reported except four: setup at SS missed by
@@ -91,9 +90,10 @@ which cut the slew misses on the global routes from 7,981 to 435.
   its own, since extraction in the repair's session dropped the router's
   patches and gave the millions of routing violations of run 14's attempts.
   Its route of the changed nets got past a pin without an access point
-  (DRT-1231) by routing that net again, and went from 6,231 violations
-  after its first pass to 1,042 after its second and 836 at 90% of its
-  third, when it was stopped. No B0 database exists yet (`runs/r16_routed_class_copies.rst`).
+  (DRT-1231) by routing that net again, and ended clean after eight passes
+  in 47 minutes. Extracted again, the B0 layout reads -2.7 ps of setup at
+  SS, +1.3 ps of hold at FF and 88 pins over 90 ps, so B0 is not closed,
+  and its sign-off has not run (`runs/r16_routed_class_copies.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -112,7 +112,7 @@ which cut the slew misses on the global routes from 7,981 to 435.
 | Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, commit 8698ac5 |
 | Size (sign-off `size` check) | at most 144,000 cells | 139,709 cells synthesized, `size` passed | sign-off `size` on run 14, commit c85f3d3 |
 | SLVT share of cells | <= 32% | 11.42% | `make layout-measures` on the run 08 final database |
-| Hold buffers in B0 | < 10% of cell area | B0 not built (A0 run 08: 2.85% of cell area) | `make layout-measures` on the run 08 final database |
+| Hold buffers in B0 | < 10% of cell area | 7 hold buffers added by the B0 ECO on run 16 (share of cell area not measured; A0 run 08: 2.85%) | B0 ECO report, run 16 |
 | Static IR drop per rail | <= 2% | VDD 1.03%, VSS 1.04% (7.3 mV), ideal supplies on the M9 pins | sign-off `ir` on run 08 |
 | Design rules (sign-off `drc`) | no marker outside the rules that stock blocks break | none; 71,268 markers in 18 stock rules on 114 of 570 windows | sign-off `drc` on run 14, commit c85f3d3 |
 
