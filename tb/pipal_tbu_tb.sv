@@ -3106,6 +3106,31 @@ module pipal_tbu_tb;
     end
   endtask
 
+  // One round's start in the park races: hold the pages of an AR1 miss (ID 9,
+  // context 2), of an ID-3 miss and of an ID-7 chain (context 1), then take
+  // every parked-hit entry behind the held AR1 miss with hits on the first
+  // sixteen warm pages, and wait settle cycles
+  task automatic park_race_round(input logic [35:0] hold_base, input logic [35:0] drop_base,
+                                 input logic [35:0] chain_base, input logic [35:0] pages [$], input int settle,
+                                 output logic [35:0] hold_vpn, output logic [35:0] drop_vpn,
+                                 output logic [35:0] chain_vpn, output page_key_t hold_key,
+                                 output page_key_t drop_key, output page_key_t chain_key);
+    hold_vpn = hold_base;
+    drop_vpn = drop_base;
+    chain_vpn = chain_base;
+    hold_key = key_of(2, hold_vpn);
+    drop_key = key_of(1, drop_vpn);
+    chain_key = key_of(1, chain_vpn);
+    hold_page(hold_key);
+    hold_page(drop_key);
+    hold_page(chain_key);
+    void'(send(2, page_addr(hold_vpn, 0), 6'd9, 4'd2));
+    for (int k = 0; k < 16; k++) begin
+      void'(send(2, page_addr(pages[k], 8 * k), 6'd9, 4'd2));
+    end
+    wait_cycles(settle);
+  endtask
+
   // Park races: queued read hits drop while another chain of their channel
   // releases. AR1 takes every parked-hit entry, so the ID-3 hits stay in the
   // AR0 park queue and are picked and staged again until the ID-3 miss
@@ -3131,22 +3156,8 @@ module pipal_tbu_tb;
     warm(2, pages, 2);
     for (int round = 0; round < 8; round++) begin
       $display("[%0d] park races: queued ID-3 hits drop beside ID-7 releases, round %0d", now, round);
-      hold_vpn = 36'h0_0005_2000 + 36'(round);
-      drop_vpn = 36'h0_0005_3000 + 36'(round);
-      chain_vpn = 36'h0_0005_4000 + 36'(round);
-      hold_key = key_of(2, hold_vpn);
-      drop_key = key_of(1, drop_vpn);
-      chain_key = key_of(1, chain_vpn);
-      hold_page(hold_key);
-      hold_page(drop_key);
-      hold_page(chain_key);
-
-      // Take every parked-hit entry behind a held miss on AR1
-      void'(send(2, page_addr(hold_vpn, 0), 6'd9, 4'd2));
-      for (int k = 0; k < 16; k++) begin
-        void'(send(2, page_addr(pages[k], 8 * k), 6'd9, 4'd2));
-      end
-      wait_cycles(100);
+      park_race_round(36'h0_0005_2000 + 36'(round), 36'h0_0005_3000 + 36'(round), 36'h0_0005_4000 + 36'(round),
+                      pages, 100, hold_vpn, drop_vpn, chain_vpn, hold_key, drop_key, chain_key);
 
       // Chain ID 7 on one page, then an ID-3 miss with two hits behind it
       chained.delete();
@@ -3202,22 +3213,8 @@ module pipal_tbu_tb;
       int queued_hit;
       int drop_hit;
       $display("[%0d] park races: a queued ID-3 hit drops behind a queued ID-7 hit, round %0d", now, round);
-      hold_vpn = 36'h0_0005_7100 + 36'(round);
-      drop_vpn = 36'h0_0005_8100 + 36'(round);
-      chain_vpn = 36'h0_0005_9100 + 36'(round);
-      hold_key = key_of(2, hold_vpn);
-      drop_key = key_of(1, drop_vpn);
-      chain_key = key_of(1, chain_vpn);
-      hold_page(hold_key);
-      hold_page(drop_key);
-      hold_page(chain_key);
-
-      // Take every parked-hit entry behind a held miss on AR1
-      void'(send(2, page_addr(hold_vpn, 0), 6'd9, 4'd2));
-      for (int k = 0; k < 16; k++) begin
-        void'(send(2, page_addr(pages[k], 8 * k), 6'd9, 4'd2));
-      end
-      wait_cycles(60);
+      park_race_round(36'h0_0005_7100 + 36'(round), 36'h0_0005_8100 + 36'(round), 36'h0_0005_9100 + 36'(round),
+                      pages, 60, hold_vpn, drop_vpn, chain_vpn, hold_key, drop_key, chain_key);
 
       // Queue an ID-7 hit and an ID-3 hit behind their chains
       chained.delete();
