@@ -361,9 +361,13 @@ Building B0
 You build B0 with ``make b0``. It runs ``flow/eco.tcl`` on
 ``build/pipal_tbu/final/final.odb`` and streams the result to GDS by the same
 rule as the A0 final stage. The script reads the A0 database and the B0
-constraints, extracts the routed wires with the kit's rules and repairs
-transition and capacitance, then setup at SS and hold at SS and FF on those
-parasitics. The clock nets and the nets on the block pins are marked
+constraints, estimates every net with the flow's scaled wire and then reads
+over the estimates the extraction of the A0 routes with the kit's rules
+(``build/pipal_tbu/5_4_eco.spef``, written after the A0 repair's route), so
+that each net the repair changes is estimated and every other net keeps its
+extracted parasitics. It repairs transition and capacitance 10% under the
+limit, then setup at SS 5 ps under the limit and hold at SS and FF 8 ps over
+it. The clock nets and the nets on the block pins are marked
 dont_touch while it repairs. Cells that kept their master are locked, so the
 legalizer moves only new and resized cells. A resized cell that would move
 more than 5 um takes back its old master and place. Only the nets whose pins
@@ -394,10 +398,12 @@ File in ``build/pipal_tbu/b0/final/``    Contents
 =======================================  ==============================================
 
 The log is ``build/pipal_tbu/b0/logs/eco.log``. ``ECO_SETUP_PASSES`` sets the
-passes of setup repair (10 by default, 0 to leave it out). The same script
-repairs the routed A0 database with the A0 constraints into
-``build/pipal_tbu/5_4_eco.odb`` when you run ``make eco-a0``. The A0 final
-stage does not read that database yet.
+passes of setup repair (10 by default, 0 to leave it out), and
+``ECO_REPAIR_ONLY=1`` ends the script before routing, to judge a repair. The
+same script is an A0 stage too: ``make eco-a0`` repairs the routed A0
+database (``5_3_route.odb``, with its extraction ``5_3_route.spef`` from
+``flow/extract.tcl``) with the A0 constraints into
+``build/pipal_tbu/5_4_eco.odb``, which the A0 final stage reads.
 
 No B0 database has been built yet. On run 14, ``flow/eco.tcl`` extracted the
 routed A0 layout and repaired it in under six minutes, but its detailed

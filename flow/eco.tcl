@@ -40,11 +40,21 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_layer_adjustments
 
-# Read the start's extraction, written by a session of its own, since
-# extraction here would drop the router's patches from the kept wires. In
-# run 16 the router then reported 3.4 million violations at 30% of its first
-# pass over an ECO of 400 cells. {corner} in the path stands for the
-# corner's name.
+# Estimate every net first, with the placement repair's wire scaled to
+# extraction, so that the resizer estimates each net that it changes. Read
+# on its own, the extraction leaves a changed net without parasitics, and
+# the resizer then sees only its pins: in run 17a the new buffers' nets
+# came out of routing at up to 171 ps where the repair had seen them under
+# 90 ps, and setup went from +0.5 to -12.5 ps.
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance [expr {3.23151e-02 * 1.4}] -capacitance [expr {1.73323e-01 * 1.15}]
+estimate_parasitics -placement
+
+# Then read the start's extraction over the estimates, written by a session
+# of its own, since extraction here would drop the router's patches from the
+# kept wires. In run 16 the router then reported 3.4 million violations at
+# 30% of its first pass over an ECO of 400 cells. {corner} in the path
+# stands for the corner's name.
 timed read_spef {
   foreach corner $corners { read_spef -corner $corner [string map [list "{corner}" $corner] $::env(ECO_SPEF)] }
 }
@@ -129,29 +139,36 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Repair slew and capacitance on the data nets, test mode free as in the
-# stages before
+# stages before. The margin covers the step to the new routes' extraction:
+# aimed 5% under the limit, the B0 layout of run 16 came back with 88 pins
+# over 90 ps.
 timed repair_design {
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 5
+  repair_design -slew_margin 10
   set_case_analysis 0 [get_ports test_mode]
 }
 slack_line "After repair_design:"
 
-# Repair setup at SS. ECO_SETUP_PASSES=0 leaves it out.
+# Repair setup at SS, 5 ps under the limit, since the new routes of the B0
+# layout of run 16 gave back 3.2 ps, on every failing endpoint and with the
+# last resizing pass: on run 16's layout the worst tenth of the endpoints
+# without that pass stopped at -1.5 ps, and all of them with it at +5.6 ps
+# (run 17b). ECO_SETUP_PASSES=0 leaves it out.
 set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 2}]
 if {$setup_passes > 0} {
   timed repair_setup {
-    repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes $setup_passes -repair_tns 10
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal -max_passes $setup_passes -repair_tns 100
   }
   slack_line "After setup repair:"
 }
 
 # Repair hold at both corners, shift paths included. The margin covers the
-# step from these parasitics to the new routes' extraction. Hold buffers are
+# step from these parasitics to the new routes' extraction, which took 3.8 ps
+# of the 5 ps margin in the B0 layout of run 16. Hold buffers are
 # capped at 3% of the instances to leave the rest of the 4% change budget to
 # the slew repair.
 timed repair_hold {
-  repair_timing -hold -hold_margin 5 -allow_setup_violations -skip_buffer_removal -max_buffer_percent 3
+  repair_timing -hold -hold_margin 8 -allow_setup_violations -skip_buffer_removal -max_buffer_percent 3
 }
 slack_line "After hold repair:"
 
@@ -200,6 +217,13 @@ timed legalize_resized {
 puts "Resized cells taken back after a move over 5 um: [llength $reverted]"
 foreach inst $placed { $inst setPlacementStatus PLACED }
 check_placement
+slack_line "After legalization:"
+
+# ECO_REPAIR_ONLY=1 ends the stage here, to judge a repair before routing
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
+  foreach step $step_times { puts [format "step %-16s %8.1f s" {*}$step] }
+  exit
+}
 
 # Sort what changed against the record
 set added {}

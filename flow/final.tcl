@@ -1,8 +1,8 @@
-# Filler and the final database
+# Filler and the final database, from the repair on the routed layout
 
 set corners {SS FF}
 source flow/setup.tcl
-read_stage 5_3_route
+read_stage 5_4_eco
 
 # Fill the gaps in the rows with fillers of both flavours, since a gap next
 # to SLVT cells takes only an SLVT filler. Decap cells are left out because,

@@ -4,7 +4,7 @@
 # it with RUN pointed there
 B0_RUN := $(RUN)/b0
 B0_START ?= $(RUN)/final/final.odb
-B0_SPEF ?= $(RUN)/5_3_route.spef
+B0_SPEF ?= $(RUN)/5_4_eco.spef
 B0_ODB := $(B0_RUN)/final/final.odb
 B0_SDC := constraints/b0/b0.sdc
 B0_CORES ?= $(NUM_CORES)
@@ -40,7 +40,8 @@ $(B0_RUN)/final/final.gds: $(B0_ODB)
 b0: $(B0_RUN)/final/final.gds
 
 # The same repair on the routed A0 layout with the A0 margins and the scan
-# nets free, beside the A0 stages, which do not read it yet
+# nets free. The final stage reads it, and B0 times its start on the
+# extraction that it writes after its route.
 SETTINGS_eco_a0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
 $(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(RUN)/5_3_route.spef $(call content,flow/eco.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs
@@ -50,6 +51,8 @@ $(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(RUN)/5_3_route.spef $(call content,fl
 # repairs to start from
 $(RUN)/5_3_route.spef: $(RUN)/5_3_route.odb $(call content,flow/extract.tcl flow/setup.tcl)
 	$(call stage,extract)
+
+$(RUN)/5_4_eco.spef: $(RUN)/5_4_eco.odb ;
 
 eco-a0: $(RUN)/5_4_eco.odb
 
