@@ -164,7 +164,7 @@ SETTINGS_detail_route = DRT_END_ITER=$(DRT_END_ITER) ROUTE_CORES=$(ROUTE_CORES)
 $(RUN)/5_3_route.odb: $(RUN)/5_2_gr_repair.odb $(call content,flow/detail_route.tcl flow/setup.tcl) $(call settings,detail_route)
 	$(call stage,detail_route,$(ROUTE_CORES))
 
-$(RUN)/final/final.odb: $(RUN)/5_4_eco.odb $(call content,flow/final.tcl flow/setup.tcl $(SDC))
+$(RUN)/final/final.odb: $(RUN)/5_5_eco.odb $(call content,flow/final.tcl flow/setup.tcl $(SDC))
 	$(call stage,final)
 
 # Stream the layout. KLayout finds the LEFs of its technology file relative

@@ -4,7 +4,7 @@
 # it with RUN pointed there
 B0_RUN := $(RUN)/b0
 B0_START ?= $(RUN)/final/final.odb
-B0_SPEF ?= $(RUN)/5_4_eco.spef
+B0_SPEF ?= $(RUN)/5_5_eco.spef
 B0_ODB := $(B0_RUN)/final/final.odb
 B0_SDC := constraints/b0/b0.sdc
 B0_CORES ?= $(NUM_CORES)
@@ -54,7 +54,17 @@ $(RUN)/5_3_route.spef: $(RUN)/5_3_route.odb $(call content,flow/extract.tcl flow
 
 $(RUN)/5_4_eco.spef: $(RUN)/5_4_eco.odb ;
 
-eco-a0: $(RUN)/5_4_eco.odb
+# A second repair of the routed A0 layout, on the first one's result and the
+# extraction that it wrote, with 10 ps more setup margin, since the first
+# one's new routes took back 14.8 ps (run 17c). It changes far fewer cells.
+ECO2_SDC := constraints/eco/setup_margin.sdc
+$(RUN)/5_5_eco.odb: $(RUN)/5_4_eco.odb $(RUN)/5_4_eco.spef $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(ECO2_SDC)) $(call settings,eco_a0)
+	mkdir -p $(RUN)/logs/eco2
+	$(call eco_session,$<,$@,$(ECO2_SDC),$(RUN)/logs/eco2,0,$(RUN)/5_4_eco.spef)
+
+$(RUN)/5_5_eco.spef: $(RUN)/5_5_eco.odb ;
+
+eco-a0: $(RUN)/5_5_eco.odb
 
 # Sign-off of revision B0, then its own checks. The checks run even when the
 # command fails, so that every miss is listed.
