@@ -79,6 +79,24 @@ Clock        Functional mode              Shift mode  Clocks
              ``clk``                                  end
 ===========  ===========================  ==========  ==========================
 
+The clock trees start at the pins, so the latency from each clock pin to
+the registers is part of the block. The timing models give it as the clock
+tree path of each clock pin (see Timing models below); in the A0 views of
+run 17 (the final database of commit 7d5d8eb, written by ``make views-a0``
+with the parasitics extracted in each corner's session) it is, in ps, for
+the rising and the falling edge:
+
+===========  ======  ==================  ==================
+Clock        Corner  Shortest path       Longest path
+===========  ======  ==================  ==================
+``clk``      SS      293.1, 319.3        369.2, 397.5
+``clk``      TT      223.9, 236.8        281.4, 296.6
+``clk``      FF      184.2, 191.2        231.0, 240.4
+``cfg_clk``  SS      77.2, 86.5          85.2, 94.3
+``cfg_clk``  TT      58.4, 62.0          64.8, 68.2
+``cfg_clk``  FF      47.6, 48.8          52.9, 54.2
+===========  ======  ==================  ==================
+
 The two clocks need no phase or frequency relation. The register port crosses
 into ``clk`` by a four-phase handshake through two-flop synchronizers, with
 the address and data held on both sides. Sign-off of the block uses 33 ps of
@@ -318,21 +336,19 @@ paths is an estimate.
 What has run
 ~~~~~~~~~~~~
 
-The views have so far been written only from the run 11 A0 database after
-the repair with the global routes (``5_2_gr_repair.odb``), before detailed
-routing, in place of the final database. Its abstract is 298.08 by
-187.92 um, with 1,220 pins on the north edge, 122 on the west edge and VDD
-and VSS on M9. Both netlists link in OpenROAD (171,790 instances, nine of
-them SRAMs), and both SDC files read against them without a query that
-matches nothing. The netlist with supply pins reads with one warning for
-each SRAM supply pin, because the kit's SRAM Liberty has no supply pins.
+``make views-a0`` wrote the A0 views of run 17 from its final database
+(commit 7d5d8eb) in 16 minutes at four threads, beside a sign-off run. The
+abstract is 298.08 by 187.92 um with 1,344 pins: 1,220 on the north edge,
+122 on the west edge, and VDD and VSS on M9. The three timing models hold
+library ``pipal_tbu_A0_SS``, ``_TT`` and ``_FF`` with cell ``pipal_tbu``,
+and the SS model has 1,706 timing arcs. Each SPEF holds the 186,579 nets
+that the corner's session extracted. Both SDC files were written without a
+query that matched nothing. The GDS is the final stage's, copied.
 
-That database has no routed wires, so extraction finds nothing and the
-Liberty and SPEF steps stop, as they must. The timing models and the SDC
-have been written from it only with placement estimates in place of the
-extracted SPEF, which checks the steps but gives no figure for hand-off, so
-this section gives none. The GDS has not been copied from a final stage, and
-no B0 view has been written, because no B0 database has been built.
+These files were written and read back by the steps that wrote them; they
+have not been read by a tool of another vendor or at a chip level. No B0
+view has been written from a current B0 database: the B0 database of run 16
+starts from a final A0 database that run 17 has replaced.
 
 Revision B0
 -----------
@@ -405,11 +421,15 @@ database (``5_3_route.odb``, with its extraction ``5_3_route.spef`` from
 ``flow/extract.tcl``) with the A0 constraints into
 ``build/pipal_tbu/5_4_eco.odb``, which the A0 final stage reads.
 
-No B0 database has been built yet. On run 14, ``flow/eco.tcl`` extracted the
-routed A0 layout and repaired it in under six minutes, but its detailed
-routing of the changed nets did not complete: in the same session it ran
-out of memory or reported over three million violations against the kept
-wires in its first pass (``runs/r14_routed_layout.rst``).
+The script has built one B0 database, from run 16's final A0 database, in
+47 minutes at eight threads: 311 buffers, 41 resized cells, 34 Vt swaps and
+18 moves (largest 1.687 um), about 0.2% of the cells. Extracted, that B0
+layout read -2.7 ps of setup at SS, +1.3 ps of hold at FF and 88 pins over
+90 ps, so it did not close, and neither its sign-off nor ``make b0-checks``
+ran (``runs/r16_routed_class_copies.rst``). The script then learnt to
+estimate the nets that it changes, which run 17 showed to be the cause of
+such losses (``runs/r17_routed_repair.rst``). Run 17 replaced the final A0
+database, and B0 has not been built again from it.
 
 Constraints
 ~~~~~~~~~~~

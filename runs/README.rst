@@ -62,6 +62,9 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 16b  repair        140,156  -44.0      -0.045     +14.6      not run   not run  36,218    r16_routed_class_copies.rst
 16c  GR repair     140,156  +8.5       0          +10.3      0         not run  36,295    r16_routed_class_copies.rst
 16d  detail route  140,156  -27.4      not read   not read   0         0        36,295    r16_routed_class_copies.rst
+17a  ECO route     140,156  -12.5      -0.015     +6.7       0         0        36,385    r17_routed_repair.rst
+17c  ECO route     140,156  -9.2       -0.009     +8.5       0         0        36,412    r17_routed_repair.rst
+17d  ECO route     140,156  +11.0      0          +8.5       0         0        36,418    r17_routed_repair.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -90,3 +93,9 @@ the flow's own extraction at FF, since the command passed every hold check;
 its DRC figure is the router's count. Runs 15d and 15h are timed in the
 same way as run 13's repair rows. Run 15a has no cell count (lost), since
 its synthesis log was overwritten before it was read.
+Runs 17a, 17c and 17d are the ECO stage on a routed database, timed on the
+extraction that the stage writes after its route (SS setup and FF hold,
+flow constraints); run 17d's setup figure is given against the
+specification's 33 ps of uncertainty, 10 ps more than the 43 ps that its
+repair used. Their DRC figure is the router's count. Run 17b was a repair
+without routing and has no row.

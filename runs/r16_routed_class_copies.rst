@@ -160,6 +160,7 @@ Not run
 
 The sign-off command, the own checks and the shift timing with scan enable
 free have not run on run 16's layout, and its worst setup paths on the
-extraction were not read. The ECO stage with A0's margins (``make
-eco-a0``) was not run. The B0 route did not finish, so neither B0's
-sign-off nor ``make b0-checks`` ran.
+extraction were not read in this run (run 17 reads them,
+``runs/r17_routed_repair.rst``). The ECO stage with A0's margins (``make
+eco-a0``) was not run. The B0 route finished, but neither B0's sign-off
+nor ``make b0-checks`` ran on it, and B0 was not closed.

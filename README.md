@@ -10,7 +10,7 @@ at 900 MHz, with nine SRAMs and a register port on its own 100 MHz clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 16's final GDS (`runs/r16_routed_class_copies.rst`),
+The picture is run 17's final GDS (`runs/r17_routed_repair.rst`, commit 7d5d8eb),
 drawn by `make layout-picture` (`scripts/gds_image.py`): M5 to M7, the
 nine SRAMs in blue along the south edge (the kit's SRAMs have no layout, so
 their outlines come from their LEFs) and the block's pins in red on the
@@ -18,24 +18,29 @@ north and west edges.
 
 ## Status
 
-The design is **not signed off**. Run 16 (`runs/r16_routed_class_copies.rst`)
-routed the current RTL to GDS with no routing violation. The sign-off
-command has not run on it yet. Extracted with the kit's rules in the ECO
-stage, it reads -27.4 ps of setup at SS and 301 pins over B0's 90 ps
-transition limit, against +8.5 ps and none on its global routes. The repair
-on the routed database brings it to +0.5 ps with 18 pins over 90 ps by
-about 400 changed cells, and the stage now routes such changes clean (see
-below), but the A0 final database does not take that repair yet.
+The design is **not signed off** yet. Run 17 (`runs/r17_routed_repair.rst`)
+repaired run 16's routed layout twice on its own extraction (`make
+eco-a0`), and the A0 final stage now reads that repaired layout. The whole
+sign-off run on it (commit 7d5d8eb, `-j 8`) passed `slack` and
+`electrical` for the first time: every setup and hold check at SS, TT and
+FF in both modes, and every data pin at or under 120 ps (the worst at
+115.2 ps, at SS). Those two checks report FAIL only because their rows in
+`signoff/pending` had nothing left under them, and the rows are now
+removed. That run also passed lock, size, design, structure, equiv, bench,
+coverage, placement, gatesim, crossings, drc, mutants, grid, lvs,
+parasitics and corners; the checks that had not reported when this README
+was written are listed in the run record. `make own-checks` passed on the
+same layout with the command's parasitics, the clock report among them (no
+clock-tree pin over 120 ps, skew of `clk` 70.0 ps at SS). Shift timing with
+`scan_en` free still fails hold at SS by 17.1 ps, on `scan_en` paths into
+gated flops. Revision B0 has not been built again from run 17's final
+database.
 
-The last sign-off run is run 14's, on the RTL before the fixes below. It
-passed every check that reported except four: setup at SS missed by
-26.4 ps on 20 endpoints in the miss queue, 12 scan-enable pins of one net
-reached 128 ps against the 120 ps transition limit, `rtl` is open, and
-`drc` failed only on a stale pending row (the deck finds nothing outside
-the rules that stock blocks break). Every hold check passed at SS, TT and
-FF in both modes. That run was stopped after 88 minutes for memory, before
-routing, power, ir, clocks, sdc, constrained, exceptions and goals had
-reported.
+Run 17's first repair read the extraction alone, so the nets that the
+resizer changed had no parasitics, and their new routes lost 13 ps; the
+stage now estimates every net first and reads the extraction over the
+estimates. A second repair with 10 ps more setup margin brought the
+extracted layout to +11.0 ps at SS on the flow's own extraction.
 
 After run 14, a review of the register-port change found two faults of the
 RTL (Q1 and Q3 in `doc/design_review.rst`): a context rewritten through a
@@ -93,32 +98,34 @@ which cut the slew misses on the global routes from 7,981 to 435.
   (DRT-1231) by routing that net again, and ended clean after eight passes
   in 47 minutes. Extracted again, the B0 layout reads -2.7 ps of setup at
   SS, +1.3 ps of hold at FF and 88 pins over 90 ps, so B0 is not closed,
-  and its sign-off has not run (`runs/r16_routed_class_copies.rst`).
+  and its sign-off has not run (`runs/r16_routed_class_copies.rst`). That
+  repair did not yet estimate the nets that it changed (fixed in run 17),
+  and run 17 has replaced its start, so B0 is to be built again.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Die area (locked goal) | 55,900 to 56,100 um2 | 56,015 um2 (core 293.76 x 183.60 um, fixed) | floorplan stage, commit 799e1c8 |
 | Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.0328 ns (TNS -0.14 ns) | run 13c, commit 8378d54 with the park handshake (`runs/r13_register_port_hold.rst`) |
 | Setup at SS after the tree and repair, placement estimate (aim) | slack >= 0 | +2.3 ps | run 13d, same RTL, four threads |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | -26.4 ps (20 of 52,517 endpoints, -0.21 ns in all), met at TT and FF | sign-off `slack` on run 14, commit c85f3d3 |
-| Setup at SS on run 16's routed layout, the ECO stage's extraction (not the sign-off command) | slack >= 0 | -27.4 ps, +8.5 ps on the global routes | run 16d, commit 2ca10e3 |
-| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0 met at SS, TT and FF in both modes | sign-off `slack` on run 14, commit c85f3d3 |
-| Data-net transition | 120 ps (A0), 90 ps (B0) | A0: 12 scan-enable pins over at SS (worst 128.2 ps), 2 at TT and FF | sign-off `electrical` on run 14, commit c85f3d3 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | +11.0 ps at SS in func mode (TT +179.4 ps, FF +266.3 ps), met in both modes at every corner | sign-off `slack` on run 17, commit 7d5d8eb |
+| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0 met at SS, TT and FF in both modes, worst +7.1 ps at FF; B0 not measured on a current B0 layout | sign-off `slack` on run 17, commit 7d5d8eb |
+| Data-net transition | 120 ps (A0), 90 ps (B0) | A0: every pin at or under 120 ps, worst 115.2 ps at SS (a link clock gate's scan enable), no capacitance miss; B0 not measured on a current B0 layout | sign-off `electrical` on run 17, commit 7d5d8eb |
 | Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 79.2 ps, 9 of 22,206 pins over (run 14 was stopped before `clocks` reported) | sign-off `clocks` on run 08 |
 | Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 66.8 ps at SS, 111 of 1,575 clk port registers over | sign-off `clocks` on run 08 |
+| Clock trees at SS on the extracted layout (own clock report) | every tree pin <= 120 ps | `clk`: insertion 327.2 to 397.2 ps, skew 70.0 ps, worst tree pin 64.0 ps; `cfg_clk` skew 3.7 ps | `make own-checks` on run 17, commit 7d5d8eb, with the sign-off run's parasitics |
 | Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit 8698ac5 |
 | Uncontended hit latency | <= 7 cycles | 7 cycles, single and back-to-back hits | bench `+test=latency`, commit 9a904b1 |
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, commit 8698ac5 |
 | Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, commit 8698ac5 |
 | Size (sign-off `size` check) | at most 144,000 cells | 139,709 cells synthesized, `size` passed | sign-off `size` on run 14, commit c85f3d3 |
-| SLVT share of cells | <= 32% | 11.42% | `make layout-measures` on the run 08 final database |
-| Hold buffers in B0 | < 10% of cell area | 7 hold buffers added by the B0 ECO on run 16 (share of cell area not measured; A0 run 08: 2.85%) | B0 ECO report, run 16 |
+| SLVT share of cells | <= 32% | 11.70% (21,640 of 185,011 cells) | `make layout-measures` on the run 17 final database, commit 7d5d8eb |
+| Hold buffers in B0 | < 10% of cell area | A0: 2,441 hold buffers, 0.72% of the cell area; B0 not built from run 17 (run 16's B0 added 7) | `make layout-measures` on the run 17 final database |
 | Static IR drop per rail | <= 2% | VDD 1.03%, VSS 1.04% (7.3 mV), ideal supplies on the M9 pins | sign-off `ir` on run 08 |
-| Design rules (sign-off `drc`) | no marker outside the rules that stock blocks break | none; 71,268 markers in 18 stock rules on 114 of 570 windows | sign-off `drc` on run 14, commit c85f3d3 |
+| Design rules (sign-off `drc`) | no marker outside the rules that stock blocks break | none; 70,987 markers in 18 stock rules on 114 of 570 windows | sign-off `drc` on run 17, commit 7d5d8eb |
 
 Figures of run 08 are of the frozen RTL, routed without the repair with
-the global routes. Run 14's sign-off run stopped before its clocks and ir
-checks, so those rows still give run 08's figures.
+the global routes. Rows that name run 08 give figures that neither run 14's
+nor run 17's sign-off run had reported when they were written.
 
 ## RTL freeze
 
@@ -152,7 +159,7 @@ The project needs these tools, installed as on the `chip` machine:
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | The two Murphi models, outside CI (a few minutes each) |
 | `make cts`, `make chains`, `make repair`, `make gr_repair`, `make route`, `make final` | Clock trees from cluster cells with the trunk from the west edge, scan stitching by clock leaf, setup and hold repair, global routing and repair with its parasitics, detailed routing, filler and the GDS |
-| `make eco-a0` | The repair on the routed A0 database with extracted parasitics, rerouting only the changed nets (`flow/eco.tcl`; its routing step has not yet completed on a routed database) |
+| `make eco-a0` | The extraction of the routed A0 database (`flow/extract.tcl`) and two repairs on it with extracted parasitics, each rerouting only the nets that it changed (`flow/eco.tcl`): `5_4_eco`, then `5_5_eco` with 10 ps more setup margin (`constraints/eco/setup_margin.sdc`), which the final stage reads; `make final` runs them too |
 | `make b0`, `make b0-checks`, `make b0-signoff` | Revision B0 from the final A0 database by the same ECO script, its own checks against its start, and its sign-off run; `make b0-checks-selftest` shows each check failing on a broken copy |
 | `make signoff` | The design rebuilt to GDS, the whole sign-off run, `make own-checks`, then revision B0 from the final A0 database with its own sign-off run and checks (`make b0-signoff`) |
 | `make own-checks` | The project's own checks: scan shift through every chain, a four-state run in Icarus, utilization, SLVT and hold-buffer shares, and the clock report; `make own-checks-selftest` shows each failing on a bad input |
@@ -172,10 +179,15 @@ Wall times of run 16 at eight threads (`logs/times.txt`): synthesis about
 and repair 4.2, clock trees 0.8, chains 0.2, repair after the tree 6.2,
 global routing 8.3 and the repair with the global routes 5.5. Detailed
 routing at twelve threads took 87 minutes and 27.4 GB, the final stage and
-the GDS 1 minute, and the extraction for the ECO stage 2.6 minutes. Run
-14's whole sign-off run at `-j 8` had not ended after 88 minutes, when it
-was stopped (`runs/r14_routed_layout.rst`), so a full run takes longer than
-that.
+the GDS 1 minute, and the extraction for the ECO stage 2.6 minutes. In
+run 17 the two repairs on the routed layout took 74 and 52 minutes at
+eight threads (32 GB at their peak, most of it the router's pin access of
+the whole block), the final stage and GDS 1 minute, and `make views-a0`
+16 minutes at four threads. Run 17's whole sign-off run at `-j 8` had
+reported every check but clocks, power, ir, routing, macros, sdc,
+constrained, exceptions, levels, goals, faults and record after 80 minutes,
+when this README was written; its single-threaded timing audit was still
+running (`runs/r17_routed_repair.rst`).
 
 ## Contents
 
