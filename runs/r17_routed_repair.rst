@@ -211,6 +211,9 @@ parasitics    pass        3 of 3
 slack         fail        45 of 46: nothing fails under the pending row
                           ``pipal_tbu:slack``, which must go
 corners       pass        11 of 11
+macros        pass        11 of 11
+power         pass        4 of 4; activity from a run without cell
+                          delays, SRAM power from the configuration only
 ============  ==========  ===============================================
 
 Timing, from the command's reports (worst slack of every path group, ps):

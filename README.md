@@ -28,7 +28,7 @@ FF in both modes, and every data pin at or under 120 ps (the worst at
 `signoff/pending` had nothing left under them, and the rows are now
 removed. That run also passed lock, size, design, structure, equiv, bench,
 coverage, placement, gatesim, crossings, drc, mutants, grid, lvs,
-parasitics and corners; the checks that had not reported when this README
+parasitics, corners, macros and power; the checks that had not reported when this README
 was written are listed in the run record. `make own-checks` passed on the
 same layout with the command's parasitics, the clock report among them (no
 clock-tree pin over 120 ps, skew of `clk` 70.0 ps at SS). Shift timing with
@@ -184,9 +184,9 @@ run 17 the two repairs on the routed layout took 74 and 52 minutes at
 eight threads (32 GB at their peak, most of it the router's pin access of
 the whole block), the final stage and GDS 1 minute, and `make views-a0`
 16 minutes at four threads. Run 17's whole sign-off run at `-j 8` had
-reported every check but clocks, power, ir, routing, macros, sdc,
-constrained, exceptions, levels, goals, faults and record after 80 minutes,
-when this README was written; its single-threaded timing audit was still
+reported every check but clocks, ir, routing, sdc, constrained,
+exceptions, levels, goals, faults and record after 90 minutes, when this
+README was written; its single-threaded timing audit was still
 running (`runs/r17_routed_repair.rst`).
 
 ## Contents
