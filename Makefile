@@ -164,7 +164,7 @@ SETTINGS_detail_route = DRT_END_ITER=$(DRT_END_ITER) ROUTE_CORES=$(ROUTE_CORES)
 $(RUN)/5_3_route.odb: $(RUN)/5_2_gr_repair.odb $(call content,flow/detail_route.tcl flow/setup.tcl) $(call settings,detail_route)
 	$(call stage,detail_route,$(ROUTE_CORES))
 
-$(RUN)/final/final.odb: $(RUN)/5_5_eco.odb $(call content,flow/final.tcl flow/setup.tcl $(SDC))
+$(RUN)/final/final.odb: $(RUN)/5_6_eco.odb $(call content,flow/final.tcl flow/setup.tcl $(SDC))
 	$(call stage,final)
 
 # Stream the layout. KLayout finds the LEFs of its technology file relative
@@ -266,25 +266,40 @@ layout-picture: $(RUN)/final/final.gds
 	$(PYTHON_EXE) scripts/gds_image.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp doc/layout.png \
 	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-# Whole sign-off from a clean checkout, then the project's own checks on the
-# parasitics that the command extracted, then revision B0 built from the
-# final A0 database with its own sign-off run and checks. The checks run even
-# when the command fails, so that every miss is listed.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_CORES ?= $(NUM_CORES)
-SIGNOFF_FLAGS ?=
-signoff: $(RUN)/final/final.gds
-	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(abspath $(BUILD)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  --out $(abspath $(BUILD))/signoff/$(DESIGN) || status=$$?; \
-	$(MAKE) --no-print-directory own-checks BUILD=$(BUILD) \
-	  CLOCK_SPEF=$(abspath $(BUILD))/signoff/$(DESIGN)/parasitics/{corner}.spef || status=1; \
-	$(MAKE) --no-print-directory b0-signoff BUILD=$(BUILD) || status=1; \
-	exit $$status
-
 clean-flow:
 	rm -rf $(RUN)
 
 include mk/project.mk
 -include mk/checks.mk
 -include mk/b0.mk
+
+# Whole sign-off from a clean checkout, after the included rules, which
+# define B0's run folder: the design rebuilt to GDS, revision
+# B0 built from the final A0 database, then the command on both
+# configurations side by side, each with its log beside its folder, then the
+# project's own checks on the parasitics that the A0 run extracted and B0's
+# own checks. The ECO route of B0 needs the memory of the machine to itself,
+# so it comes before the two runs, which together fit. The checks run even
+# when a command fails, so that every miss is listed.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, under
+# the configuration's name.
+SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT := $(abspath $(BUILD))/signoff
+signoff: $(RUN)/final/final.gds $(B0_RUN)/final/final.gds
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	for config in $(DESIGN) $(DESIGN)_b0; do \
+	  $(SIGNOFF) run signoff/$$config.toml -D build=$(abspath $(BUILD)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1 & \
+	  eval "pid_$$config=$$!"; \
+	  echo "signoff run signoff/$$config.toml started, log $(SIGNOFF_OUT)/$$config.log"; \
+	done; \
+	for config in $(DESIGN) $(DESIGN)_b0; do \
+	  eval "wait \$$pid_$$config" || status=1; \
+	  echo "== signoff run signoff/$$config.toml"; cat $(SIGNOFF_OUT)/$$config.log; \
+	done; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(BUILD) \
+	  CLOCK_SPEF=$(SIGNOFF_OUT)/$(DESIGN)/parasitics/{corner}.spef || status=1; \
+	$(MAKE) --no-print-directory b0-checks BUILD=$(BUILD) || status=1; \
+	exit $$status

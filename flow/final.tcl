@@ -1,8 +1,8 @@
-# Filler and the final database, from the second repair on the routed layout
+# Filler and the final database, from the third repair on the routed layout
 
 set corners {SS FF}
 source flow/setup.tcl
-read_stage 5_5_eco
+read_stage 5_6_eco
 
 # Fill the gaps in the rows with fillers of both flavours, since a gap next
 # to SLVT cells takes only an SLVT filler. Decap cells are left out because,

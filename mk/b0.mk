@@ -4,7 +4,7 @@
 # it with RUN pointed there
 B0_RUN := $(RUN)/b0
 B0_START ?= $(RUN)/final/final.odb
-B0_SPEF ?= $(RUN)/5_5_eco.spef
+B0_SPEF ?= $(RUN)/5_6_eco.spef
 B0_ODB := $(B0_RUN)/final/final.odb
 B0_SDC := constraints/b0/b0.sdc
 B0_CORES ?= $(NUM_CORES)
@@ -13,22 +13,25 @@ ECO_SETUP_PASSES ?= 10
 .PHONY: b0 b0-checks b0-signoff b0-checks-selftest eco-a0
 
 # Run the repair and its routing in one openroad session: start, output,
-# extra SDC, log folder and 1 to freeze the scan nets. B0 leaves them free,
+# extra SDC files, log folder, 1 to freeze the scan nets, the start's
+# extraction and, where given, the setup passes in place of ECO_SETUP_PASSES. B0 leaves them free,
 # because an SDFH flop has only QN, so the net on a scan input is mostly the
 # functional output of the flop before it, and a frozen scan net kept 1,117
 # pins of run 14 over 90 ps. The chains' order is held by make b0-checks.
 define eco_session
 	start=$$(date +%s); \
-	ECO_START=$(1) ECO_OUT=$(2) ECO_SDC=$(3) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_FREEZE_SCAN=$(5) ECO_SPEF=$(6) \
+	ECO_START=$(1) ECO_OUT=$(2) ECO_SDC="$(3)" ECO_SETUP_PASSES=$(or $(7),$(ECO_SETUP_PASSES)) ECO_FREEZE_SCAN=$(5) ECO_SPEF=$(6) \
 	  $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(B0_CORES) flow/eco.tcl 2>&1 | tee $(4)/eco.log; \
 	echo "eco $(notdir $(2)): $$(( $$(date +%s) - start )) s at $(B0_CORES) threads" | tee -a $(4)/times.txt
 endef
 
-# Repair the final A0 layout to the B0 margins
+# Repair the final A0 layout to the B0 margins, with the hold of scan_en
+# timed as in the third A0 repair, at the B0 hold uncertainty
 SETTINGS_b0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
-$(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(B0_SDC)) $(call settings,b0)
+B0_ECO_SDC := $(B0_SDC) constraints/eco/scan_enable_hold.sdc
+$(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(B0_ECO_SDC)) $(call settings,b0)
 	mkdir -p $(B0_RUN)/logs
-	$(call eco_session,$(B0_START),$@,$(B0_SDC),$(B0_RUN)/logs,0,$(B0_SPEF))
+	$(call eco_session,$(B0_START),$@,$(B0_ECO_SDC),$(B0_RUN)/logs,0,$(B0_SPEF))
 
 # Stream it by the final stage's rule. The database is given as old, so that
 # the inner make neither rebuilds it nor looks behind it for A0 stages.
@@ -64,7 +67,19 @@ $(RUN)/5_5_eco.odb: $(RUN)/5_4_eco.odb $(RUN)/5_4_eco.spef $(call content,flow/e
 
 $(RUN)/5_5_eco.spef: $(RUN)/5_5_eco.odb ;
 
-eco-a0: $(RUN)/5_5_eco.odb
+# A third repair, for the hold of scan_en in shift mode, which the flow's
+# constraints leave untimed (constraints/eco/scan_enable_hold.sdc). It keeps
+# the second one's setup margin and repairs no setup. On run 17's layout,
+# before routing, 3 hold buffers took that hold from -26.0 to +27.9 ps at SS
+# and from -20.4 to +8.5 ps at FF (run 18).
+ECO3_SDC := constraints/eco/setup_margin.sdc constraints/eco/scan_enable_hold.sdc
+$(RUN)/5_6_eco.odb: $(RUN)/5_5_eco.odb $(RUN)/5_5_eco.spef $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(ECO3_SDC)) $(call settings,eco_a0)
+	mkdir -p $(RUN)/logs/eco3
+	$(call eco_session,$<,$@,$(ECO3_SDC),$(RUN)/logs/eco3,0,$(RUN)/5_5_eco.spef,0)
+
+$(RUN)/5_6_eco.spef: $(RUN)/5_6_eco.odb ;
+
+eco-a0: $(RUN)/5_6_eco.odb
 
 # Sign-off of revision B0, then its own checks. The checks run even when the
 # command fails, so that every miss is listed.

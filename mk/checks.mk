@@ -24,8 +24,8 @@ CLOCK_MODES ?= $(shell $(SIGNOFF_MODES))
 # are measured in func.
 CLOCK_FLAGS_shift := --allow-unclocked
 
-OWN_CHECKS := scan-shift xprop layout-measures clock-report
-OWN_SELFTESTS := selftest-scan-si selftest-scan-se selftest-scan-gate selftest-xprop selftest-slvt selftest-hold selftest-clock
+OWN_CHECKS := scan-shift xprop layout-measures clock-report shift-enable-free
+OWN_SELFTESTS := selftest-scan-si selftest-scan-se selftest-scan-gate selftest-xprop selftest-slvt selftest-hold selftest-clock selftest-shift-enable
 
 .PHONY: own-checks own-checks-selftest cell-models $(OWN_CHECKS) $(OWN_SELFTESTS) xprop-rtl
 
@@ -131,6 +131,13 @@ selftest-clock:
 	mkdir -p $(SELFTEST)
 	@$(call expect_failure,clock,$(OPENROAD) -python -exit -no_init scripts/clock_report.py $(CHECK_ODB) func SS \
 	  $$($(SIGNOFF_MODES) func) tests/cases/tight_clock_slew.sdc,pins over 5.0 ps)
+
+# Shift timing with scan enable free, with a hold uncertainty that no layout
+# meets
+selftest-shift-enable:
+	mkdir -p $(SELFTEST)/shift_enable_free
+	@$(call expect_failure,shift-enable,$(MAKE) --no-print-directory shift-enable-free \
+	  SHIFT_REPORTS=$(SELFTEST)/shift_enable_free SHIFT_EXTRA_SDC=tests/cases/large_hold_uncertainty.sdc,SHIFT ENABLE FREE FAIL at: SS FF)
 
 # Break a copy of the RTL with each patch in tests/cases/assert_*.patch and
 # run the bench part that the patch names, which must stop on the assertion

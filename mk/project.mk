@@ -28,14 +28,20 @@ test-flow: check-floorplan early
 
 # Shift timing with scan enable free, on the routed layout at SS and FF. The
 # sign-off shift mode holds scan_en at 1, which leaves the shift paths of the
-# flops behind clock gates untimed.
+# flops behind clock gates untimed. Both corners run, and the target fails if
+# either fails. SHIFT_EXTRA_SDC is read after the check's own constraints.
 SHIFT_DATABASE ?= $(RUN)/final/final.odb
+SHIFT_REPORTS ?= $(RUN)/reports
+SHIFT_EXTRA_SDC ?=
 .PHONY: shift-enable-free
 shift-enable-free:
-	mkdir -p $(RUN)/reports
+	mkdir -p $(SHIFT_REPORTS)
+	failed=""; \
 	for corner in SS FF; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DATABASE=$(SHIFT_DATABASE) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DATABASE=$(SHIFT_DATABASE) EXTRA_SDC="$(SHIFT_EXTRA_SDC)" \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/shift_enable_free.tcl \
-	    2>&1 | tee $(RUN)/reports/shift_enable_free_$$corner.rpt; \
-	  grep -q "^PASS" $(RUN)/reports/shift_enable_free_$$corner.rpt; \
-	done
+	    2>&1 | tee $(SHIFT_REPORTS)/shift_enable_free_$$corner.rpt || true; \
+	  grep -q "^PASS" $(SHIFT_REPORTS)/shift_enable_free_$$corner.rpt || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SHIFT ENABLE FREE FAIL at:$$failed"; exit 1; fi; \
+	echo "SHIFT ENABLE FREE PASS at SS and FF"

@@ -24,6 +24,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc constraints/shift_enable_free.sdc
 read_sdc constraints/common.sdc
+foreach sdc [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}] {
+  puts "Reading $sdc"
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # Count the flops clocked through a clock gate, since the run exists for them.
