@@ -28,10 +28,25 @@ endef
 # Repair the final A0 layout to the B0 margins, with the hold of scan_en
 # timed as in the third A0 repair, at the B0 hold uncertainty
 SETTINGS_b0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
+# The repair runs on a copy of the start without its filler, which
+# flow/b0_filler.tcl takes out first and puts back after, keeping the names
+# of the filler cells that stay in place (the repair's files are in
+# b0/repair, and its netlist, extraction and reports are linked into
+# b0/final)
 B0_ECO_SDC := $(B0_SDC) constraints/eco/scan_enable_hold.sdc
-$(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(B0_ECO_SDC)) $(call settings,b0)
-	mkdir -p $(B0_RUN)/logs
-	$(call eco_session,$(B0_START),$@,$(B0_ECO_SDC),$(B0_RUN)/logs,0,$(B0_SPEF))
+B0_REPAIR := $(B0_RUN)/repair
+define b0_filler
+	FILLER_STEP=$(1) FILLER_IN=$(2) FILLER_OUT=$(3) FILLER_LIST=$(B0_REPAIR)/start.fillers.txt \
+	  $(STAGE_ENV) $(OPENROAD) -exit -no_init flow/b0_filler.tcl 2>&1 | tee $(B0_RUN)/logs/filler_$(1).log
+endef
+$(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/b0_filler.tcl flow/setup.tcl $(SDC) $(B0_ECO_SDC)) $(call settings,b0)
+	mkdir -p $(B0_RUN)/logs $(B0_REPAIR) $(dir $@)
+	$(call b0_filler,strip,$(B0_START),$(B0_REPAIR)/start.odb)
+	$(call eco_session,$(B0_REPAIR)/start.odb,$(B0_REPAIR)/final.odb,$(B0_ECO_SDC),$(B0_RUN)/logs,0,$(B0_SPEF))
+	$(call b0_filler,restore,$(B0_REPAIR)/final.odb,$@)
+	for file in final.v final.spef final.eco.rpt final.route_drc.rpt; do \
+	  ln -f $(B0_REPAIR)/$$file $(dir $@)$$file; \
+	done
 
 # Stream it by the final stage's rule. The database is given as old, so that
 # the inner make neither rebuilds it nor looks behind it for A0 stages.

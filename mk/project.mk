@@ -39,6 +39,7 @@ shift-enable-free:
 	failed=""; \
 	for corner in SS FF; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DATABASE=$(SHIFT_DATABASE) EXTRA_SDC="$(SHIFT_EXTRA_SDC)" \
+	    SPEF_OUT=$(SHIFT_REPORTS)/shift_enable_free_$$corner.spef \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/shift_enable_free.tcl \
 	    2>&1 | tee $(SHIFT_REPORTS)/shift_enable_free_$$corner.rpt || true; \
 	  grep -q "^PASS" $(SHIFT_REPORTS)/shift_enable_free_$$corner.rpt || failed="$$failed $$corner"; \

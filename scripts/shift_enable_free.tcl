@@ -16,9 +16,17 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $database
 
-# Extract the routed wires
+# Extract the routed wires, and time them from the SPEF written from that
+# extraction, as the flow's own extraction and the views do. Timed straight
+# after extraction, without the SPEF, run 18's final database read clock
+# latencies about 65 ps short at FF (134.6 against 199.6 ps at a launching
+# flop), and hold at FF 24.6 ps worse than from the SPEF on the same path.
 source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(SPEF_OUT)
+write_spef $spef
+read_spef $spef
 
 # Read the constraints with the built tree
 set ::clock_tree_built 1
