@@ -8,26 +8,31 @@ B0_SPEF ?= $(RUN)/5_6_eco.spef
 B0_ODB := $(B0_RUN)/final/final.odb
 B0_SDC := constraints/b0/b0.sdc
 B0_CORES ?= $(NUM_CORES)
+# Threads of the B0 repair, four so that its route fits beside a sign-off
+# run: at eight threads it reached 27 GB ten minutes into its first pass and
+# was stopped there, beside the A0 sign-off run and two timing checks
+B0_ECO_CORES ?= 4
 ECO_SETUP_PASSES ?= 10
 
 .PHONY: b0 b0-checks b0-signoff b0-checks-selftest eco-a0
 
 # Run the repair and its routing in one openroad session: start, output,
 # extra SDC files, log folder, 1 to freeze the scan nets, the start's
-# extraction and, where given, the setup passes in place of ECO_SETUP_PASSES. B0 leaves them free,
+# extraction and, where given, the setup passes in place of ECO_SETUP_PASSES
+# and the threads in place of B0_CORES. B0 leaves them free,
 # because an SDFH flop has only QN, so the net on a scan input is mostly the
 # functional output of the flop before it, and a frozen scan net kept 1,117
 # pins of run 14 over 90 ps. The chains' order is held by make b0-checks.
 define eco_session
 	start=$$(date +%s); \
 	ECO_START=$(1) ECO_OUT=$(2) ECO_SDC="$(3)" ECO_SETUP_PASSES=$(or $(7),$(ECO_SETUP_PASSES)) ECO_FREEZE_SCAN=$(5) ECO_SPEF=$(6) \
-	  $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(B0_CORES) flow/eco.tcl 2>&1 | tee $(4)/eco.log; \
-	echo "eco $(notdir $(2)): $$(( $$(date +%s) - start )) s at $(B0_CORES) threads" | tee -a $(4)/times.txt
+	  $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(or $(8),$(B0_CORES)) flow/eco.tcl 2>&1 | tee $(4)/eco.log; \
+	echo "eco $(notdir $(2)): $$(( $$(date +%s) - start )) s at $(or $(8),$(B0_CORES)) threads" | tee -a $(4)/times.txt
 endef
 
 # Repair the final A0 layout to the B0 margins, with the hold of scan_en
 # timed as in the third A0 repair, at the B0 hold uncertainty
-SETTINGS_b0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
+SETTINGS_b0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_ECO_CORES=$(B0_ECO_CORES)
 # The repair runs on a copy of the start without its filler, which
 # flow/b0_filler.tcl takes out first and puts back after, keeping the names
 # of the filler cells that stay in place (the repair's files are in
@@ -42,7 +47,7 @@ endef
 $(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/b0_filler.tcl flow/setup.tcl $(SDC) $(B0_ECO_SDC)) $(call settings,b0)
 	mkdir -p $(B0_RUN)/logs $(B0_REPAIR) $(dir $@)
 	$(call b0_filler,strip,$(B0_START),$(B0_REPAIR)/start.odb)
-	$(call eco_session,$(B0_REPAIR)/start.odb,$(B0_REPAIR)/final.odb,$(B0_ECO_SDC),$(B0_RUN)/logs,0,$(B0_SPEF))
+	$(call eco_session,$(B0_REPAIR)/start.odb,$(B0_REPAIR)/final.odb,$(B0_ECO_SDC),$(B0_RUN)/logs,0,$(B0_SPEF),,$(B0_ECO_CORES))
 	$(call b0_filler,restore,$(B0_REPAIR)/final.odb,$@)
 	for file in final.v final.spef final.eco.rpt final.route_drc.rpt; do \
 	  ln -f $(B0_REPAIR)/$$file $(dir $@)$$file; \
