@@ -167,6 +167,35 @@ your port registers should see the clock at the same time. Each of your
 drivers should be at least as strong as ``BUFx4_ASAP7_75t_L``, and each pin of
 this block should see no more than 10 fF of your load.
 
+Supplies and IR drop
+--------------------
+
+The block has one supply, ``VDD`` with ``VSS``, at the kit's nominal
+0.7 V (0.63 V at SS). Its power grid is built as follows:
+
+======  =====================================  ==============
+Layer   Shapes                                 Pitch
+======  =====================================  ==============
+M1, M2  Cell rails, 0.018 um                   0.54 um
+M5      Straps, 0.12 um, one pair per pitch    5.4 um
+M6      Straps, 0.288 um, one pair per pitch   5.4 um
+M8      Straps, 1.2 um, one pair per pitch     10.8 um
+M9      Straps, 1.2 um, one pair per pitch     10.8 um
+======  =====================================  ==============
+
+The M9 straps are the block's supply pins: 27 shapes of ``VDD`` and 28 of
+``VSS``, each across the whole core. Connect every M9 strap of both nets
+to your supply, since the drop below was computed with each of them held
+at the supply. The SRAMs' supply pins are on M4 and are joined to the M5
+straps that cross them.
+
+The static drop of the block at TT, with the power of the workload run
+(71.16 mW, 2.5 mW for each SRAM) and ideal supplies on every M9 pin shape,
+is 1.36% on each rail (9.49 mV on ``VDD`` and 9.52 mV on ``VSS``), worst
+at the miss queue's slot SRAM near the south edge (sign-off ``ir`` on run
+18). The drop of your grid up to the M9 pins adds to it, so of the 2% per
+rail that the specification allows, your level can take 0.64%.
+
 Duties of the neighbours
 ------------------------
 
@@ -374,23 +403,29 @@ area, and the B0 netlist must be equivalent to the unchanged RTL.
 Building B0
 ~~~~~~~~~~~
 
-You build B0 with ``make b0``. It runs ``flow/eco.tcl`` on
-``build/pipal_tbu/final/final.odb`` and streams the result to GDS by the same
-rule as the A0 final stage. The script reads the A0 database and the B0
-constraints, estimates every net with the flow's scaled wire and then reads
-over the estimates the extraction of the A0 routes with the kit's rules
-(``build/pipal_tbu/5_4_eco.spef``, written after the A0 repair's route), so
-that each net the repair changes is estimated and every other net keeps its
-extracted parasitics. It repairs transition and capacitance 10% under the
+You build B0 with ``make b0``. ``flow/b0_filler.tcl`` takes the filler out
+of a copy of ``build/pipal_tbu/final/final.odb`` and lists each filler cell
+by place, master and orientation. ``flow/eco.tcl`` then repairs that copy
+at four threads (``B0_ECO_CORES``, so that its route fits beside a sign-off
+run), ``flow/b0_filler.tcl`` fills the result again, giving each filler cell
+that stands where one of the start stood that one's name, and the result is
+streamed to GDS by the same rule as the A0 final stage. The repair reads the
+A0 database, the B0 constraints and ``constraints/eco/scan_enable_hold.sdc``
+(the hold of ``scan_en``, as in the third A0 repair), estimates every net
+with the flow's scaled wire and then reads over the estimates the
+extraction of the A0 routes with the kit's rules
+(``build/pipal_tbu/5_6_eco.spef``, written after the third A0 repair's
+route), so that each net the repair changes is estimated and every other
+net keeps its extracted parasitics. It repairs transition and capacitance 10% under the
 limit, then setup at SS 5 ps under the limit and hold at SS and FF 8 ps over
 it. The clock nets and the nets on the block pins are marked
 dont_touch while it repairs. Cells that kept their master are locked, so the
 legalizer moves only new and resized cells. A resized cell that would move
 more than 5 um takes back its old master and place. Only the nets whose pins
 changed or moved lose their wires, and they are routed again, globally and
-then in detail, in the same session. The filler is taken out for the repair
-and placed again at the end, and a filler cell that lands where one of the
-start was keeps that one's name.
+then in detail, in the same session. The repair's own files are in
+``build/pipal_tbu/b0/repair``, and its netlist, extraction and reports are
+linked into ``build/pipal_tbu/b0/final``.
 
 The repair may buffer nets on scan inputs and scan enables. An SDFH flop has
 only a QN output, so the net on a scan input is in most cases also the
@@ -405,21 +440,23 @@ File in ``build/pipal_tbu/b0/final/``    Contents
 ``final.odb``, ``final.def``             B0 database, and its DEF for streaming
 ``final.v``                              Netlist
 ``final.spef``                           Parasitics extracted from the B0 routes
-``final.start.spef``                     Parasitics extracted from the A0 start
 ``final.route_drc.rpt``                  Violations left by detailed routing
 ``final.gds``                            Layout
 ``final.eco.rpt``                        Cells added, resized, swapped and moved, nets
                                          rerouted, the time of each step, and timing at
                                          SS and FF
+``final.filler.rpt``                     Filler cells of the start, kept and new
 =======================================  ==============================================
 
 The log is ``build/pipal_tbu/b0/logs/eco.log``. ``ECO_SETUP_PASSES`` sets the
 passes of setup repair (10 by default, 0 to leave it out), and
 ``ECO_REPAIR_ONLY=1`` ends the script before routing, to judge a repair. The
-same script is an A0 stage too: ``make eco-a0`` repairs the routed A0
+same script makes three A0 stages: ``make eco-a0`` repairs the routed A0
 database (``5_3_route.odb``, with its extraction ``5_3_route.spef`` from
 ``flow/extract.tcl``) with the A0 constraints into
-``build/pipal_tbu/5_4_eco.odb``, which the A0 final stage reads.
+``build/pipal_tbu/5_4_eco.odb``, repairs that again with 10 ps more setup
+margin into ``5_5_eco.odb`` and repairs the hold of ``scan_en`` into
+``5_6_eco.odb``, which the A0 final stage reads.
 
 The script has built one B0 database, from run 16's final A0 database, in
 47 minutes at eight threads: 311 buffers, 41 resized cells, 34 Vt swaps and

@@ -65,6 +65,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 17a  ECO route     140,156  -12.5      -0.015     +6.7       0         0        36,385    r17_routed_repair.rst
 17c  ECO route     140,156  -9.2       -0.009     +8.5       0         0        36,412    r17_routed_repair.rst
 17d  ECO route     140,156  +11.0      0          +8.5       0         0        36,418    r17_routed_repair.rst
+18a  ECO route     140,156  +11.0      0          +8.5       0         0        36,420    r18_scan_enable_hold.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -99,3 +100,7 @@ flow constraints); run 17d's setup figure is given against the
 specification's 33 ps of uncertainty, 10 ps more than the 43 ps that its
 repair used. Their DRC figure is the router's count. Run 17b was a repair
 without routing and has no row.
+Run 18a is the third repair on the routed layout, for the hold of
+``scan_en``, timed in the same way as run 17d; its hold figure is the
+flow's, and the shift-enable-free check reads +26.2 ps at SS and +7.1 ps
+at FF on the final database.

@@ -10,7 +10,7 @@ at 900 MHz, with nine SRAMs and a register port on its own 100 MHz clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 17's final GDS (`runs/r17_routed_repair.rst`, commit 7d5d8eb),
+The picture is run 18's final GDS (`runs/r18_scan_enable_hold.rst`, commit 0b69ebf),
 drawn by `make layout-picture` (`scripts/gds_image.py`): M5 to M7, the
 nine SRAMs in blue along the south edge (the kit's SRAMs have no layout, so
 their outlines come from their LEFs) and the block's pins in red on the
@@ -18,114 +18,65 @@ north and west edges.
 
 ## Status
 
-The design is **not signed off** yet. Run 17 (`runs/r17_routed_repair.rst`)
-repaired run 16's routed layout twice on its own extraction (`make
-eco-a0`), and the A0 final stage now reads that repaired layout. The whole
-sign-off run on it (commit 7d5d8eb, `-j 8`) passed `slack` and
-`electrical` for the first time: every setup and hold check at SS, TT and
-FF in both modes, and every data pin at or under 120 ps (the worst at
-115.2 ps, at SS). Those two checks report FAIL only because their rows in
-`signoff/pending` had nothing left under them, and the rows are now
-removed. That run also passed lock, size, design, structure, equiv, bench,
-coverage, placement, gatesim, crossings, drc, mutants, grid, lvs,
-parasitics, corners, macros and power; the checks that had not reported when this README
-was written are listed in the run record. `make own-checks` passed on the
-same layout with the command's parasitics, the clock report among them (no
-clock-tree pin over 120 ps, skew of `clk` 70.0 ps at SS). Shift timing with
-`scan_en` free still fails hold at SS by 17.1 ps, on `scan_en` paths into
-gated flops. Revision B0 has not been built again from run 17's final
-database.
+Revision A0 is **not signed off**: its last whole sign-off run ends in
+SIGNOFF FAIL, and with the one stale pending row that caused it now
+removed, that layout stands at SIGNOFF OPEN, with `rtl` open. Revision B0
+is **not signed off** either: it has no sign-off run on a current layout.
 
-Run 17's first repair read the extraction alone, so the nets that the
-resizer changed had no parasitics, and their new routes lost 13 ps; the
-stage now estimates every net first and reads the extraction over the
-estimates. A second repair with 10 ps more setup margin brought the
-extracted layout to +11.0 ps at SS on the flow's own extraction.
+* **A0, run 18** (`runs/r18_scan_enable_hold.rst`, commit 0b69ebf). The
+  whole sign-off run on the final layout (`-j 8`, 1 hour 58 minutes)
+  passed 26 checks, among them slack (setup +11.0 ps at SS, hold +7.1 ps
+  at FF in both modes), electrical (worst pin 115.2 ps of 120), clocks on
+  every item (port registers within 19.0 ps of their mean arrival, clock
+  pins at most 40.5 ps at TT), drc, lvs, routing, ir (1.36% on each rail)
+  and equiv. `clocks` reported FAIL only because its row in
+  `signoff/pending` had nothing left under it, and the row is removed.
+  `rtl` stays open under its row after three attempts: 3 outputs
+  (`cfg_rdata[22]`, `[26]`, `[28]`) and 9,558 registers' next states
+  differ from the RTL while the netlist is proved equal to the synthesized
+  netlist (`equiv`) and passes every bench part (`gatesim`).
+* **Own checks** pass on the same layout (`make own-checks`), shift timing
+  with `scan_en` free among them: a third repair on the routed layout
+  (`5_6_eco`) added 3 hold buffers on the `scan_en` branches, and the
+  check reads +26.2 ps of hold at SS and +7.1 ps at FF, where run 17's
+  layout failed by 31.5 and 22.5 ps.
+* **B0.** The B0 repair is being built again from run 18's final A0
+  database (`make b0`), and B0 has no sign-off run on a current layout.
 
-After run 14, a review of the register-port change found two faults of the
-RTL (Q1 and Q3 in `doc/design_review.rst`): a context rewritten through a
-disable could keep a translation of its old stream, and a core reset just
-after an acknowledge could end a read with the wrong data. Both are fixed,
-so run 14's layout is not of the current RTL. The fixes moved a fabric
-pin's path into channel 3's class register to -85.0 ps placed; per-channel
-copies of the class, of `ltr_block` and of a miss-queue flop bring the
-placement back to -44.5 ps with ideal clocks
-(`runs/r15_register_port_review.rst`). Run 16 routed that RTL, with the
-placement repair's wire scaled to run 14's extraction (1.4 times the
-resistance and 1.15 times the capacitance of the platform's estimate),
-which cut the slew misses on the global routes from 7,981 to 435.
-
-* **RTL.** The park handshake between the egress units and the miss queue
-  is redesigned so that no cycle crosses between the two units more than
-  once (design review item A5, `runs/r12_park_handshake.rst`). Placed with
-  ideal clocks it misses setup at SS by 0.7 ps, against -205 ps for the
-  frozen RTL. Every bench run, coverage and the mutant check pass. Its two
-  reviews left P1 to P7 in `doc/design_review.rst`. P1 to P4 proved to be
-  faults of the specification's wording, not of the RTL, and carry new
-  simulation assertions. So are P5 (back-to-back hits) and P6 (equal
-  latency of the epoch reports), now covered by a back-to-back part of
-  `+test=latency`, a hand-off part of `+test=inval` and two assertions,
-  and P7 corrects the interface's ordering rule.
-* **Clock trees.** The clock stage drives every register through one
-  cluster cell, gated or not, with clock gates sized and copied per
-  cluster, a two-stage BUFx16f trunk and double spacing on trunk and
-  branch nets (`runs/r10_clock_tree.rst`). On one placed database it cut
-  the hold buffers from 8,666 to 3,590 and the skew at SS from 87.6 to
-  51.9 ps, on the placement estimate.
-* **Routing.** Global routing steers the worst tenth of the nets by
-  resistance, and on the frozen RTL it read -198.0 ps at SS against
-  -267.5 ps on the placement estimate (`runs/r11_resistance_aware_routes.rst`).
-* **Together** (run 12e, the park handshake with the new clock stage, at
-  four threads): after the tree and repair only one group failed, the
-  register port's write of a context into the ingress class registers, at
-  -173.2 ps (-196.2 ps on the global routes), with 2,784 hold buffers.
-* **Register port.** The context table now raises the hold of a written
-  context from its own register, one edge after the access cycle, and the
-  register port's read data starts from a registered decode (design review
-  item A6, `runs/r13_register_port_hold.rst`). With both RTL changes the
-  placement reads -32.8 ps at SS with ideal clocks, and +2.3 ps after the
-  tree and repair on the placement estimate (run 13d). Run 14 routed this
-  RTL.
-* **Revision B0** has its ECO stage (`flow/eco.tcl`), constraints,
-  configuration (`signoff/pipal_tbu_b0.toml`) and own checks, each check
-  seen to fail on a broken copy. The A0 repairs work to B0's 90 ps
-  transition limit (`constraints/flow_margins.sdc`), so on run 16 the B0
-  repair changed about 400 cells: 311 buffers, 76 resized cells and +0.5 ps
-  of setup at SS. The stage now reads an extraction written by a session of
-  its own, since extraction in the repair's session dropped the router's
-  patches and gave the millions of routing violations of run 14's attempts.
-  Its route of the changed nets got past a pin without an access point
-  (DRT-1231) by routing that net again, and ended clean after eight passes
-  in 47 minutes. Extracted again, the B0 layout reads -2.7 ps of setup at
-  SS, +1.3 ps of hold at FF and 88 pins over 90 ps, so B0 is not closed,
-  and its sign-off has not run (`runs/r16_routed_class_copies.rst`). That
-  repair did not yet estimate the nets that it changed (fixed in run 17),
-  and run 17 has replaced its start, so B0 is to be built again.
+The runs that led here, in short: the park handshake was redesigned so that
+no cycle crosses between an egress unit and the miss queue twice (run 12);
+the register port's context hold and read decode were registered (run 13);
+the clock stage drives every register through one cluster cell, with a
+two-stage trunk and double-spaced trunk and branch nets (run 10); global
+routing steers the worst nets by resistance (run 11); per-channel copies
+fixed the paths that the register-port review's fixes slowed (run 15); the
+placement repair's wire is scaled to extraction (run 16); and three
+repairs on the routed layout with its own extraction close setup, hold
+and shift timing (runs 17 and 18). `runs/README.rst` lists every run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Die area (locked goal) | 55,900 to 56,100 um2 | 56,015 um2 (core 293.76 x 183.60 um, fixed) | floorplan stage, commit 799e1c8 |
 | Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.0328 ns (TNS -0.14 ns) | run 13c, commit 8378d54 with the park handshake (`runs/r13_register_port_hold.rst`) |
 | Setup at SS after the tree and repair, placement estimate (aim) | slack >= 0 | +2.3 ps | run 13d, same RTL, four threads |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | +11.0 ps at SS in func mode (TT +179.4 ps, FF +266.3 ps), met in both modes at every corner | sign-off `slack` on run 17, commit 7d5d8eb |
-| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0 met at SS, TT and FF in both modes, worst +7.1 ps at FF; B0 not measured on a current B0 layout | sign-off `slack` on run 17, commit 7d5d8eb |
-| Data-net transition | 120 ps (A0), 90 ps (B0) | A0: every pin at or under 120 ps, worst 115.2 ps at SS (a link clock gate's scan enable), no capacitance miss; B0 not measured on a current B0 layout | sign-off `electrical` on run 17, commit 7d5d8eb |
-| Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 79.2 ps, 9 of 22,206 pins over (run 14 was stopped before `clocks` reported) | sign-off `clocks` on run 08 |
-| Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 66.8 ps at SS, 111 of 1,575 clk port registers over | sign-off `clocks` on run 08 |
-| Clock trees at SS on the extracted layout (own clock report) | every tree pin <= 120 ps | `clk`: insertion 327.2 to 397.2 ps, skew 70.0 ps, worst tree pin 64.0 ps; `cfg_clk` skew 3.7 ps | `make own-checks` on run 17, commit 7d5d8eb, with the sign-off run's parasitics |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | A0: +11.0 ps at SS in func mode (TT +179.9 ps, FF +266.3 ps), met in both modes at every corner; B0 not measured on a current B0 layout | sign-off `slack` on run 18, commit 0b69ebf |
+| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0: met at SS, TT and FF in both modes, worst +7.1 ps at FF; B0 not measured on a current B0 layout | sign-off `slack` on run 18, commit 0b69ebf |
+| Data-net transition | 120 ps (A0), 90 ps (B0) | A0: every pin at or under 120 ps, worst 115.2 ps at SS (a link clock gate's scan enable), no capacitance miss; B0 not measured on a current B0 layout | sign-off `electrical` on run 18, commit 0b69ebf |
+| Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 40.5 ps, no pin over | sign-off `clocks` on run 18, commit 0b69ebf |
+| Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 19.0 ps at SS (TT 14.7, FF 13.2), no `clk` port register over | sign-off `clocks` on run 18, commit 0b69ebf |
+| Clock trees at SS on the extracted layout (own clock report) | every tree pin <= 120 ps | `clk`: insertion 327.2 to 397.2 ps, skew 70.0 ps, worst tree pin 64.0 ps; `cfg_clk` skew 3.7 ps | `make own-checks` on run 18, with the sign-off run's parasitics |
+| Shift timing with `scan_en` free (own check, design review case 5) | hold and setup slack >= 0 at SS and FF | hold +26.2 ps at SS, +7.1 ps at FF; setup over 1.5 ns | `make shift-enable-free` on the run 18 final database |
 | Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit 8698ac5 |
 | Uncontended hit latency | <= 7 cycles | 7 cycles, single and back-to-back hits | bench `+test=latency`, commit 9a904b1 |
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, commit 8698ac5 |
 | Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, commit 8698ac5 |
-| Size (sign-off `size` check) | at most 144,000 cells | 139,709 cells synthesized, `size` passed | sign-off `size` on run 14, commit c85f3d3 |
-| SLVT share of cells | <= 32% | 11.70% (21,640 of 185,011 cells) | `make layout-measures` on the run 17 final database, commit 7d5d8eb |
-| Hold buffers in B0 | < 10% of cell area | A0: 2,441 hold buffers, 0.72% of the cell area; B0 not built from run 17 (run 16's B0 added 7) | `make layout-measures` on the run 17 final database |
-| Static IR drop per rail | <= 2% | VDD 1.03%, VSS 1.04% (7.3 mV), ideal supplies on the M9 pins | sign-off `ir` on run 08 |
-| Design rules (sign-off `drc`) | no marker outside the rules that stock blocks break | none; 70,987 markers in 18 stock rules on 114 of 570 windows | sign-off `drc` on run 17, commit 7d5d8eb |
+| Size (sign-off `size` check) | at most 144,000 cells | 140,147 cells synthesized, `size` passed | sign-off `size` on run 18, commit 0b69ebf |
+| SLVT share of cells | <= 32% | A0: 11.70% (21,641 of 185,026 cells); B0 not measured on a current B0 layout | `make layout-measures` on the run 18 final database |
+| Hold buffers in B0 | < 10% of cell area | A0: 2,444 hold buffers, 0.72% of the cell area; B0 not measured on a current B0 layout | `make layout-measures` on the run 18 final database |
+| Static IR drop per rail | <= 2% | VDD 1.36% (9.49 mV), VSS 1.36% (9.52 mV) at TT, ideal supplies on the M9 pins | sign-off `ir` on run 18, commit 0b69ebf |
+| Design rules (sign-off `drc`) | no marker outside the rules that stock blocks break | none; 71,004 markers in 18 stock rules | sign-off `drc` on run 18, commit 0b69ebf |
 
-Figures of run 08 are of the frozen RTL, routed without the repair with
-the global routes. Rows that name run 08 give figures that neither run 14's
-nor run 17's sign-off run had reported when they were written.
+Figures that name no revision are of A0.
 
 ## RTL freeze
 
@@ -178,16 +129,14 @@ Wall times of run 16 at eight threads (`logs/times.txt`): synthesis about
 4 minutes, floorplan to scan swap 2.6, global placement 1.7, legalization
 and repair 4.2, clock trees 0.8, chains 0.2, repair after the tree 6.2,
 global routing 8.3 and the repair with the global routes 5.5. Detailed
-routing at twelve threads took 87 minutes and 27.4 GB, the final stage and
-the GDS 1 minute, and the extraction for the ECO stage 2.6 minutes. In
-run 17 the two repairs on the routed layout took 74 and 52 minutes at
-eight threads (32 GB at their peak, most of it the router's pin access of
-the whole block), the final stage and GDS 1 minute, and `make views-a0`
-16 minutes at four threads. Run 17's whole sign-off run at `-j 8` had
-reported every check but clocks, ir, routing, sdc, constrained,
-exceptions, levels, goals, faults and record after 90 minutes, when this
-README was written; its single-threaded timing audit was still
-running (`runs/r17_routed_repair.rst`).
+routing at twelve threads took 87 minutes and 27.4 GB, and the extraction
+for the repairs 2.6 minutes. The three repairs on the routed layout took
+74 and 52 minutes (run 17) and 51 minutes (run 18) at eight threads, 32 GB
+at their peak, most of it the router's pin access of the whole block, and
+the final stage and GDS 1 minute. Run 18's whole sign-off run took 1 hour
+58 minutes at `-j 8`, its routing check last. A repair's route and a
+sign-off run do not fit in 47 GB together: `make signoff` builds B0 first
+and then runs both sign-off runs side by side, which have not yet run together.
 
 ## Contents
 
