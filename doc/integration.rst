@@ -82,7 +82,7 @@ Clock        Functional mode              Shift mode  Clocks
 The clock trees start at the pins, so the latency from each clock pin to
 the registers is part of the block. The timing models give it as the clock
 tree path of each clock pin (see Timing models below); in the A0 views of
-run 17 (the final database of commit 7d5d8eb, written by ``make views-a0``
+run 18 (the final database of commit 0b69ebf, written by ``make views-a0``
 with the parasitics extracted in each corner's session) it is, in ps, for
 the rising and the falling edge:
 
@@ -365,19 +365,20 @@ paths is an estimate.
 What has run
 ~~~~~~~~~~~~
 
-``make views-a0`` wrote the A0 views of run 17 from its final database
-(commit 7d5d8eb) in 16 minutes at four threads, beside a sign-off run. The
-abstract is 298.08 by 187.92 um with 1,344 pins: 1,220 on the north edge,
-122 on the west edge, and VDD and VSS on M9. The three timing models hold
-library ``pipal_tbu_A0_SS``, ``_TT`` and ``_FF`` with cell ``pipal_tbu``,
-and the SS model has 1,706 timing arcs. Each SPEF holds the 186,579 nets
-that the corner's session extracted. Both SDC files were written without a
-query that matched nothing. The GDS is the final stage's, copied.
+``make views-a0`` wrote the A0 views of run 18 from its final database
+(commit 0b69ebf) in 16 minutes at eight threads, beside the B0 repair. The abstract is
+298.08 by 187.92 um with 1,344 pins: 1,220 on the north edge, 122 on the
+west edge, and VDD and VSS on M9. The three timing models hold library
+``pipal_tbu_A0_SS``, ``_TT`` and ``_FF`` with cell ``pipal_tbu``, and the
+SS model has 1,706 timing arcs. Each SPEF holds the 186,349 nets that the
+corner's session extracted. The clock tree paths are the same as in run
+17's views, since the repairs on the routed layout leave the clock network
+as it is. Both SDC files were written with no warning in the log. The GDS
+is the final stage's, copied.
 
 These files were written and read back by the steps that wrote them; they
 have not been read by a tool of another vendor or at a chip level. No B0
-view has been written from a current B0 database: the B0 database of run 16
-starts from a final A0 database that run 17 has replaced.
+view has been written from a current B0 database.
 
 Revision B0
 -----------
