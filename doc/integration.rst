@@ -459,15 +459,15 @@ database (``5_3_route.odb``, with its extraction ``5_3_route.spef`` from
 margin into ``5_5_eco.odb`` and repairs the hold of ``scan_en`` into
 ``5_6_eco.odb``, which the A0 final stage reads.
 
-The script has built one B0 database, from run 16's final A0 database, in
-47 minutes at eight threads: 311 buffers, 41 resized cells, 34 Vt swaps and
-18 moves (largest 1.687 um), about 0.2% of the cells. Extracted, that B0
-layout read -2.7 ps of setup at SS, +1.3 ps of hold at FF and 88 pins over
-90 ps, so it did not close, and neither its sign-off nor ``make b0-checks``
-ran (``runs/r16_routed_class_copies.rst``). The script then learnt to
-estimate the nets that it changes, which run 17 showed to be the cause of
-such losses (``runs/r17_routed_repair.rst``). Run 17 replaced the final A0
-database, and B0 has not been built again from it.
+The current B0 database is run 18's, from the final A0 database of commit
+0b69ebf, built in 71 minutes at four threads (``runs/r18_scan_enable_hold.rst``).
+It adds 70 hold buffers and one other buffer, moves and resizes nothing
+and reroutes 142 nets, and ``make b0-checks`` passes on it. On its own
+extraction it reads +11.2 ps of setup at SS and +4.3 ps of hold at FF, but
+15 pins stay over 90 ps at SS, the worst at 115.2 ps, so B0 is not closed,
+and its sign-off has not run. Those nets route far longer than their
+bounding boxes, and the repair, which buffers by its estimate of a net,
+does not see them as slow.
 
 Constraints
 ~~~~~~~~~~~

@@ -118,8 +118,66 @@ each filler cell that stands where one of the start stood that one's name.
 B0 also reads ``constraints/eco/scan_enable_hold.sdc``, so that its hold
 repair covers ``scan_en`` at B0's 10 ps of hold uncertainty.
 
-The B0 build from run 18's final A0 database had not ended when this
-record was written.
+The repair at B0's margins (10 ps of hold uncertainty, a 90 ps transition
+limit, ``scan_en`` hold timed), in the flow's view:
+
+===========================  ===========  ==========  ==========  ==========
+Step                         SS setup     SS hold     FF hold     Slew
+                                                                  misses
+===========================  ===========  ==========  ==========  ==========
+Extracted start (18a)        +11.0        +22.9       +3.5        15
+repair_design                +11.0        +22.9       +3.5        15
+Setup repair                 +11.0        +22.9       +3.5        15
+Hold repair                  +11.0        +23.6       +8.0        15
+After its route, extracted   +11.2        +23.6       +4.3        15
+===========================  ===========  ==========  ==========  ==========
+
+Hold repair added 67 buffers for 87 endpoints, and setup repair found no
+violation. ``repair_design`` found 27 slew violations and inserted one
+buffer, and the same 15 pins stay over 90 ps, as after every repair since
+run 17d. These nets extract two to three times slower than the resizer's
+estimate of them, which is what it buffers by, so it sees no need to
+buffer them. At SS, ``u_miss_queue.g_slot[47].u_link_gate.u_icg_part3/SE``
+reads 115.2 ps extracted against 50.0 ps estimated (``load_slew40723``, a
+BUFx10 on four loads with a 58.5 um bounding box), and ``_173556_/A2`` reads 109.8 ps
+against 33.2 ps. The net of the second, ``net41218``, is a BUFx4 on six
+loads with a 23 um bounding box, and it extracts at 21.6 fF, 3.1 fF of it
+coupling, about what 100 um of wire gives, so its route runs far longer
+than its bounding box. A scaled wire cannot cover such nets. The repair
+needs a step that takes the extracted slew of each pin still over the
+margin after ``repair_design`` and buffers at those loads
+(``insert_buffer -load_pins -location``) or upsizes the driver. That is a
+change to ``flow/eco.tcl``, which reruns the three A0 repairs, so it was
+not made in this run.
+
+The stage took 71 minutes at four threads, 61 of them in detailed routing
+(four passes, with 188, 9, 6 and 0 violations, and no DRT-1231 retry), and
+32.5 GB at its peak. It added 70 hold buffers and one other buffer, resized
+and moved no cell and rerouted 142 nets. The filler went back with 592,230
+of the start's 592,684 cells kept in place and 276 new. Its new routes took
+3.7 ps of the 8 ps hold margin at FF. The first two attempts at eight and
+then four threads, beside the A0 sign-off run, were stopped for memory ten
+minutes into their first routing pass, and this one ran after that run had
+ended.
+
+``make b0-checks`` first failed on 452 scan-enable pins, which it read as
+driven by a loop: the check followed a scan net back through at most 64
+buffers and inverters, and with B0's hold buffers the path from some SE
+pins to the ``scan_en`` port crosses 82 nets. The check now follows a net
+until it reaches a source or meets a net for the second time, and reports
+the longest path. On B0 every check then passed: no cell moved, 71 of
+185,026 start cells touched (0.04%, at most 4%), SLVT 11.69% (at most
+32%), hold buffers 0.74% of the cell area (under 10%), macros, pins and
+the 3,774 clock-tree cells unchanged, and all 51,717 SI and SE pins driven
+from the same source with the same parity. Scan shift through the 16
+chains of the B0 netlist passed. The self-tests of the scan check
+(``b0-selftest-si``, ``b0-selftest-se``) and ``b0-selftest-same`` were run
+again on the changed check.
+
+B0 therefore meets setup (+11.2 ps at SS) and hold (+4.3 ps at FF with
+10 ps of uncertainty) in the flow's view, but fails its 90 ps transition
+limit on the 15 pins above, the worst at 115.2 ps, so it is not closed. Its
+sign-off run has not run on it.
 
 Sign-off
 --------

@@ -289,11 +289,19 @@ def passes_through(master):
     return name.startswith(("BUF", "HB", "INV"))
 
 
+deepest = [0]
+
+
 def scan_source(net):
     inverted = False
-    for _ in range(64):
+    seen = set()
+    while True:
         if net is None:
             return ("none", inverted)
+        if net.getName() in seen:
+            return ("loop", inverted)
+        seen.add(net.getName())
+        deepest[0] = max(deepest[0], len(seen))
         source = driver(net)
         found = None
         for iterm in net.getITerms():
@@ -307,7 +315,6 @@ def scan_source(net):
             inverted = not inverted
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
         net = inputs[0].getNet() if inputs else None
-    return ("loop", inverted)
 
 
 def scan_pins(block):
@@ -324,7 +331,7 @@ b0_scan = scan_pins(b0)
 connected = sum(1 for source, _ in start_scan.values() if source != "none")
 differ = [name for name in set(start_scan) | set(b0_scan) if start_scan.get(name) != b0_scan.get(name)]
 print(f"scan     {len(start_scan)} SI and SE pins in the start ({connected} driven), {len(b0_scan)} in B0, "
-      f"{len(differ)} with another source")
+      f"{len(differ)} with another source; the longest path to a source crosses {deepest[0]} nets")
 if not start_scan:
     fail("scan", "the start has no SI or SE pin")
 for name in sorted(differ)[:SHOWN]:

@@ -40,8 +40,16 @@ is **not signed off** either: it has no sign-off run on a current layout.
   (`5_6_eco`) added 3 hold buffers on the `scan_en` branches, and the
   check reads +26.2 ps of hold at SS and +7.1 ps at FF, where run 17's
   layout failed by 31.5 and 22.5 ps.
-* **B0.** The B0 repair is being built again from run 18's final A0
-  database (`make b0`), and B0 has no sign-off run on a current layout.
+* **B0, run 18.** The B0 repair of run 18's final A0 database added 70
+  hold buffers and one other buffer, moved nothing and rerouted 142 nets,
+  and `make b0-checks` passes (0.04% of the cells touched). On the
+  repair's own extraction it meets setup (+11.2 ps at SS) and hold
+  (+4.3 ps at FF with 10 ps of uncertainty), but 15 pins stay over the
+  90 ps transition limit, the worst at 115.2 ps. Their nets route far
+  longer than their bounding boxes and extract two to three times slower
+  than the resizer estimates them, so its slew repair leaves them alone.
+  The fix needs a change to the repair script, which reruns the A0
+  repairs. B0's sign-off has not run on this layout.
 
 The runs that led here, in short: the park handshake was redesigned so that
 no cycle crosses between an egress unit and the miss queue twice (run 12);
@@ -59,9 +67,9 @@ and shift timing (runs 17 and 18). `runs/README.rst` lists every run.
 | Die area (locked goal) | 55,900 to 56,100 um2 | 56,015 um2 (core 293.76 x 183.60 um, fixed) | floorplan stage, commit 799e1c8 |
 | Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.0328 ns (TNS -0.14 ns) | run 13c, commit 8378d54 with the park handshake (`runs/r13_register_port_hold.rst`) |
 | Setup at SS after the tree and repair, placement estimate (aim) | slack >= 0 | +2.3 ps | run 13d, same RTL, four threads |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | A0: +11.0 ps at SS in func mode (TT +179.9 ps, FF +266.3 ps), met in both modes at every corner; B0 not measured on a current B0 layout | sign-off `slack` on run 18, commit 0b69ebf |
-| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0: met at SS, TT and FF in both modes, worst +7.1 ps at FF; B0 not measured on a current B0 layout | sign-off `slack` on run 18, commit 0b69ebf |
-| Data-net transition | 120 ps (A0), 90 ps (B0) | A0: every pin at or under 120 ps, worst 115.2 ps at SS (a link clock gate's scan enable), no capacitance miss; B0 not measured on a current B0 layout | sign-off `electrical` on run 18, commit 0b69ebf |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | A0: +11.0 ps at SS in func mode (TT +179.9 ps, FF +266.3 ps), met in both modes at every corner; B0: +11.2 ps at SS on the repair's extraction (flow constraints) | A0: sign-off `slack` on run 18, commit 0b69ebf; B0: run 18 `b0/final/final.eco.rpt`, no sign-off run |
+| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0: met at SS, TT and FF in both modes, worst +7.1 ps at FF; B0: +4.3 ps at FF on the repair's extraction | A0: sign-off `slack` on run 18, commit 0b69ebf; B0: run 18 `final.eco.rpt`, no sign-off run |
+| Data-net transition | 120 ps (A0), 90 ps (B0) | A0: every pin at or under 120 ps, worst 115.2 ps at SS (a link clock gate's scan enable), no capacitance miss; B0: **not met**, 15 pins over 90 ps at SS, worst 115.2 ps | A0: sign-off `electrical` on run 18, commit 0b69ebf; B0: the flow's timer on run 18's B0 database and extraction |
 | Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 40.5 ps, no pin over | sign-off `clocks` on run 18, commit 0b69ebf |
 | Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 19.0 ps at SS (TT 14.7, FF 13.2), no `clk` port register over | sign-off `clocks` on run 18, commit 0b69ebf |
 | Clock trees at SS on the extracted layout (own clock report) | every tree pin <= 120 ps | `clk`: insertion 327.2 to 397.2 ps, skew 70.0 ps, worst tree pin 64.0 ps; `cfg_clk` skew 3.7 ps | `make own-checks` on run 18, with the sign-off run's parasitics |
@@ -71,8 +79,8 @@ and shift timing (runs 17 and 18). `runs/README.rst` lists every run.
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, commit 8698ac5 |
 | Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, commit 8698ac5 |
 | Size (sign-off `size` check) | at most 144,000 cells | 140,147 cells synthesized, `size` passed | sign-off `size` on run 18, commit 0b69ebf |
-| SLVT share of cells | <= 32% | A0: 11.70% (21,641 of 185,026 cells); B0 not measured on a current B0 layout | `make layout-measures` on the run 18 final database |
-| Hold buffers in B0 | < 10% of cell area | A0: 2,444 hold buffers, 0.72% of the cell area; B0 not measured on a current B0 layout | `make layout-measures` on the run 18 final database |
+| SLVT share of cells | <= 32% | A0: 11.70% (21,641 of 185,026 cells); B0: 11.69% | A0: `make layout-measures` on the run 18 final database; B0: `make b0-checks` on run 18 |
+| Hold buffers in B0 | < 10% of cell area | B0: 0.74% of the cell area (A0: 2,444 hold buffers, 0.72%) | `make b0-checks` and `make layout-measures` on run 18 |
 | Static IR drop per rail | <= 2% | VDD 1.36% (9.49 mV), VSS 1.36% (9.52 mV) at TT, ideal supplies on the M9 pins | sign-off `ir` on run 18, commit 0b69ebf |
 | Design rules (sign-off `drc`) | no marker outside the rules that stock blocks break | none; 71,004 markers in 18 stock rules | sign-off `drc` on run 18, commit 0b69ebf |
 
