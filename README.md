@@ -51,6 +51,9 @@ is **not signed off** either: it has no sign-off run on a current layout.
   The fix needs a change to the repair script, which reruns the A0
   repairs. B0's sign-off has not run on this layout.
 
+No release has been made. Release 1.0 waits for one `make signoff` from a
+clean checkout that rebuilds both revisions and runs the command on both.
+
 The runs that led here, in short: the park handshake was redesigned so that
 no cycle crosses between an egress unit and the miss queue twice (run 12);
 the register port's context hold and read decode were registered (run 13);
