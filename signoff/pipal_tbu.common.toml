@@ -36,15 +36,6 @@ scheme = "qualified"
 from = ["u_cfg_port.cross_we*", "u_cfg_port.cross_addr*", "u_cfg_port.cross_wdata*", "u_cfg_regs.cross_err*", "u_cfg_regs.cross_rdata*"]
 reason = "held by the four-phase handshake and taken only after the synchronized request or acknowledge rises"
 
-# Read-data bits 22, 26 and 28 are set exactly when INFO is read, like bit
-# 30, so synthesis merges their registers with those of equal bits
-[[retimed]]
-registers = [
-  "u_cfg_regs.cross_rdata[22]", "u_cfg_regs.cross_rdata[26]", "u_cfg_regs.cross_rdata[28]",
-  "u_cfg_port.cfg_rdata[22]", "u_cfg_port.cfg_rdata[26]", "u_cfg_port.cfg_rdata[28]"
-]
-reason = "synthesis merges equal registers: cfg_rdata bits 22, 26, 28 and 30 are set exactly when INFO is read (0x5442 in [31:16]) and are zero in every other register (interface, section Registers)"
-
 # Register read data bits that no register drives: INFO holds 0x5442 in
 # [31:16], and no other field reaches bits 20 to 30
 [[allow]]
