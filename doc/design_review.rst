@@ -319,11 +319,13 @@ edge at which any assertion fails.
        (``assert_p3_chain_width``), and parking without a free slot fires
        ``chain_count_bound`` (``assert_p3_slot_limit``), all in
        ``+test=ordering``. The bounds tightened by one fire there as well,
-       so a chain reaches 128 and a key count 130. No break has made
-       ``count_bound`` fire first (``assert_p3_key_bound``, listed in
-       ``signoff/pending``). A key count above 130 needs more than 128
-       parked requests of one key, and the first park without a free slot
-       breaks the miss queue's count sums one edge later
+       so a chain reaches 128 and a key count 130. No break of the miss
+       queue has made ``count_bound`` fire first (``assert_p3_key_bound``,
+       listed in ``signoff/pending``): a key count above 130 needs more
+       than 128 parked requests of one key, and the first park without a
+       free slot breaks the miss queue's count sums one edge later. A
+       count that never falls inside the egress fires ``count_bound`` in
+       ``+test=ordering`` (``assert_p3_key_no_fall``, run alone)
    * - P4
      - Reviews of A5. A chain, miss entry or parked-hit entry whose last
        request is released at the edge at which the stage joins a new
