@@ -12,6 +12,13 @@ chip signals must route around the block, not over it.
 
 The ports and their behaviour are specified in ``doc/interface.rst``.
 
+The layout figures in these notes (latencies, budgets, IR drop, the views)
+come from the layouts of runs 18 and 19, synthesized by the script up to
+commit 93ae91b. The synthesis of commit 67165cd keeps the outline, the pins
+and their order, the clocks and the constraints; the layout of its netlist
+is rebuilt in run 20 (``runs/r20_rtl_register_names.rst``), and its
+figures and views replace these once it is signed off.
+
 Pins
 ----
 

@@ -68,6 +68,13 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 18a  ECO route     140,156  +11.0      0          +8.5       0         0        36,420    r18_scan_enable_hold.rst
 18b  B0 ECO route  140,156  +11.2      0          +4.3       0         0        36,425    r18_scan_enable_hold.rst
 19   B0 ECO route  140,156  +11.3      0          +4.3       0         0        36,427    r19_b0_slew_split.rst
+20a  sign-off      140,156  +11.0      0          +7.1       0         0        36,420    r20_rtl_register_names.rst
+20b  placement     140,892  -85.5      -0.484     +33.3      not run   not run  34,441    r20_rtl_register_names.rst
+20c  repair        140,892  -24.7      -0.140     +14.5      not run   not run  36,287    r20_rtl_register_names.rst
+20d  global route  140,892  +0.1       0          +5.4       0         not run  36,287    r20_rtl_register_names.rst
+20e  GR repair     140,892  +10.0      0          +10.1      0         not run  36,350    r20_rtl_register_names.rst
+20f  detail route  140,892  -15.7      not read   +6.7       0         0        36,350    r20_rtl_register_names.rst
+20g  ECO route     140,892  -22.0      -0.043     +7.7       0         0        36,457    r20_rtl_register_names.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -111,3 +118,8 @@ with B0's constraints (10 ps of hold uncertainty); it has 15 pins over its
 Run 19 is revision B0 again, with the split of its slow data nets, timed
 in the same way as run 18b; no pin is over 90 ps on its extraction (worst
 84.0 ps).
+Run 20a is the A0 run of ``make signoff`` on run 18's final layout (its
+figures are the sign-off command's, and its area the final cell and macro
+area of run 18a). Runs 20b to 20e are the stages of the netlist from the
+changed synthesis, on the flow's constraints, as runs 15 and 16; runs
+20f and 20g are timed on their extraction, as runs 16d and 17.

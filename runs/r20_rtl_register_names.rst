@@ -108,7 +108,9 @@ The rebuild
 -----------
 
 The new netlist changes every stage after synthesis. The stages ran at the
-Makefile's thread counts (8, and 12 for detailed routing), beside the
+Makefile's thread counts (8, and 12 for detailed routing), the floorplan
+stages to the scan swap at 4 (run again at 8 into another folder, they gave
+a byte-identical ``2_6_scan.odb``), beside the
 sign-off run of run 20a until it ended. Against the logs that the same
 stages left on the old netlist in the build folder of runs 16 to 19 (SS
 setup with the flow's constraints, FF hold):
@@ -128,3 +130,58 @@ address through 17 wire buffers (-85.5 to -27.8 ps, 7 paths); the old
 placement had the same path at -7.4 ps. The tree and the repairs then
 reach a better setup figure than the old netlist's, and the early sign-off of the
 placed database (``make early``) passes.
+
+Detailed routing at 12 threads took 5,573 s (the old netlist's last
+route: 5,217 s) and ended with no violation after 33 passes (72,312,
+20,426, 18,121, 1,746, 479 and so on; one violation stayed from the 17th
+pass to the 32nd), where the old route ended after 17; the router's
+peak was 27,573 MB. The extraction that the first repair on the
+routed layout reads (``flow/extract.tcl``, the flow's constraints) against
+the same stage of the old netlist:
+
+=================================  ===================  ===================
+Extracted route                    Old netlist          Run 20, new netlist
+=================================  ===================  ===================
+SS setup                           -27.4 ps             -15.7 ps
+SS hold                            +28.5 ps             +25.4 ps
+FF hold                            +8.5 ps              +6.7 ps
+Pins over the slew limit           301                  388
+=================================  ===================  ===================
+
+The repairs on the routed layout
+--------------------------------
+
+The first repair (``5_4_eco``, ``flow/eco.tcl`` unchanged, 3,523 s at
+eight threads, its detailed route 2,969 s) added 1,203 cells and one hold
+buffer, resized 178 cells (3 Vt swaps), moved 78 cells (at most 4.1 um)
+and rerouted 2,358 nets. The second (``5_5_eco``, 10 ps more setup margin)
+followed. In the flow's view (SS setup with the flow's constraints, for
+the second repair its log's figure plus the 10 ps of margin; FF hold),
+against the same repairs of the old netlist in runs 17c and 17d:
+
+=================================  ===================  ===================
+Step                               Old netlist          Run 20, new netlist
+=================================  ===================  ===================
+First repair, estimated            +5.6 ps, +8.4 ps     +5.1 ps, +8.1 ps
+First repair, extracted            -9.2 ps, +8.5 ps     -22.0 ps, +7.7 ps
+Second repair, estimated           +16.3 ps, +8.5 ps    +15.2 ps, +8.0 ps
+Second repair, extracted           +11.0 ps, +8.5 ps    not reached
+=================================  ===================  ===================
+
+The first repair's worst path on its extraction runs from
+``u_miss_queue.candidate_ref[3][1]`` to ``release_data[10]`` (-22.0 ps):
+its capture clock arrives 68.7 ps before its launch clock (322.6 against
+391.3 ps of insertion), and 15 of the 27 cells between the two
+flip-flops are wire or slew buffers.
+
+The second repair's detailed route met DRT-1231 (no access point) on the
+scan enable of an unchanged flip-flop (``u_miss_queue.entry_xlat[16]``,
+net ``net25650``) in its third pass, took that net's wires away as the
+stage does, and routed again from its first pass. The run was stopped
+during that second route, so ``5_5_eco``, the third repair (``5_6_eco``,
+the hold of ``scan_en``), the final stage, B0 and the sign-off runs are
+still to run on the new netlist. The first repair's extraction reads
+setup 22.0 ps short at SS, 12.8 ps more than the old netlist's; whether
+the second repair closes it, as it closed the old netlist's 9.2 ps, is
+open.
+

@@ -23,17 +23,40 @@ layout ends in SIGNOFF OPEN, with `rtl` open under its row in
 `signoff/pending`, and only SIGNOFF PASS is signed off. Revision B0 is
 **not signed off** either: its whole sign-off run on run 19's B0 layout ends in SIGNOFF OPEN, with `rtl` open under its own row, as A0's.
 
-* **A0, run 19** (`runs/r19_b0_slew_split.rst`, commit 00455d2, on run
-  18's final layout). The whole sign-off run (`-j 6`, 1 hour 58 minutes,
+**The layouts and figures in this section and in the targets table come
+from the synthesis script up to commit 93ae91b.** Run 20
+(`runs/r20_rtl_register_names.rst`) traced the `rtl` misses to that
+script: the stock memory pass widened 20 of the RTL's arrays into fewer,
+wider words (`u_miss_queue.chain_waits_on`, 32 x 16 bits, came out as
+2 x 256), whose flip-flops' names then met other registers of the RTL,
+and `opt_merge` folded a register copy that the RTL keeps
+(`release_channel`) into its twin. From commit 67165cd synthesis maps the
+arrays to flip-flops in their own shape and keeps the copy, and the `rtl`
+check passes on the new netlist with scan inserted, before placement
+(`signoff run --only rtl`, 7 of 7). A0 is being rebuilt from the new
+netlist (run 20: placement, detailed routing and the first of the three
+repairs on the routed layout, whose extraction reads setup 22.0 ps short
+at SS; the second repair was in its detailed route when the run was
+stopped); no layout of it has had a sign-off run yet. On
+this commit `make signoff` therefore rebuilds A0 from synthesis, then B0,
+before it runs the command.
+
+* **A0, runs 19 and 20a** (`runs/r19_b0_slew_split.rst`, commit 00455d2,
+  on run 18's final layout). The whole sign-off run (`-j 6`, 1 hour 58 minutes,
   beside the B0 run) passed 27 checks, among them slack (setup +11.0 ps at
   SS, hold +7.1 ps at FF in both modes), electrical (worst pin 115.2 ps of
   120), clocks (port registers within 19.0 ps of their mean arrival,
   clock pins at most 40.5 ps at TT), drc, lvs, routing, ir (1.36% on each
-  rail) and equiv. `rtl` stays open after three attempts: 3 outputs
+  rail) and equiv. `rtl` fails on this layout: 3 outputs
   (`cfg_rdata[22]`, `[26]`, `[28]`) and 9,558 registers' next states
   differ from the RTL, with 387 RTL and 346 netlist registers without a
   partner, while the netlist is proved equal to the synthesized netlist
-  (`equiv`) and passes every bench part (`gatesim`).
+  (`equiv`) and passes every bench part (`gatesim`). Run 20a, the A0 run
+  of `make signoff` on a clean clone of commit 93ae91b (alone at `-j 12`,
+  6,272 s), gave the same verdict and every figure unchanged; the target
+  was stopped by hand at the start of its B0 run, to free the memory for
+  the rebuild's detailed route, so the sequential target has not yet run
+  to its end.
 * **Own checks** pass on the same layout (`make own-checks`, run 19 on
   the A0 run's parasitics), shift timing with `scan_en` free among them
   (hold +26.2 ps at SS and +7.1 ps at FF after the third repair on the
@@ -50,9 +73,9 @@ layout ends in SIGNOFF OPEN, with `rtl` open under its row in
   worst 115.2 ps), setup is +11.3 ps at SS and hold +4.3 ps at FF with
   10 ps of uncertainty. Its whole sign-off run, alone at `-j 12` (commit 00455d2), ends in SIGNOFF OPEN (1 hour 39 minutes, its routing check last): every check but `rtl` passed or had nothing to judge, `electrical` at the 90 ps limit, `slack` (setup +11.3 ps at SS, hold +2.5 ps at FF with 10 ps of uncertainty), `frozen` against the A0 database, `clocks`, `ir`, `drc`, `lvs`, `routing` and `equiv`.
 
-No release has been made. Release 1.0 waits for one `make signoff` from a
-clean checkout that rebuilds both revisions and runs the command on both
-to a verdict.
+No release has been made. Release 1.0 waits for the rebuild of both
+revisions from the new netlist and one `make signoff` from a clean
+checkout that runs the command on both to a verdict.
 
 The runs that led here, in short: the park handshake was redesigned so that
 no cycle crosses between an egress unit and the miss queue twice (run 12);
@@ -81,13 +104,13 @@ and shift timing (runs 17 and 18). `runs/README.rst` lists every run.
 | Uncontended hit latency | <= 7 cycles | 7 cycles, single and back-to-back hits | bench `+test=latency`, commit 9a904b1 |
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, commit 8698ac5 |
 | Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, commit 8698ac5 |
-| Size (sign-off `size` check) | at most 144,000 cells | 140,147 cells synthesized, `size` passed | sign-off `size` on run 19, commit 00455d2 |
+| Size (sign-off `size` check) | at most 144,000 cells | 140,147 cells synthesized, `size` passed; the netlist of the changed synthesis: 140,892 cells in the synthesis report, not yet judged by `size` | sign-off `size` on run 19, commit 00455d2; synthesis report of run 20, commit 67165cd |
 | SLVT share of cells | <= 32% | A0: 11.70% (21,641 of 185,026 cells); B0: 11.69% | A0: `make layout-measures` on the run 18 final database; B0: `make b0-checks` on run 19 |
 | Hold buffers in B0 | < 10% of cell area | B0: 0.74% of the cell area (A0: 2,444 hold buffers, 0.72%) | `make b0-checks` on run 19 and `make layout-measures` on run 18's final database |
 | Static IR drop per rail | <= 2% | VDD 1.36% (9.49 mV), VSS 1.36% (9.52 mV) at TT, ideal supplies on the M9 pins | sign-off `ir` on run 19, commit 00455d2 |
 | Design rules (sign-off `drc`) | no marker outside the rules that stock blocks break | none; 71,004 markers in 18 stock rules | sign-off `drc` on run 19, commit 00455d2 |
 
-Figures that name no revision are of A0.
+Figures that name no revision are of A0. Every layout figure is of the layout from the synthesis script up to commit 93ae91b (runs 18 to 20a).
 
 ## RTL freeze
 
@@ -146,7 +169,14 @@ for the repairs 2.6 minutes. The three repairs on the routed layout took
 at their peak, most of it the router's pin access of the whole block, and
 the final stage and GDS 1 minute. Run 18's whole sign-off run took 1 hour
 58 minutes at `-j 8`, and run 19's A0 run 1 hour 58 minutes at `-j 6`
-beside the B0 run, each with its routing check last. B0's repair took
+beside the B0 run, each with its routing check last; run 20a's A0 run
+took 6,272 s alone at `-j 12`. Run 20's stages on the new netlist:
+synthesis about 3 minutes, floorplan to scan swap 2.1 minutes (at four
+threads; the same stages at eight gave a byte-identical database),
+global placement 1.4, legalization and repair 3.8, clock trees 0.8,
+chains 0.2, repair after the tree 5.6, global routing 7.5, the repair with
+the global routes 4.7, detailed routing 93 minutes at twelve threads
+(27.6 GB at its peak) and the extraction 1.4. B0's repair took
 83 minutes at four threads in run 19. A repair's route and a sign-off run
 do not fit in 47 GB together, and neither do two sign-off runs: each
 run's own process reaches some 17 GiB at its routing check, and in run 19
