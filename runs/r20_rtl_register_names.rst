@@ -23,7 +23,7 @@ Every figure that it recorded in ``runs/signoff.csv`` equals run 19's on
 the same layout (the file came out unchanged): setup +11.0 ps at SS, hold
 +7.1 ps at FF, worst pin 115.2 ps, IR 1.36%, 71.16 mW, and the same
 ``rtl`` miss (3 of 621 outputs and 9,558 of 24,418 registers). The target
-was then stopped by hand at the start of its B0 run, to free the memory
+was then stopped at the start of its B0 run, to free the memory
 for the detailed route of the rebuild below; B0's last whole run is run
 19's, and the sequential target has still not run to its end.
 

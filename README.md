@@ -54,7 +54,7 @@ before it runs the command.
   (`equiv`) and passes every bench part (`gatesim`). Run 20a, the A0 run
   of `make signoff` on a clean clone of commit 93ae91b (alone at `-j 12`,
   6,272 s), gave the same verdict and every figure unchanged; the target
-  was stopped by hand at the start of its B0 run, to free the memory for
+  was stopped at the start of its B0 run, to free the memory for
   the rebuild's detailed route, so the sequential target has not yet run
   to its end.
 * **Own checks** pass on the same layout (`make own-checks`, run 19 on
