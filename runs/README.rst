@@ -75,6 +75,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 20e  GR repair     140,892  +10.0      0          +10.1      0         not run  36,350    r20_rtl_register_names.rst
 20f  detail route  140,892  -15.7      not read   +6.7       0         0        36,350    r20_rtl_register_names.rst
 20g  ECO route     140,892  -22.0      -0.043     +7.7       0         0        36,457    r20_rtl_register_names.rst
+20h  ECO route     140,892  -8.0       not read   +8.1       0         157      not read  r20_rtl_register_names.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -122,4 +123,5 @@ Run 20a is the A0 run of ``make signoff`` on run 18's final layout (its
 figures are the sign-off command's, and its area the final cell and macro
 area of run 18a). Runs 20b to 20e are the stages of the netlist from the
 changed synthesis, on the flow's constraints, as runs 15 and 16; runs
-20f and 20g are timed on their extraction, as runs 16d and 17.
+20f to 20h are timed on their extraction, as runs 16d and 17 (20h
+without its 10 ps of margin), and 20h's DRC figure is the router's count.

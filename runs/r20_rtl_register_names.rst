@@ -165,7 +165,7 @@ Step                               Old netlist          Run 20, new netlist
 First repair, estimated            +5.6 ps, +8.4 ps     +5.1 ps, +8.1 ps
 First repair, extracted            -9.2 ps, +8.5 ps     -22.0 ps, +7.7 ps
 Second repair, estimated           +16.3 ps, +8.5 ps    +15.2 ps, +8.0 ps
-Second repair, extracted           +11.0 ps, +8.5 ps    not reached
+Second repair, extracted           +11.0 ps, +8.5 ps    -8.0 ps, +8.1 ps
 =================================  ===================  ===================
 
 The first repair's worst path on its extraction runs from
@@ -174,14 +174,21 @@ its capture clock arrives 68.7 ps before its launch clock (322.6 against
 391.3 ps of insertion), and 15 of the 27 cells between the two
 flip-flops are wire or slew buffers.
 
-The second repair's detailed route met DRT-1231 (no access point) on the
-scan enable of an unchanged flip-flop (``u_miss_queue.entry_xlat[16]``,
-net ``net25650``) in its third pass, took that net's wires away as the
-stage does, and routed again from its first pass. The run was stopped
-during that second route, so ``5_5_eco``, the third repair (``5_6_eco``,
-the hold of ``scan_en``), the final stage, B0 and the sign-off runs are
-still to run on the new netlist. The first repair's extraction reads
-setup 22.0 ps short at SS, 12.8 ps more than the old netlist's; whether
-the second repair closes it, as it closed the old netlist's 9.2 ps, is
-open.
-
+The second repair added 92 cells and one hold buffer, resized 22, moved
+14 and rerouted 219 nets. Its detailed route met DRT-1231 (no access
+point) on the scan enable of an unchanged flip-flop
+(``u_miss_queue.entry_xlat[16]``, net ``net25650``) in its third pass,
+took that net's wires away as the stage does, and routed again from its
+first pass: 1,715, 343, 309, 194 and so on to 157 violations at the 12th
+pass, and 157 still at the 64th and last (``DRT_END_ITER``), 2,570 s in
+all. In its report they are 82 shorts, 45 end-of-line keep-outs, 10
+end-of-line spacings, 12 metal spacings, 6 cut spacings and 2 cut shorts, most of them on a handful of nets (``net41770``,
+``net41747``, ``net41746``). The stage wrote ``5_5_eco.odb`` regardless,
+since ``flow/eco.tcl`` does not stop on the router's count: a weakness
+of the stage, which the sign-off ``routing`` and ``drc`` checks would
+catch. Its extraction reads setup 8.0 ps short at SS (18.0 ps with the
+margin), where the old netlist's second repair reached +11.0 ps. The
+run was stopped in the third repair, so ``5_6_eco``, the final stage, B0
+and the sign-off runs are still to run; as it stands the new layout
+misses setup and has routing violations, and the repairs on the routed
+layout need another well-founded step before its sign-off run.

@@ -34,10 +34,11 @@ and `opt_merge` folded a register copy that the RTL keeps
 arrays to flip-flops in their own shape and keeps the copy, and the `rtl`
 check passes on the new netlist with scan inserted, before placement
 (`signoff run --only rtl`, 7 of 7). A0 is being rebuilt from the new
-netlist (run 20: placement, detailed routing and the first of the three
-repairs on the routed layout, whose extraction reads setup 22.0 ps short
-at SS; the second repair was in its detailed route when the run was
-stopped); no layout of it has had a sign-off run yet. On
+netlist (run 20: placement, detailed routing and two of the three
+repairs on the routed layout; after the second, setup is 8.0 ps short at
+SS on its extraction and the router left 157 violations, so the repairs
+need another step before a sign-off run); no layout of it has had a
+sign-off run yet. On
 this commit `make signoff` therefore rebuilds A0 from synthesis, then B0,
 before it runs the command.
 
