@@ -104,7 +104,9 @@ Clock        Corner  Shortest path       Longest path
 ``cfg_clk``  FF      47.6, 48.8          52.9, 54.2
 ===========  ======  ==================  ==================
 
-The two clocks need no phase or frequency relation. The register port crosses
+``cfg_clk`` must run at 100 MHz or slower, with no phase relation to
+``clk``. It can stop while no register access is in progress and neither
+reset is asserted. The register port crosses
 into ``clk`` by a four-phase handshake through two-flop synchronizers, with
 the address and data held on both sides. Sign-off of the block uses 33 ps of
 setup uncertainty, 5 ps of hold uncertainty (10 ps in revision B0) and 5%
@@ -124,11 +126,11 @@ Anything that could still answer one of them must therefore be reset with it:
 =================  ================================================  ==============
 Reset              Apply together with                               Minimum length
 =================  ================================================  ==============
-``rst_n``          The reset of whatever returns responses on        40 ns
-                   ``rsp0_*`` and ``rsp1_*``, and of the SMMU's
-                   link side
+``rst_n``          The reset of whatever returns responses on        40 ns and four
+                   ``rsp0_*`` and ``rsp1_*``, and of the SMMU's      ``cfg_clk``
+                   link side                                         periods
 ``cfg_rst_n``      Nothing. It can be applied alone.                 30 ns
-Both together                                                        40 ns
+Both together                                                        as ``rst_n``
 =================  ================================================  ==============
 
 After ``rst_n`` is released, the block clears its tag SRAMs, and the fabric
@@ -221,11 +223,15 @@ The slave side behind ``mP_ar_*`` and ``mP_aw_*`` has these duties:
 The SMMU's link side has these duties:
 
 * It holds at least eight flits of receive queue per class and returns a
-  credit on ``ltx_credit`` for each flit it consumes.
+  credit on ``ltx_credit`` for each flit it consumes, except the link reset,
+  for which it returns none.
 * It answers each link reset with a link reset acknowledgement.
 * It sends a class-k flit only with a class-k credit, and it holds four
   credits per class when it comes out of reset.
 * It echoes the entry index of each translation request in the fill.
+* It keeps consuming translation requests and sending their fills while a
+  sync is outstanding, because the sync completion waits for every request
+  looked up before the epoch flip, misses among them.
 
 Software
 --------
@@ -301,7 +307,10 @@ model would take the slow clock-to-output and hide hold misses at your
 level. The session reads the ``func`` constraints and the parasitics that it
 has just extracted. The models therefore describe the functional mode, with
 ``scan_en`` and ``test_mode`` at 0. Scan shift at your level is timed flat,
-from the netlist, the SPEF and ``pipal_tbu_shift.sdc``.
+from the netlist, the SPEF and ``pipal_tbu_shift.sdc``, and once more with
+``scan_en`` left free, as the block's own shift check does, because that SDC
+holds ``scan_en`` at 1 and the timer then gives the flops behind clock gates
+no clock.
 
 A model holds the block's own delays at its pins. The port delays, the
 output loads and the 5% derates of the SDC are set aside while it is written,

@@ -408,7 +408,8 @@ mapping of n takes the one that the previous mapping did not use, starting
 with n after a core reset. After an
 exclusive read, the mapping is kept with all counts at zero until a write or a
 non-exclusive read of that original ID leaves, so the exclusive write that
-follows carries the same remapped ID. The remapping is a table from each
+follows carries the same remapped ID. An exclusive read and a write of its
+original ID that issue in the same cycle keep the mapping. The remapping is a table from each
 {port, original ID} pair to a remapped ID, as in *AXI Master ID Collision
 Prevention: How SoC Interconnects Keep Order*, section "Advanced Technique:
 Dynamic ID Remapping Tables", with two remapped IDs reserved for each
@@ -465,7 +466,10 @@ Address            Access  Contents
 0x0004 STATUS      RW1C    [0] retirement on a free remapped ID, port 0
                            (sticky, write 1 to clear), [1] the same for port 1,
                            [2] link up (RO), [3] bank clear after reset done
-                           (RO), [4] invalidation in progress (RO), [5] current
+                           (RO), [4] invalidation engine busy (RO): the bank
+                           clear after a core reset, a link or local
+                           invalidation, or a sync until its completion has
+                           been handed to the link transmitter, [5] current
                            epoch (RO)
 0x0100 + 16n SID   RW      context n: [15:0] stream ID
 0x0104 + 16n SSID  RW      context n: [19:0] substream ID, [31] substream valid
@@ -474,9 +478,9 @@ Address            Access  Contents
 =================  ======  ====================================================
 
 Context n runs from 0 to 15. Unused bits read as zero. After a core reset
-every SID, SSID, CFG and HOLD register reads 0, STATUS bits 0, 1, 4 and 5
-read 0, and bits 2 and 3 read 0 until the link is up and the banks are
-cleared.
+every SID, SSID, CFG and HOLD register reads 0, STATUS bits 0, 1 and 5 read
+0, bits 2 and 3 read 0 until the link is up and the banks are cleared, and
+bit 4 reads 1 until the banks are cleared.
 
 Every write of SID, SSID or CFG that ends without ``cfg_err`` starts a local
 invalidation of its context, whether or not the context is valid, and new

@@ -385,7 +385,11 @@ allocated joins when the staged request has its page or key, so a miss to the
 same page staged in the next cycle merges. When any resource is missing the
 request waits in its park queue, the head behind it waits once the channel has
 no credit, and the channel admits nothing new once its result buffer is full.
-Other channels go on.
+Other channels go on while the shared resources last. The parked-hit
+entries, miss entries, chains and slots are shared by the four channels, and
+a channel whose outbound ready is held low keeps those that its parked
+requests hold, so it can stop other channels' requests that need to park
+until it moves again.
 
 A credit is spent when a request enters the park register and can be spent
 again five edges later: the request enters the queue at the next edge, the
@@ -405,7 +409,8 @@ Miss entries
 State      Meaning
 =========  ================================================================
 SEND       Needs a translation request on the link
-WAIT       Has exactly one request on the link
+WAIT       Its translation request has been taken by the link
+           transmitter
 RESOLVED   Holds a translation; waiting requests can be released
 =========  ================================================================
 
@@ -485,18 +490,23 @@ A release and a join of one chain, miss entry or parked-hit entry at one edge
 leave its count unchanged (count - 1 + 1), and it stays valid. A chain ends,
 and an entry is freed, only at an edge at which nothing joins it.
 
-Translation requests leave in entry order, lowest index first, one per cycle.
-The entry in the request register is left out of the choice whether or not the
-link takes it in that cycle, so the link's ready only enables the load.
+Translation requests are chosen lowest index first, one per cycle. While
+class-0 credits are short, the transmitter holds up to two requests and the
+request register one more, so up to three requests chosen earlier can leave
+ahead of a lower index. The entry in the request register is left out of
+the choice whether or not the link takes it in that cycle, so the link's
+ready only enables the load.
 
 Miss-queue depth
 ~~~~~~~~~~~~~~~~
 
 ``MISS_DEPTH`` is a parameter of ``pipal_tbu``, accepted between 16 and 48.
-With a remote round trip of 200 cycles, ``MISS_DEPTH`` entries keep that many
-pages in flight, one new page every ``200 / MISS_DEPTH`` cycles: 6.25 cycles
-at 32. The value that the design is built with is recorded in
-`Size and floorplan`_.
+The remote round trip runs from a translation request leaving on
+``ltx_flit`` to its fill arriving on ``lrx_flit``. Over a round trip of 200
+cycles the block must take one new page every seven cycles at a depth of 32,
+and the rate scales with the depth (14 cycles at 16, 4.67 at 48). The rest of
+an entry's life is the block's own pipeline. The value that the design is
+built with is recorded in `Size and floorplan`_.
 
 Remapped IDs
 ------------
@@ -628,8 +638,9 @@ Invalidation scopes
 Scope        Contexts and pages affected
 ===========  ====================================================
 all          every context
-stream       every valid context whose stream ID matches, and
-             whose substream ID matches where the message has one
+stream       every valid context whose stream ID matches and,
+             where the message has a substream ID, whose
+             substream-valid bit is set and substream ID equal
 page         as stream, for one VPN
 local        one context, from a context-table write
 ===========  ====================================================
@@ -914,8 +925,9 @@ The first synthesis of the full RTL (``runs/r01_first_synthesis.rst``)
 counted 166,400 to 174,775 cells at ``MISS_DEPTH`` 32, against the planned
 48,000, with about 24,000 flops. The flop count is near the plan's 18,800,
 but the logic is about six cells a flop, not two. ``MISS_DEPTH`` is
-therefore 16, the accepted value nearest the planned size, which gives one
-new page every 12.5 cycles over a 200-cycle round trip. After the tracker was
+therefore 16, the accepted value nearest the planned size, for which the
+requirement is one new page every 14 cycles over a 200-cycle round trip
+(see `Miss-queue depth`_). After the tracker was
 restructured, synthesis at ``MISS_DEPTH`` 16 gives 155,979 cells, of which
 10,798 are buffers and ties, about 20,000 flops, 15% SLVT cells, and
 29,911 um2 with the SRAMs (11,283 um2).

@@ -101,7 +101,7 @@ and shift timing (runs 17 and 18). `runs/README.rst` lists every run.
 | Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 19.0 ps at SS (TT 14.7, FF 13.2), no `clk` port register over | sign-off `clocks` on run 19, commit 00455d2 |
 | Clock trees at SS on the extracted layout (own clock report) | every tree pin <= 120 ps | `clk`: insertion 327.2 to 397.2 ps, skew 70.0 ps, worst tree pin 64.0 ps; `cfg_clk` skew 3.7 ps | `make own-checks` on run 19, with the A0 sign-off run's parasitics |
 | Shift timing with `scan_en` free (own check, design review case 5) | hold and setup slack >= 0 at SS and FF | hold +26.2 ps at SS, +7.1 ps at FF; setup over 1.5 ns | `make shift-enable-free` on the run 18 final database, again in run 19's `make own-checks` |
-| Sustained hit throughput | >= 2.0 per cycle | 3.671 per cycle | bench `+test=workload`, commit 8698ac5 |
+| Sustained hit throughput, with pages spread over the four banks | >= 2.0 per cycle | 3.671 per cycle, on a workload in which half of each channel's pages share bank 0 | bench `+test=workload`, commit 8698ac5 |
 | Uncontended hit latency | <= 7 cycles | 7 cycles, single and back-to-back hits | bench `+test=latency`, commit 9a904b1 |
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, commit 8698ac5 |
 | Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, commit 8698ac5 |
