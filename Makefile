@@ -161,7 +161,7 @@ $(RUN)/5_2_gr_repair.odb: $(RUN)/5_1_global_route.odb $(call content,flow/gr_rep
 	$(if $(filter 0,$(GR_REPAIR)),cp $< $@,$(call stage,gr_repair))
 
 SETTINGS_detail_route = DRT_END_ITER=$(DRT_END_ITER) ROUTE_CORES=$(ROUTE_CORES)
-$(RUN)/5_3_route.odb: $(RUN)/5_2_gr_repair.odb $(call content,flow/detail_route.tcl flow/setup.tcl) $(call settings,detail_route)
+$(RUN)/5_3_route.odb: $(RUN)/5_2_gr_repair.odb $(call content,flow/detail_route.tcl flow/route_check.tcl flow/setup.tcl) $(call settings,detail_route)
 	$(call stage,detail_route,$(ROUTE_CORES))
 
 $(RUN)/final/final.odb: $(RUN)/5_6_eco.odb $(call content,flow/final.tcl flow/setup.tcl $(SDC))

@@ -176,9 +176,12 @@ edge at which any assertion fails.
        edge through the clock gates, and hold on the shift paths of flops
        behind them is never signed off.
      - Serious
-     - An extra timing run with ``scan_en`` free on the extracted layouts at
-       SS and FF, in ``make signoff``. It is not built yet.
-     - Timing run with ``scan_en`` free, SS and FF
+     - A timing run with ``scan_en`` free on each revision's extracted
+       layout at SS and FF: ``make shift-enable-free`` on A0 with 5 ps of
+       hold uncertainty, in ``make own-checks``, and the same run on B0 with
+       10 ps, in ``make b0-checks``. ``make signoff`` runs both and fails if
+       either fails.
+     - ``make shift-enable-free``, ``make b0-checks``
    * - S6
      - An exclusive read and the exclusive write that follows get different
        remapped IDs, so the slave cannot pair them and the exclusive write

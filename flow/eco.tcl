@@ -2,6 +2,7 @@
 
 set corners {SS FF}
 source flow/setup.tcl
+source flow/route_check.tcl
 
 # Start database, output database and the SDC read after the flow's own
 set start $::env(ECO_START)
@@ -295,7 +296,10 @@ timed global_route {
 # The router can stop with DRT-1231 on a pin without an access point, on a
 # net whose wires were kept. Each such net loses its wires as well, and the
 # route starts again.
+# A route that ends with violations is started once more, after the nets
+# that the router's report names have lost their wires and had new guides.
 set route_attempts 0
+set clean_attempts 0
 while 1 {
   utl::teeStringBegin
   set failed [catch {
@@ -308,7 +312,25 @@ while 1 {
     }
   } message]
   set route_log [utl::teeStringEnd]
-  if {!$failed} break
+  if {!$failed} {
+    set violations [route_violation_count $route_log]
+    if {$violations == 0 || $clean_attempts >= 1} break
+    incr clean_attempts
+    set dirty [lmap name [route_violation_nets $base.route_drc.rpt] {
+      set net [$block findNet $name]
+      expr {$net eq "NULL" || [$net getSigType] in {POWER GROUND} ? [continue] : $net}
+    }]
+    if {![llength $dirty]} break
+    puts "Router left $violations violations on [llength $dirty] signal nets, which are routed again"
+    global_route -start_incremental
+    foreach net $dirty {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      if {$net ni $rerouted} { lappend rerouted $net }
+    }
+    timed global_route_again { global_route -end_incremental }
+    continue
+  }
 
   set stuck [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
   if {![llength $stuck] || [incr route_attempts] > 8} { error $message }
@@ -329,7 +351,10 @@ while 1 {
     lappend rerouted $net
   }
 }
-puts "Routes started again after DRT-1231: $route_attempts"
+puts "Routes started again after DRT-1231: $route_attempts, after violations: $clean_attempts"
+
+# Stop here, without a database, unless the last pass is clean
+route_violations $route_log
 
 # Release the freeze, so that the database carries no mark of this stage
 foreach net $frozen { $net setDoNotTouch 0 }

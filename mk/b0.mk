@@ -48,7 +48,7 @@ define b0_filler
 	FILLER_STEP=$(1) FILLER_IN=$(2) FILLER_OUT=$(3) FILLER_LIST=$(B0_REPAIR)/start.fillers.txt \
 	  $(STAGE_ENV) $(OPENROAD) -exit -no_init flow/b0_filler.tcl 2>&1 | tee $(B0_RUN)/logs/filler_$(1).log
 endef
-$(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/b0_eco.tcl flow/b0_filler.tcl flow/setup.tcl $(SDC) $(B0_ECO_SDC)) $(call settings,b0)
+$(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/route_check.tcl flow/b0_eco.tcl flow/b0_filler.tcl flow/setup.tcl $(SDC) $(B0_ECO_SDC)) $(call settings,b0)
 	mkdir -p $(B0_RUN)/logs $(B0_REPAIR) $(dir $@)
 	$(call b0_filler,strip,$(B0_START),$(B0_REPAIR)/start.odb)
 	export B0_SPLIT_SLEW=$(B0_SPLIT_SLEW); $(call eco_session,$(B0_REPAIR)/start.odb,$(B0_REPAIR)/final.odb,$(B0_ECO_SDC),$(B0_RUN)/logs,0,$(B0_SPEF),,$(B0_ECO_CORES),flow/b0_eco.tcl)
@@ -70,7 +70,7 @@ b0: $(B0_RUN)/final/final.gds
 # nets free. The final stage reads it, and B0 times its start on the
 # extraction that it writes after its route.
 SETTINGS_eco_a0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
-$(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(RUN)/5_3_route.spef $(call content,flow/eco.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
+$(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(RUN)/5_3_route.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs
 	$(call eco_session,$<,$@,,$(RUN)/logs,0,$(RUN)/5_3_route.spef)
 
@@ -85,7 +85,7 @@ $(RUN)/5_4_eco.spef: $(RUN)/5_4_eco.odb ;
 # extraction that it wrote, with 10 ps more setup margin, since the first
 # one's new routes took back 14.8 ps (run 17c). It changes far fewer cells.
 ECO2_SDC := constraints/eco/setup_margin.sdc
-$(RUN)/5_5_eco.odb: $(RUN)/5_4_eco.odb $(RUN)/5_4_eco.spef $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(ECO2_SDC)) $(call settings,eco_a0)
+$(RUN)/5_5_eco.odb: $(RUN)/5_4_eco.odb $(RUN)/5_4_eco.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/setup.tcl $(SDC) $(ECO2_SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs/eco2
 	$(call eco_session,$<,$@,$(ECO2_SDC),$(RUN)/logs/eco2,0,$(RUN)/5_4_eco.spef)
 
@@ -97,7 +97,7 @@ $(RUN)/5_5_eco.spef: $(RUN)/5_5_eco.odb ;
 # before routing, 3 hold buffers took that hold from -26.0 to +27.9 ps at SS
 # and from -20.4 to +8.5 ps at FF (run 18).
 ECO3_SDC := constraints/eco/setup_margin.sdc constraints/eco/scan_enable_hold.sdc
-$(RUN)/5_6_eco.odb: $(RUN)/5_5_eco.odb $(RUN)/5_5_eco.spef $(call content,flow/eco.tcl flow/setup.tcl $(SDC) $(ECO3_SDC)) $(call settings,eco_a0)
+$(RUN)/5_6_eco.odb: $(RUN)/5_5_eco.odb $(RUN)/5_5_eco.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/setup.tcl $(SDC) $(ECO3_SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs/eco3
 	$(call eco_session,$<,$@,$(ECO3_SDC),$(RUN)/logs/eco3,0,$(RUN)/5_5_eco.spef,0)
 
@@ -114,23 +114,31 @@ b0-signoff: $(B0_RUN)/final/final.gds
 	$(MAKE) --no-print-directory b0-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
-# Own checks of B0 against its start, and scan shift on its netlist
+# Own checks of B0 against its start, scan shift on its netlist, and shift
+# timing with scan_en free on its layout at the B0 hold uncertainty. The
+# sign-off shift mode holds scan_en at 1 and so leaves the shift paths of the
+# flops behind clock gates untimed. B0_SHIFT_EXTRA_SDC is read after the B0
+# margins.
 B0_CHECK_START ?= $(B0_START)
 B0_CHECK_ODB ?= $(B0_ODB)
 B0_CHECKS := $(abspath $(BUILD))/checks/b0
+B0_SHIFT_EXTRA_SDC ?=
 b0-checks: $(CELL_MODELS)
 	mkdir -p $(B0_CHECKS)
 	status=0; \
 	$(OPENROAD) -python -exit -no_init scripts/b0_checks.py $(B0_CHECK_START) $(B0_CHECK_ODB) $(HOLD_PREFIX) \
 	  2>&1 | tee $(B0_CHECKS)/b0_checks.log || status=1; \
 	python3 scripts/scan_shift.py $(basename $(B0_CHECK_ODB)).v $(B0_CHECKS)/scan --cells $(CELL_MODELS) || status=1; \
+	$(MAKE) --no-print-directory shift-enable-free SHIFT_DATABASE=$(B0_CHECK_ODB) SHIFT_REPORTS=$(B0_CHECKS)/shift \
+	  SHIFT_EXTRA_SDC="$(B0_SDC) $(B0_SHIFT_EXTRA_SDC)" || status=1; \
+	if [ $$status -ne 0 ]; then echo "B0 OWN CHECKS FAIL"; else echo "B0 OWN CHECKS PASS"; fi; \
 	exit $$status
 
 # Show that every B0 check fails on a copy of the start broken its way, and
 # passes on the start itself and on a change within the rules
 B0_SELFTEST := $(abspath $(BUILD))/checks/b0_selftest
 B0_BREAKS := move touch slvt hold macro pin clock sink si se
-B0_SELFTESTS := $(addprefix b0-selftest-,$(B0_BREAKS)) b0-selftest-same b0-selftest-legal
+B0_SELFTESTS := $(addprefix b0-selftest-,$(B0_BREAKS)) b0-selftest-same b0-selftest-legal b0-selftest-shift
 
 b0-checks-selftest:
 	failed=""; \
@@ -174,6 +182,13 @@ b0-selftest-legal:
 	$(OPENROAD) -python -exit -no_init tests/cases/break_b0.py $(B0_CHECK_START) $(B0_SELFTEST)/legal.odb legal
 	@$(call expect_pass,legal,$(OPENROAD) -python -exit -no_init scripts/b0_checks.py \
 	  $(B0_CHECK_START) $(B0_SELFTEST)/legal.odb $(HOLD_PREFIX))
+
+# Fail the whole of make b0-checks with a hold uncertainty that no layout
+# meets in its shift timing
+b0-selftest-shift: $(CELL_MODELS)
+	mkdir -p $(SELFTEST)
+	@$(call expect_failure,b0-shift,$(MAKE) --no-print-directory b0-checks \
+	  B0_SHIFT_EXTRA_SDC=tests/cases/large_hold_uncertainty.sdc,SHIFT ENABLE FREE FAIL at: SS FF)
 
 # Hand-off views of B0, by the rules of the A0 views
 $(eval $(call view_rules,B0,$(B0_RUN),signoff/$(DESIGN)_b0.toml,$(B0_SDC)))
