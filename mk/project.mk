@@ -22,7 +22,7 @@ test:
 	$(MAKE) --no-print-directory -j2 test-bench test-flow
 	@echo "test: bench, model tests, flow through global placement, floorplan check and early sign-off done"
 
-test-bench: bench unit-test
+test-bench: bench unit-test cfg-reset-test
 
 test-flow: check-floorplan early
 
@@ -46,3 +46,17 @@ shift-enable-free:
 	done; \
 	if [ -n "$$failed" ]; then echo "SHIFT ENABLE FREE FAIL at:$$failed"; exit 1; fi; \
 	echo "SHIFT ENABLE FREE PASS at SS and FF"
+
+# Register-port resets that reach part of a flop group before its edge
+CFG_RESET_OBJ := $(abspath $(BUILD))/cfg_reset
+CLOCK_GATE_SOURCE := import sys; sys.path.insert(0, "scripts"); from clock_gate_model import CLOCK_GATE; \
+	print(CLOCK_GATE.format(name="ICGx1_ASAP7_75t_L"))
+.PHONY: cfg-reset-test
+cfg-reset-test:
+	mkdir -p $(CFG_RESET_OBJ)
+	python3 -c '$(CLOCK_GATE_SOURCE)' > $(CFG_RESET_OBJ)/clock_gate.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
+	  --top-module cfg_reset_tb -Mdir $(CFG_RESET_OBJ) -o cfg_reset_tb \
+	  $(wildcard tb/models/*.sv) $(CFG_RESET_OBJ)/clock_gate.v $(RTL) tests/cfg_reset/cfg_reset_tb.sv \
+	  > $(CFG_RESET_OBJ)/build.log 2>&1 || { tail -n 40 $(CFG_RESET_OBJ)/build.log; exit 1; }
+	$(CFG_RESET_OBJ)/cfg_reset_tb

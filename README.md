@@ -139,6 +139,7 @@ The project needs these tools, installed as on the `chip` machine:
 | Command | What it does |
 |---|---|
 | `make test` | What CI runs, in two halves side by side: the sign-off command's lock, design, bench, coverage and mutant checks on the RTL with the reference model's tests, and the flow through global placement with its floorplan check and the early sign-off of the placed database |
+| `make cfg-reset-test` | The register-port halves with a reset that reaches part of a flop group before its edge, at a write's launch, at the front end's answer and at the core's answer, and with a whole reset before and after each edge; every access must be dropped or passed whole (Verilator, about a minute, part of `make test`) |
 | `make synth` | Synthesis with OpenROAD-flow-scripts into `build/pipal_tbu/synth` |
 | `make place` | Floorplan, macros, taps, power grid, pins, scan flop swap and placement, one database a stage |
 | `make check-floorplan` | The placed design against the floorplan and scan targets |
