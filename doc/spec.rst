@@ -784,7 +784,12 @@ asserted, so the synchronous reset clears every field to zero. The SMMU and what
 responses on ``rsp0_*`` and ``rsp1_*`` must be reset with it. A reset of
 ``cfg_rst_n`` alone clears the register-port front end; an access in flight on
 the core side completes there, and the front end waits for the acknowledge to
-fall before it starts the next one.
+fall before it starts the next one. Only the request to the core and
+``cfg_ack`` take that reset. The held address and write data, ``cfg_err`` and
+``cfg_rdata`` load on register outputs alone, so a reset that reaches some
+flops before a ``cfg_clk`` edge and the rest after it drops or passes a whole
+access. ``cfg_err`` and ``cfg_rdata`` are zero from the second ``cfg_clk``
+edge after the assertion.
 
 Clock trees
 -----------

@@ -73,45 +73,31 @@ module tbu_cfg_port (
   // cycle, often before the core's acknowledge has fallen, so remember the drop.
   state_t state;
   logic req_dropped;
+  logic launch;
+
+  assign launch = state == STATE_IDLE && req_pin && core_up && !ack_seen;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       state <= STATE_IDLE;
       req_dropped <= 1'b0;
       cross_req <= 1'b0;
-      cross_we <= 1'b0;
-      cross_addr <= '0;
-      cross_wdata <= '0;
       cfg_ack <= 1'b0;
-      cfg_err <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_ack <= 1'b0;
-      cfg_err <= 1'b0;
-      cfg_rdata <= '0;
 
       case (state)
         STATE_IDLE: begin
-          if (req_pin && core_up && !ack_seen) begin
+          if (launch) begin
             cross_req <= 1'b1;
-            cross_we <= we_pin;
-            cross_addr <= addr_pin;
-            cross_wdata <= wdata_pin;
             state <= STATE_REQUEST;
           end
         end
 
         STATE_REQUEST: begin
-          if (!core_up) begin
+          if (!core_up || ack_seen) begin
             cross_req <= 1'b0;
             cfg_ack <= 1'b1;
-            cfg_err <= 1'b1;
-            state <= STATE_RELEASE;
-          end else if (ack_seen) begin
-            cross_req <= 1'b0;
-            cfg_ack <= 1'b1;
-            cfg_err <= cross_err;
-            cfg_rdata <= cross_rdata;
             state <= STATE_RELEASE;
           end
         end
@@ -126,6 +112,33 @@ module tbu_cfg_port (
           end
         end
       endcase
+    end
+  end
+
+  // Keep the reset off the held access and the answer
+  // The reset asserts at any point of the cfg_clk period and can reach some
+  // flops of a group before an edge and the rest after it. Only the request
+  // and the acknowledge take it, and the access and the answer load on
+  // register outputs alone, so the core and the requester see no access or
+  // a whole one.
+  always_ff @(posedge cfg_clk) begin
+    if (launch) begin
+      cross_we <= we_pin;
+      cross_addr <= addr_pin;
+      cross_wdata <= wdata_pin;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_err <= 1'b0;
+    cfg_rdata <= '0;
+    if (state == STATE_REQUEST) begin
+      if (!core_up) begin
+        cfg_err <= 1'b1;
+      end else if (ack_seen) begin
+        cfg_err <= cross_err;
+        cfg_rdata <= cross_rdata;
+      end
     end
   end
 

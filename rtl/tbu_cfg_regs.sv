@@ -188,16 +188,24 @@ module tbu_cfg_regs
   // Acknowledge until the request falls
   // The core reset clears only the acknowledge. The front end can see the
   // acknowledge a cfg_clk edge before it sees the reset, and it then takes
-  // the read data and error bit, so only the handshake clears them.
+  // the read data and error bit, so only the handshake clears them. They
+  // load on register outputs alone, because a reset that reaches part of
+  // them before the answer edge would leave a mixed word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cross_ack <= 1'b0;
     end else if (answer) begin
       cross_ack <= 1'b1;
+    end else if (!req_seen) begin
+      cross_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
       cross_err <= answer_error;
       cross_rdata <= read_data;
     end else if (!req_seen) begin
-      cross_ack <= 1'b0;
       cross_err <= 1'b0;
       cross_rdata <= '0;
     end
