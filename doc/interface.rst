@@ -547,12 +547,14 @@ Output                              During ``rst_n``                      During
 ``ltx_valid``                       0, and the first flit after the       unaffected
                                     reset is the link reset
 ``lrx_credit``                      0                                     unaffected
-``cfg_ack``                         0, except that an access already      0
-                                    inside the core ends with
-                                    ``cfg_ack`` and ``cfg_err``, or
-                                    with its own data and no error
-                                    when the front end saw the core's
-                                    acknowledge before the reset
+``cfg_ack``                         0, except that an access already      0 from the first
+                                    inside the core ends with             ``cfg_clk`` edge
+                                    ``cfg_ack`` and ``cfg_err``, or       after the
+                                    with its own data and no error        assertion. An
+                                    when the front end saw the core's     acknowledge high
+                                    acknowledge before the reset          at that edge
+                                                                          completes its
+                                                                          access.
 ==================================  ====================================  ====================
 
 A register access that you raise while the core is in reset waits and
