@@ -260,10 +260,12 @@ foreach inst [$block getInsts] { set present([$inst getName]) 1 }
 set removed [lmap name [array names before] {expr {[info exists present($name)] ? [continue] : $name}}]
 
 # Reroute every net with a new, changed or moved pin: take away its wires
-# and let the incremental global route give it new guides
+# and let the incremental global route give it new guides. A Vt swap in
+# place keeps its routes, because the kit's L and SL cells differ only in
+# their implant layer.
 timed unroute {
   array unset touched
-  foreach inst [concat $added $resized $swapped $moved] { set touched([$inst getName]) 1 }
+  foreach inst [concat $added $resized $moved] { set touched([$inst getName]) 1 }
   set rerouted {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
