@@ -146,13 +146,13 @@ The project needs these tools, installed as on the `chip` machine:
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | The two Murphi models, outside CI (a few minutes each) |
 | `make cts`, `make chains`, `make repair`, `make gr_repair`, `make route`, `make final` | Clock trees from cluster cells with the trunk from the west edge, scan stitching by clock leaf, setup and hold repair, global routing and repair with its parasitics, detailed routing, filler and the GDS |
-| `make eco-a0` | The extraction of the routed A0 database (`flow/extract.tcl`) and three repairs on it with extracted parasitics, each rerouting only the nets that it changed (`flow/eco.tcl`): `5_4_eco`, then `5_5_eco` with 10 ps more setup margin (`constraints/eco/setup_margin.sdc`), then `5_6_eco` for the hold of `scan_en` in shift mode (`constraints/eco/scan_enable_hold.sdc`), which the final stage reads; `make final` runs them too |
-| `make b0`, `make b0-checks`, `make b0-signoff` | Revision B0 from the final A0 database by the same ECO script with one step more, a buffer on each data net with a pin still over 85 ps on the extraction (`flow/b0_eco.tcl`), its own checks against its start, and its sign-off run; `make b0-checks-selftest` shows each check failing on a broken copy |
+| `make eco-a0` | The extraction of the routed A0 database (`flow/extract.tcl`) and three repairs on it with extracted parasitics, each rerouting only the nets whose cells it added, resized or moved and stopping unless its route ends with no violation (`flow/eco.tcl`): `5_4_eco`, then `5_5_eco` with 10 ps more setup margin (`constraints/eco/setup_margin.sdc`), then `5_6_eco` for the hold of `scan_en` in shift mode (`constraints/eco/scan_enable_hold.sdc`), which the final stage reads; `make final` runs them too |
+| `make b0`, `make b0-checks`, `make b0-signoff` | Revision B0 from the final A0 database by the same ECO script with one step more, a buffer on each data net with a pin still over 85 ps on the extraction (`flow/b0_eco.tcl`), its own checks against its start with scan shift through every chain and shift timing with `scan_en` free at SS and FF with 10 ps of hold uncertainty, and its sign-off run; `make b0-checks-selftest` shows each check failing on a broken copy |
 | `make signoff` | The design rebuilt to GDS and revision B0 built from the final A0 database, then the sign-off command on both configurations one after the other (`SIGNOFF_CORES`, 12 by default), their logs in `build/signoff/pipal_tbu.log` and `pipal_tbu_b0.log` with each run's wall time, then `make own-checks` on the A0 run's parasitics and `make b0-checks` |
 | `make own-checks` | The project's own checks: scan shift through every chain, a four-state run in Icarus, utilization, SLVT and hold-buffer shares, the clock report, and shift timing with `scan_en` free at SS and FF; `make own-checks-selftest` shows each failing on a bad input |
 | `make assertion-selftest` | Each patch in `tests/cases/assert_*.patch` applied to a copy of the RTL, with the bench part that it names, which must stop on the assertion that it names (about 90 s a patch) |
 | `make mutant-proofs` | The proof that the miss entry states exclude each other, which answers the surviving mutant `entry_wait[6]` of the sign-off mutant check, and the same check failing on a broken copy |
-| `make shift-enable-free` | Shift timing with `scan_en` free on the routed layout at SS and FF |
+| `make shift-enable-free` | Shift timing with `scan_en` free on the routed A0 layout at SS and FF (`SHIFT_DATABASE` and `SHIFT_EXTRA_SDC` point it at another layout and margins, as `make b0-checks` does) |
 | `make views` | The hand-off views of A0 and B0: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, and the SDC of each mode (integration notes, section Hand-off views); `make views-a0` and `make views-b0` build one revision |
 
 `build/` holds every generated file. Each stage reads the database of the
