@@ -4395,6 +4395,101 @@ module pipal_tbu_tb;
     drain(8000);
 
     test_reset_after_ack();
+    test_reset_before_edge();
+  endtask
+
+  // Assert rst_n 300 ps before the coming edge, from a falling edge, for 40 ns
+  // Every edge with rst_n low must find ready and lrx_credit low at the pins,
+  // as the master and the SMMU see them before the edge updates the block.
+  task automatic reset_before_edge(string what);
+    int edges;
+    #(clk_period / 2.0 - 0.3);
+    rst_n = 1'b0;
+    fork
+      begin
+        #(40.0);
+        rst_n = 1'b1;
+      end
+    join_none
+    edges = 0;
+    while (!rst_n) begin
+      @(posedge clk);
+      if (!rst_n) begin
+        edges++;
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (s_ready[c] !== 1'b0) begin
+            fail($sformatf("channel %0d ready is %b at edge %0d of the core reset (resets, %s)", c, s_ready[c], edges, what));
+          end
+        end
+        if (lrx_credit !== 2'b00) begin
+          fail($sformatf("lrx_credit is %b at edge %0d of the core reset (resets, %s)", lrx_credit, edges, what));
+        end
+      end
+    end
+    $display("[%0d] resets, %s: %0d edges with rst_n low checked", now, what, edges);
+  endtask
+
+  // A core reset just before an edge that would complete a transfer
+  task automatic test_reset_before_edge();
+    int serials [$];
+    int waited;
+    bit shown;
+    $display("[%0d] resets: core reset 300 ps before an edge with valid and ready high on every channel", now);
+    drain();
+    for (int c = 0; c < CHANNELS; c++) begin
+      serials.push_back(send(c, page_addr(36'h0_0008_4000 + 36'(c), 64), 6'(20 + c), 4'd1));
+    end
+
+    // Wait for the half cycle in which every channel shows valid and ready
+    shown = 1'b0;
+    for (waited = 0; waited < 40 && !shown; waited++) begin
+      @(negedge clk);
+      shown = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        shown = shown && pin_s_valid[c] && s_ready[c];
+      end
+    end
+    if (!shown) begin
+      fail("resets: the four channels never show valid and ready together");
+    end
+    reset_before_edge("valid and ready high");
+
+    // Check that each held request is taken after the reset and answered
+    wait_ready();
+    waited = 0;
+    while (waited < 4000 && (presented[0] >= 0 || presented[1] >= 0 || presented[2] >= 0 || presented[3] >= 0)) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain();
+    foreach (serials[c]) begin
+      if (txns[serials[c]].accepted <= core_release_edge) begin
+        fail($sformatf("channel %0d takes its request at edge %0d, not after the core reset ended at edge %0d (resets)",
+                       c, txns[serials[c]].accepted, core_release_edge));
+      end else if (txns[serials[c]].issued < 0 || txns[serials[c]].retired < 0) begin
+        fail($sformatf("channel %0d: the request taken after the core reset has not left and retired (resets)", c));
+      end
+    end
+
+    // Reset again where the link receive side returns a credit
+    $display("[%0d] resets: core reset 300 ps before an edge with lrx_credit high", now);
+    program_context(1, 16'h0101, 1'b0, 20'h0, 1'b1, 1'b0);
+    wait_hold_clear(1, 400, "resets");
+    smmu_rtt = 40;
+    for (int k = 0; k < 8; k++) begin
+      void'(send(2 * (k % 2), page_addr(36'h0_0008_5000 + 36'(4 * k), 0), 6'(k), 4'd1));
+    end
+    shown = 1'b0;
+    for (waited = 0; waited < 2000 && !shown; waited++) begin
+      @(negedge clk);
+      shown = lrx_credit != 2'b00;
+    end
+    if (!shown) begin
+      fail("resets: lrx_credit never rises after eight misses");
+    end
+    drop_unsent();
+    reset_before_edge("lrx_credit high");
+    wait_ready();
   endtask
 
   // A core reset in every part of a read of INFO, in steps of a quarter
