@@ -91,7 +91,8 @@ In the table, ``P`` is the port (0 or 1) and ``X`` the channel (``ar`` or
      - 1
      - out
      - ``clk``
-     - Request ready, from a flop
+     - Request ready, from a flop. It falls as soon as ``rst_n`` is
+       asserted.
    * -
      - ``sP_X_addr``
      - 48
@@ -536,13 +537,14 @@ arrive then are ignored.
 ==================================  ====================================  ====================
 Output                              During ``rst_n``                      During ``cfg_rst_n``
 ==================================  ====================================  ====================
-``sP_X_ready``                      0, and 0 until the tag SRAMs are      unaffected
+``sP_X_ready``                      0 from the instant ``rst_n`` falls,   unaffected
+                                    and 0 until the tag SRAMs are
                                     cleared after the reset
 ``mP_X_valid``                      0                                     unaffected
 ``rspP_r_ovalid``, ``b_ovalid``     0                                     unaffected
 ``ltx_valid``                       0, and the first flit after the       unaffected
                                     reset is the link reset
-``lrx_credit``                      0                                     unaffected
+``lrx_credit``                      0 from the instant ``rst_n`` falls    unaffected
 ``cfg_ack``                         0, except that an access already      0
                                     inside the core ends with
                                     ``cfg_ack`` and ``cfg_err``, or

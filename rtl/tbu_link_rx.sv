@@ -216,18 +216,25 @@ module tbu_link_rx
   end
 
   // Acknowledge the link reset and return credits
+  logic [1:0] credit_returned;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_reset_ack <= 1'b0;
       link_up <= 1'b0;
-      lrx_credit <= 2'b00;
+      credit_returned <= 2'b00;
     end else begin
       link_reset_ack <= control_consume && control_head_kind == KIND_ACK;
       if (control_consume && control_head_kind == KIND_ACK) begin
         link_up <= 1'b1;
       end
-      lrx_credit <= {control_pop, fill_pop};
+      credit_returned <= {control_pop, fill_pop};
     end
   end
+
+  // Gate the credits with the unit reset register, which asserts with rst_n.
+  // The flops clear only at the first edge of a reset, and that edge would
+  // still see a credit.
+  assign lrx_credit = credit_returned & {2{rst_n}};
 
 endmodule
