@@ -2300,8 +2300,10 @@ module pipal_tbu_tb;
   endtask
 
   // Hits of one channel accepted in consecutive cycles, with no other
-  // traffic, must each leave within 7 cycles of their own acceptance
-  task automatic hit_burst(int channel, logic [35:0] vpns [$], logic [5:0] ids [$], string what, ref int worst);
+  // traffic, must each leave within 7 cycles of their own acceptance, or at
+  // exactly edge 7 where exact is set
+  task automatic hit_burst(int channel, logic [35:0] vpns [$], logic [5:0] ids [$], string what, ref int worst,
+                           input bit exact = 1'b0);
     int serials [$];
     foreach (vpns[i]) begin
       serials.push_back(send(channel, page_addr(vpns[i], 32 * i), ids[i], 4'd1, i == 0 ? 12 : 0));
@@ -2318,9 +2320,9 @@ module pipal_tbu_tb;
       if (latency > worst) begin
         worst = latency;
       end
-      if (latency > HIT_LATENCY) begin
-        fail($sformatf("back to back, %s on channel %0d: hit %0d (ID %0d) accepted at edge %0d leaves at edge %0d, %0d cycles later",
-                       what, channel, i, ids[i], txns[serials[i]].accepted, txns[serials[i]].issued, latency));
+      if (latency > HIT_LATENCY || (exact && latency != HIT_LATENCY)) begin
+        fail($sformatf("back to back on channel %0d, %s: hit %0d (ID %0d) accepted at edge %0d leaves at edge %0d, %0d cycles later",
+                       channel, what, i, ids[i], txns[serials[i]].accepted, txns[serials[i]].issued, latency));
       end
     end
   endtask
@@ -2329,7 +2331,15 @@ module pipal_tbu_tb;
     int worst;
     logic [35:0] vpns [$];
     logic [5:0] ids [$];
+    logic [35:0] page_x;
+    logic [35:0] page_y;
     worst = 0;
+
+    // Cache page X in bank 3, set 10, and page Y in bank 1, set 11
+    page_x = 36'h0_0000_202b;
+    page_y = 36'h0_0000_202d;
+    warm(1, '{page_x, page_y});
+    wait_cycles(2 * FILL_QUIET);
     for (int c = 0; c < CHANNELS; c++) begin
       $display("[%0d] latency: back-to-back hits on channel %0d", now, c);
 
@@ -2361,6 +2371,16 @@ module pipal_tbu_tb;
       vpns = '{warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5]};
       ids = '{6'd18, 6'd19, 6'd18, 6'd19, 6'd18, 6'd19, 6'd18, 6'd19};
       hit_burst(c, vpns, ids, "eight, one page", worst);
+
+      // Load the last translation with X, then hit X behind five hits of Y,
+      // the first of which loads it with Y in the cycle before X is admitted
+      vpns = '{page_x};
+      ids = '{6'd8};
+      hit_burst(c, vpns, ids, "X alone", worst, 1'b1);
+      wait_cycles(20);
+      vpns = '{page_y, page_y, page_y, page_y, page_y, page_x};
+      ids = '{6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd9};
+      hit_burst(c, vpns, ids, "five of Y, then X", worst, 1'b1);
     end
     $display("FIGURE back_to_back_hit_latency_cycles %0d", worst);
   endtask
