@@ -65,8 +65,8 @@ each of them completes its handshake at edge 7 after its own acceptance.
 Edge    Stage
 ======  ===============================================================
 0       Ingress skid buffer takes the request, and the class of the
-        request at its head (context decode, bank, bank request) is
-        registered
+        request at its head (context decode, bank, last-translation
+        match, bank request) is registered
 1       Last-translation compare, crossbar grant; bank address register
         and result-buffer slot reserved
 2       Tag and translation SRAMs read
@@ -98,7 +98,8 @@ and one of the following holds:
 * its context is invalid: the result is a fault;
 * its context is in bypass: the physical address is ``addr[39:0]``, with a
   fault if ``addr[47:40]`` is not zero;
-* it matches the channel's last-translation register on VPN and context;
+* it matches the channel's last-translation register on VPN and context, in
+  the cycle before the admission edge or in the admission cycle;
 * the crossbar grants it its bank.
 
 A head whose context is held by a context-table write waits in the skid buffer
@@ -155,13 +156,14 @@ The bank request is decided with the class, one cycle ahead of admission. A
 head asks for its bank only when its context is valid, not in bypass and not
 held in the cycle before the edge, so a held head makes no bank lookup. It
 also does not ask when it matched the last-translation register on VPN and
-context in that earlier cycle, while ``ltr_block`` was low. A head that
-matches the register in the admission cycle is admitted without a bank, unless
-it asked for its bank and won it, in which case it takes the bank lookup. That
-can happen only in the cycle after the register was loaded. A head that
-matched the register in the earlier cycle but no longer matches it (the
-register was loaded with another page at that edge) waits one cycle and then
-asks for its bank.
+context in that earlier cycle, while ``ltr_block`` was low. Such a head is
+admitted without a bank, with the translation that the register held in that
+earlier cycle, which the ingress keeps for one edge. A bank hit that loads the
+register with another page at that edge therefore does not delay it. A head
+that asked for its bank takes the bank lookup when it wins it. If it loses
+but matches the register in the admission cycle, which can happen only in the
+cycle after the register was loaded with its page, it is admitted without a
+bank, with the translation that the register holds then.
 
 Request crossbar and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -71,11 +71,13 @@ module tbu_ingress
   // Mark the contexts whose bank request the last translation can cover
   logic [NUM_CTX-1:0] ltr_covers;
   logic [NUM_CTX-1:0] ctx_lookup_covered;
+  logic [NUM_CTX-1:0] ctx_lookup_by_ltr;
 
   always_comb begin
     for (int n = 0; n < NUM_CTX; n++) begin
       ltr_covers[n] = ltr_valid && !ltr_block && ltr_ctx == CTX_W'(n);
       ctx_lookup_covered[n] = ctx_lookup[n] && !ltr_covers[n];
+      ctx_lookup_by_ltr[n] = ctx_lookup[n] && ltr_covers[n];
     end
   end
 
@@ -147,11 +149,14 @@ module tbu_ingress
 
   // Classify each request that can be the head after this edge
   // The bank request is decided here, from the last-translation register of
-  // this cycle, so that the crossbar sees flops only. A head that a register
-  // loaded at this edge would cover still asks for its bank, and takes the
-  // bank if it wins it.
+  // this cycle, so that the crossbar sees flops only. A head that the
+  // register covers now is admitted without a bank, with the translation
+  // kept from this cycle, even when a bank hit loads the register with
+  // another page at this edge. A head that a register loaded at this edge
+  // would cover still asks for its bank, and takes the bank if it wins it.
   typedef struct packed {
     logic request;
+    logic covered;
     logic paged;
     logic direct;
     logic pass;
@@ -162,6 +167,7 @@ module tbu_ingress
   function automatic head_class_t classify(logic [1:0] bank, logic [CTX_W-1:0] user, logic vpn_match);
     head_class_t result;
     result.request = vpn_match ? ctx_lookup_covered[user] : ctx_lookup[user];
+    result.covered = vpn_match && ctx_lookup_by_ltr[user];
     result.paged = ctx_lookup[user];
     result.direct = ctx_direct[user];
     result.pass = ctx_pass[user];
@@ -202,6 +208,13 @@ module tbu_ingress
     end
   end
 
+  // Keep the translation that a covered head matched
+  xlat_t covered_xlat;
+
+  always_ff @(posedge clk) begin
+    covered_xlat <= ltr_xlat;
+  end
+
   // Compare the head with the last translation, both entries in parallel
   // The compare leaves out ltr_block, which comes from the far engine. The
   // egress clears the register one edge after an invalidation starts, so a
@@ -222,9 +235,9 @@ module tbu_ingress
   logic direct_path;
 
   assign granted = head_class.request && lookup_grant;
-  assign direct_path = head_class.direct || (head_class.paged && ltr_hit && !granted);
+  assign direct_path = head_class.direct || head_class.covered || (head_class.paged && ltr_hit && !granted);
   assign lookup_valid = slot_free && head_class.request;
-  assign admit_valid = slot_free && (head_class.direct || (head_class.paged && ltr_hit) || granted);
+  assign admit_valid = slot_free && (head_class.direct || head_class.covered || (head_class.paged && ltr_hit) || granted);
   assign pop = admit_valid;
 
   // Lookup towards the crossbar
@@ -243,9 +256,11 @@ module tbu_ingress
 
   // Translate without a bank
   xlat_t direct_xlat;
+  xlat_t ltr_used;
   logic ltr_permitted;
 
-  assign ltr_permitted = WRITE_CHANNEL ? ltr_xlat.perm_write : ltr_xlat.perm_read;
+  assign ltr_used = head_class.covered ? covered_xlat : ltr_xlat;
+  assign ltr_permitted = WRITE_CHANNEL ? ltr_used.perm_write : ltr_used.perm_read;
 
   always_comb begin
     direct_xlat = '0;
@@ -258,12 +273,12 @@ module tbu_ingress
         direct_xlat.ppn = head.addr[PA_W-1:OFF_W];
       end
     end else if (head_class.paged) begin
-      direct_xlat.perm_read = ltr_xlat.perm_read;
-      direct_xlat.perm_write = ltr_xlat.perm_write;
-      if (ltr_xlat.fault || !ltr_permitted) begin
+      direct_xlat.perm_read = ltr_used.perm_read;
+      direct_xlat.perm_write = ltr_used.perm_write;
+      if (ltr_used.fault || !ltr_permitted) begin
         direct_xlat.fault = 1'b1;
       end else begin
-        direct_xlat.ppn = ltr_xlat.ppn;
+        direct_xlat.ppn = ltr_used.ppn;
       end
     end else begin
       direct_xlat.fault = 1'b1;
