@@ -2300,8 +2300,10 @@ module pipal_tbu_tb;
   endtask
 
   // Hits of one channel accepted in consecutive cycles, with no other
-  // traffic, must each leave within 7 cycles of their own acceptance
-  task automatic hit_burst(int channel, logic [35:0] vpns [$], logic [5:0] ids [$], string what, ref int worst);
+  // traffic, must each leave within 7 cycles of their own acceptance, or at
+  // exactly edge 7 where exact is set
+  task automatic hit_burst(int channel, logic [35:0] vpns [$], logic [5:0] ids [$], string what, ref int worst,
+                           input bit exact = 1'b0);
     int serials [$];
     foreach (vpns[i]) begin
       serials.push_back(send(channel, page_addr(vpns[i], 32 * i), ids[i], 4'd1, i == 0 ? 12 : 0));
@@ -2318,9 +2320,9 @@ module pipal_tbu_tb;
       if (latency > worst) begin
         worst = latency;
       end
-      if (latency > HIT_LATENCY) begin
-        fail($sformatf("back to back, %s on channel %0d: hit %0d (ID %0d) accepted at edge %0d leaves at edge %0d, %0d cycles later",
-                       what, channel, i, ids[i], txns[serials[i]].accepted, txns[serials[i]].issued, latency));
+      if (latency > HIT_LATENCY || (exact && latency != HIT_LATENCY)) begin
+        fail($sformatf("back to back on channel %0d, %s: hit %0d (ID %0d) accepted at edge %0d leaves at edge %0d, %0d cycles later",
+                       channel, what, i, ids[i], txns[serials[i]].accepted, txns[serials[i]].issued, latency));
       end
     end
   endtask
@@ -2329,7 +2331,15 @@ module pipal_tbu_tb;
     int worst;
     logic [35:0] vpns [$];
     logic [5:0] ids [$];
+    logic [35:0] page_x;
+    logic [35:0] page_y;
     worst = 0;
+
+    // Cache page X in bank 3, set 10, and page Y in bank 1, set 11
+    page_x = 36'h0_0000_202b;
+    page_y = 36'h0_0000_202d;
+    warm(1, '{page_x, page_y});
+    wait_cycles(2 * FILL_QUIET);
     for (int c = 0; c < CHANNELS; c++) begin
       $display("[%0d] latency: back-to-back hits on channel %0d", now, c);
 
@@ -2361,6 +2371,16 @@ module pipal_tbu_tb;
       vpns = '{warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5], warm_list[5]};
       ids = '{6'd18, 6'd19, 6'd18, 6'd19, 6'd18, 6'd19, 6'd18, 6'd19};
       hit_burst(c, vpns, ids, "eight, one page", worst);
+
+      // Load the last translation with X, then hit X behind five hits of Y,
+      // the first of which loads it with Y in the cycle before X is admitted
+      vpns = '{page_x};
+      ids = '{6'd8};
+      hit_burst(c, vpns, ids, "X alone", worst, 1'b1);
+      wait_cycles(20);
+      vpns = '{page_y, page_y, page_y, page_y, page_y, page_x};
+      ids = '{6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd9};
+      hit_burst(c, vpns, ids, "five of Y, then X", worst, 1'b1);
     end
     $display("FIGURE back_to_back_hit_latency_cycles %0d", worst);
   endtask
@@ -4395,6 +4415,101 @@ module pipal_tbu_tb;
     drain(8000);
 
     test_reset_after_ack();
+    test_reset_before_edge();
+  endtask
+
+  // Assert rst_n 300 ps before the coming edge, from a falling edge, for 40 ns
+  // Every edge with rst_n low must find ready and lrx_credit low at the pins,
+  // as the master and the SMMU see them before the edge updates the block.
+  task automatic reset_before_edge(string what);
+    int edges;
+    #(clk_period / 2.0 - 0.3);
+    rst_n = 1'b0;
+    fork
+      begin
+        #(40.0);
+        rst_n = 1'b1;
+      end
+    join_none
+    edges = 0;
+    while (!rst_n) begin
+      @(posedge clk);
+      if (!rst_n) begin
+        edges++;
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (s_ready[c] !== 1'b0) begin
+            fail($sformatf("channel %0d ready is %b at edge %0d of the core reset (resets, %s)", c, s_ready[c], edges, what));
+          end
+        end
+        if (lrx_credit !== 2'b00) begin
+          fail($sformatf("lrx_credit is %b at edge %0d of the core reset (resets, %s)", lrx_credit, edges, what));
+        end
+      end
+    end
+    $display("[%0d] resets, %s: %0d edges with rst_n low checked", now, what, edges);
+  endtask
+
+  // A core reset just before an edge that would complete a transfer
+  task automatic test_reset_before_edge();
+    int serials [$];
+    int waited;
+    bit shown;
+    $display("[%0d] resets: core reset 300 ps before an edge with valid and ready high on every channel", now);
+    drain();
+    for (int c = 0; c < CHANNELS; c++) begin
+      serials.push_back(send(c, page_addr(36'h0_0008_4000 + 36'(c), 64), 6'(20 + c), 4'd1));
+    end
+
+    // Wait for the half cycle in which every channel shows valid and ready
+    shown = 1'b0;
+    for (waited = 0; waited < 40 && !shown; waited++) begin
+      @(negedge clk);
+      shown = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        shown = shown && pin_s_valid[c] && s_ready[c];
+      end
+    end
+    if (!shown) begin
+      fail("resets: the four channels never show valid and ready together");
+    end
+    reset_before_edge("valid and ready high");
+
+    // Check that each held request is taken after the reset and answered
+    wait_ready();
+    waited = 0;
+    while (waited < 4000 && (presented[0] >= 0 || presented[1] >= 0 || presented[2] >= 0 || presented[3] >= 0)) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain();
+    foreach (serials[c]) begin
+      if (txns[serials[c]].accepted <= core_release_edge) begin
+        fail($sformatf("channel %0d takes its request at edge %0d, not after the core reset ended at edge %0d (resets)",
+                       c, txns[serials[c]].accepted, core_release_edge));
+      end else if (txns[serials[c]].issued < 0 || txns[serials[c]].retired < 0) begin
+        fail($sformatf("channel %0d: the request taken after the core reset has not left and retired (resets)", c));
+      end
+    end
+
+    // Reset again where the link receive side returns a credit
+    $display("[%0d] resets: core reset 300 ps before an edge with lrx_credit high", now);
+    program_context(1, 16'h0101, 1'b0, 20'h0, 1'b1, 1'b0);
+    wait_hold_clear(1, 400, "resets");
+    smmu_rtt = 40;
+    for (int k = 0; k < 8; k++) begin
+      void'(send(2 * (k % 2), page_addr(36'h0_0008_5000 + 36'(4 * k), 0), 6'(k), 4'd1));
+    end
+    shown = 1'b0;
+    for (waited = 0; waited < 2000 && !shown; waited++) begin
+      @(negedge clk);
+      shown = lrx_credit != 2'b00;
+    end
+    if (!shown) begin
+      fail("resets: lrx_credit never rises after eight misses");
+    end
+    drop_unsent();
+    reset_before_edge("lrx_credit high");
+    wait_ready();
   endtask
 
   // A core reset in every part of a read of INFO, in steps of a quarter
