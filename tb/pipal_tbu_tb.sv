@@ -2297,6 +2297,7 @@ module pipal_tbu_tb;
       fail($sformatf("only %0d uncontended hits were checked, expected at least 60", uncontended_checked));
     end
     test_back_to_back(warm_list);
+    test_parked_hit_pass(warm_list);
   endtask
 
   // Hits of one channel accepted in consecutive cycles, with no other
@@ -2363,6 +2364,98 @@ module pipal_tbu_tb;
       hit_burst(c, vpns, ids, "eight, one page", worst);
     end
     $display("FIGURE back_to_back_hit_latency_cycles %0d", worst);
+  endtask
+
+  // A miss of ID 1, then eight hits in consecutive cycles: one of ID 1 at
+  // the given distance behind the miss, and seven of other IDs around it.
+  // The hit of ID 1 must park behind its miss, and the hits of other IDs
+  // must each leave within 7 cycles of their own acceptance.
+  task automatic parked_hit_round(int channel, int distance, logic [35:0] miss_vpn, logic [35:0] warm_list [$], ref int worst);
+    logic [5:0] other_ids [7];
+    logic [35:0] other_pages [7];
+    int serials [$];
+    int same_serial;
+    int next_other;
+    int slowest;
+    other_ids = '{6'd10, 6'd11, 6'd12, 6'd20, 6'd21, 6'd22, 6'd23};
+    other_pages = '{warm_list[0], warm_list[1], warm_list[2], warm_list[4], warm_list[5], warm_list[6], warm_list[7]};
+    $display("[%0d] latency: hit of a missed ID %0d cycles behind its miss on channel %0d", now, distance, channel);
+
+    // Load the last-translation register with a page that the round does not use
+    void'(send(channel, page_addr(36'h0_0000_2008, 0), 6'd30, 4'd1, 12));
+
+    // Send the miss, then the hits with the one of ID 1 at its distance
+    serials.push_back(send(channel, page_addr(miss_vpn, 0), 6'd1, 4'd1, 12));
+    next_other = 0;
+    same_serial = -1;
+    for (int k = 1; k <= 8; k++) begin
+      if (k == distance) begin
+        same_serial = send(channel, page_addr(warm_list[3], 64), 6'd1, 4'd1);
+        serials.push_back(same_serial);
+      end else begin
+        serials.push_back(send(channel, page_addr(other_pages[next_other], 32 * k), other_ids[next_other], 4'd1));
+        next_other++;
+      end
+    end
+    drain();
+    wait_cycles(FILL_QUIET);
+
+    // Check acceptance in consecutive cycles, the miss, and the order of ID 1
+    foreach (serials[i]) begin
+      if (txns[serials[i]].accepted != txns[serials[0]].accepted + i) begin
+        fail($sformatf("parked hit, distance %0d on channel %0d: request %0d accepted at edge %0d, not in the cycle after the one before",
+                       distance, channel, i, txns[serials[i]].accepted));
+        return;
+      end
+    end
+    if (txns[serials[0]].issued - txns[serials[0]].accepted < smmu_rtt) begin
+      fail($sformatf("parked hit, distance %0d on channel %0d: the miss left %0d cycles after acceptance, before its fill",
+                     distance, channel, txns[serials[0]].issued - txns[serials[0]].accepted));
+    end
+    if (txns[same_serial].issued <= txns[serials[0]].issued) begin
+      fail($sformatf("parked hit, distance %0d on channel %0d: the hit of ID 1 leaves at edge %0d, not after its miss at edge %0d",
+                     distance, channel, txns[same_serial].issued, txns[serials[0]].issued));
+    end
+
+    // Check the latency of every hit of another ID
+    slowest = 0;
+    foreach (serials[i]) begin
+      int latency;
+      if (i == 0 || serials[i] == same_serial) begin
+        continue;
+      end
+      latency = txns[serials[i]].issued - txns[serials[i]].accepted;
+      if (latency > slowest) begin
+        slowest = latency;
+      end
+      if (latency > HIT_LATENCY) begin
+        fail($sformatf("parked hit, distance %0d on channel %0d: hit of ID %0d accepted at edge %0d leaves at edge %0d, %0d cycles later",
+                       distance, channel, txns[serials[i]].id, txns[serials[i]].accepted, txns[serials[i]].issued, latency));
+      end
+    end
+    if (slowest > worst) begin
+      worst = slowest;
+    end
+    $display("[%0d] latency: hits of other IDs leave within %0d cycles, the hit of ID 1 %0d cycles after the miss", now, slowest,
+             txns[same_serial].issued - txns[serials[0]].issued);
+  endtask
+
+  // Hits of other IDs pass a hit that parks behind a miss of its own ID
+  task automatic test_parked_hit_pass(logic [35:0] warm_list [$]);
+    int saved_rtt;
+    int worst;
+    warm(1, '{36'h0_0000_2008});
+    wait_cycles(2 * FILL_QUIET);
+    saved_rtt = smmu_rtt;
+    smmu_rtt = 300;
+    worst = 0;
+    for (int c = 0; c < CHANNELS; c += 2) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        parked_hit_round(c, distance, 36'h0_0000_2100 + 36'(16 * c + 4 * distance), warm_list, worst);
+      end
+    end
+    smmu_rtt = saved_rtt;
+    $display("FIGURE parked_hit_pass_latency_cycles %0d", worst);
   endtask
 
   // Misses against a 200-cycle SMMU
