@@ -262,17 +262,21 @@ count:
   the chain drains and cannot grow.
 
 Whether they are resolved is known only in the miss queue. In each cycle the
-channel sends the ID that its head had in the cycle before, from a register,
-and the miss queue takes it into a register of its own. From that ID, its
-chains and the channel's park queue, the miss queue answers from registers
-whether every chained and queued request of the key waits on a resolved entry,
-together with the ID of the question. A queued miss counts as unresolved and
-a queued hit as resolved. The answer describes the miss queue one edge before
-the channel receives it, and it counts only for a head of that key. A hit
-whose count is above zero waits until it has an answer for its key. The
-channel adds the requests that the answer cannot show: the one in its park
-register and the one that left the park register at the last edge. When
-either is a miss of the head's key, the key counts as unresolved.
+channel sends, from a register, the ID of the slot that it expects at the
+head in the next cycle, which is the ID that it sends to the tracker for the
+head (see below). From that ID, its chains and the channel's park queue, the
+miss queue answers in a register at the next edge whether every chained and
+queued request of the key waits on a resolved entry, together with the ID of
+the question. A queued miss counts as unresolved and a queued hit as
+resolved. The answer describes the miss queue one edge before the channel
+receives it, and it counts only for a head of that key. A hit whose count is
+above zero waits until it has an answer for its key, so a wrong guess costs
+it a cycle. The channel adds the requests that the answer cannot show: the
+one in its park register and the one that left the park register at the last
+edge. When either is a miss of the head's key, the key counts as unresolved.
+A hit that must park behind a miss of its key is therefore decided in its
+first cycle at the head, and the hits of other IDs behind it leave at edge 7
+after their own acceptance.
 
 The count alone decides whether a head may issue, so an old answer can only
 choose between park and wait, and both keep the order:
@@ -310,19 +314,21 @@ at an edge at which a park joins it or has its count wrap. The egress checks
 that no count passes zero in either direction or exceeds 130.
 
 Every signal between an egress and the miss queue leaves a register, or the
-gates right behind miss-queue registers, and the chain question is
-registered at both ends, so that the path from a head through the miss
-queue's compares and back to the head takes three edges. No egress register
-feeds logic in the miss queue whose result returns to the egress in the same
-cycle, and no miss-queue register feeds egress logic whose result returns to
-the miss queue in the same cycle.
+gates right behind miss-queue registers. The chain question is compared in
+the miss queue as it arrives from the egress register, and the answer is
+registered there, so that the path from the guess through the miss queue's
+compares and back to the head takes two edges, as the tracker's does. No
+egress register feeds logic in the miss queue whose result returns to the
+egress in the same cycle, and no miss-queue register feeds egress logic
+whose result returns to the miss queue in the same cycle.
 
 ======================================  ==========  ===========================
 Signal                                  From        Source
 ======================================  ==========  ===========================
 ``park_valid``, ``park``                egress      park register
-``query_id``                            egress      register, the head's ID of
-                                                    the cycle before
+``query_id``                            egress      register, the ID of the
+                                                    slot expected at the head
+                                                    in the next cycle
 ``release_ready``                       egress      release register state
 ``park_credit``                         miss queue  register, set at the edge
                                                     at which an entry is

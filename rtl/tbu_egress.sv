@@ -545,13 +545,14 @@ module tbu_egress
     end
   end
 
-  // Ask the miss queue about the key of the head of the last cycle, from a
-  // register, so that its answer never joins the decision in one cycle
+  // Ask the miss queue about the slot expected at the head in the next
+  // cycle, the one that the tracker is asked about, so that a hit of a
+  // parked key has its chain answer in its first cycle at the head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       query_id <= '0;
     end else begin
-      query_id <= head_id;
+      query_id <= ask_id_next[track_fire][arriving];
     end
   end
 

@@ -884,19 +884,11 @@ module tbu_miss_queue
     end
   end
 
-  // Take each channel's question into a register here, so that the compare
-  // starts from local flops
-  logic [ID_W-1:0] query_held [NUM_CH];
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CH; c++) begin
-      query_held[c] <= query_id[c];
-    end
-  end
-
   // Answer whether every chained and queued request of the key waits on a
   // resolved entry, counting the park that is not folded in yet. A queued
-  // miss waits on an entry that cannot be resolved yet.
+  // miss waits on an entry that cannot be resolved yet. The question is
+  // compared as it leaves the egress register, since a second register
+  // would bring the answer a cycle after the head that needs it.
   logic waits_new_unresolved;
   logic [CHAINS-1:0] chain_clear;
   logic [NUM_CH-1:0] query_resolved;
@@ -910,11 +902,11 @@ module tbu_miss_queue
       logic first_same;
       logic next_same;
 
-      first_same = queue_valid[c] && (c % 2 == 1 || queue_first[c].id == query_held[c]);
-      next_same = queue_next_valid[c] && (c % 2 == 1 || queue_next[c].id == query_held[c]);
+      first_same = queue_valid[c] && (c % 2 == 1 || queue_first[c].id == query_id[c]);
+      next_same = queue_next_valid[c] && (c % 2 == 1 || queue_next[c].id == query_id[c]);
       query_resolved[c] = !(first_same && !queue_first[c].hit) && !(next_same && !queue_next[c].hit);
       for (int k = 0; k < CHAINS; k++) begin
-        if (chain_valid[k] && chain_channel[k] == CH_W'(c) && (c % 2 == 1 || chain_id[k] == query_held[c]) && !chain_clear[k]) begin
+        if (chain_valid[k] && chain_channel[k] == CH_W'(c) && (c % 2 == 1 || chain_id[k] == query_id[c]) && !chain_clear[k]) begin
           query_resolved[c] = 1'b0;
         end
       end
@@ -931,7 +923,7 @@ module tbu_miss_queue
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CH; c++) begin
-      resolved_id[c] <= query_held[c];
+      resolved_id[c] <= query_id[c];
     end
   end
 
