@@ -89,8 +89,8 @@ Ingress
 ~~~~~~~
 
 Each channel has a two-entry skid buffer with a registered ``ready``. The
-flop is gated by the channel's reset register, which asserts with ``rst_n``,
-so no edge in a core reset completes a handshake. ``ready`` then stays low
+channel's reset register, which asserts with ``rst_n``, clears the flop
+asynchronously, so no edge in a core reset completes a handshake. ``ready`` then stays low
 until the core has left reset and cleared the banks.
 The head of the skid buffer is admitted when its result slot can be reserved
 and one of the following holds:

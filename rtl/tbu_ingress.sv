@@ -111,16 +111,13 @@ module tbu_ingress
     end
   end
 
-  // Raise ready only while an entry is certain to be free at the next edge
-  logic ready_registered;
-
+  // Track the skid buffer entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       second_valid <= 1'b0;
       read_ptr <= 1'b0;
       write_ptr <= 1'b0;
-      ready_registered <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       second_valid <= second_valid_next;
@@ -130,14 +127,20 @@ module tbu_ingress
       if (push) begin
         write_ptr <= !write_ptr;
       end
-      ready_registered <= accept_enable && !(head_valid_next && second_valid_next);
     end
   end
 
-  // Gate ready with the unit reset register, which asserts with rst_n.
-  // The flop clears only at the first edge of a reset, and that edge would
-  // otherwise complete a handshake that the reset then loses.
-  assign s_ready = ready_registered && rst_n;
+  // Raise ready only while an entry is certain to be free at the next edge
+  // The unit reset register clears ready at once, since a flop that cleared
+  // only at the first edge of a reset would complete a handshake at that
+  // edge, which the reset then loses. That register asserts with rst_n.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_ready <= 1'b0;
+    end else begin
+      s_ready <= accept_enable && !(head_valid_next && second_valid_next);
+    end
+  end
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
     always_ff @(posedge clk) begin

@@ -215,26 +215,28 @@ module tbu_link_rx
     end
   end
 
-  // Acknowledge the link reset and return credits
-  logic [1:0] credit_returned;
-
+  // Acknowledge the link reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_reset_ack <= 1'b0;
       link_up <= 1'b0;
-      credit_returned <= 2'b00;
     end else begin
       link_reset_ack <= control_consume && control_head_kind == KIND_ACK;
       if (control_consume && control_head_kind == KIND_ACK) begin
         link_up <= 1'b1;
       end
-      credit_returned <= {control_pop, fill_pop};
     end
   end
 
-  // Gate the credits with the unit reset register, which asserts with rst_n.
-  // The flops clear only at the first edge of a reset, and that edge would
-  // still see a credit.
-  assign lrx_credit = credit_returned & {2{rst_n}};
+  // Return credits
+  // The unit reset register clears the credits at once, since a credit
+  // still high at the first edge of a reset would be counted by the SMMU.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lrx_credit <= 2'b00;
+    end else begin
+      lrx_credit <= {control_pop, fill_pop};
+    end
+  end
 
 endmodule

@@ -216,16 +216,18 @@ unpowered = [inst.getName() for inst in block.getInsts()
              if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
 check(not unpowered, f"every supply pin is connected ({len(unpowered)} not)")
 
-# Scan: every flop is a scan flop on scan_en, except the reset synchronizers
-# and the units' reset registers, which reset asynchronously
+# Scan: every flop is a scan flop on scan_en, except the reset synchronizers,
+# the units' reset registers and the fabric ready and link credit flops that
+# those registers clear, which reset asynchronously
 flops = [inst for inst in block.getInsts() if re.match(r"^(SDF|DFF)", inst.getMaster().getName())]
 scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDFH")]
 plain = [inst for inst in flops if not inst.getMaster().getName().startswith("SDFH")]
 check(len(scan) > 0, f"{len(scan)} scan flops")
 odd = [inst.getName() for inst in plain
        if not (inst.getMaster().getName().startswith("DFFASRHQN")
-               and ("reset_sync" in inst.getName() or re.search(r"_reset\.", inst.getName())))]
-check(not odd, f"plain flops are only reset synchronizer stages and unit reset registers ({len(plain)} plain, {len(odd)} others)")
+               and ("reset_sync" in inst.getName() or re.search(r"_reset\.", inst.getName())
+                    or re.search(r"u_ingress\.s_ready|u_link_rx\.lrx_credit", inst.getName())))]
+check(not odd, f"plain flops are only reset synchronizer stages, unit reset registers, ready and credit flops ({len(plain)} plain, {len(odd)} others)")
 scan_enable = block.findBTerm("scan_en").getNet()
 traced = {scan_enable.getName(): True}
 
