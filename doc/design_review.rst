@@ -255,8 +255,10 @@ edge at which any assertion fails.
        each egress and two credits that return from a register. Each egress
        counts its parked requests per key, so whether a head may issue is
        decided from its own registers, and takes a dropped request from a
-       drop buffer of its own. The chain question is registered at both
-       ends and only chooses between park and wait. A pick register ahead of
+       drop buffer of its own. The chain question is asked for the slot
+       expected at the head, from a register in the egress, its answer is
+       registered in the miss queue, and it only chooses between park and
+       wait. A pick register ahead of
        the park stage starts the compares from miss-queue flops, a taken
        queue entry is shifted out one edge later, and an arriving release is
        looked up in the tracker through the egress's lookup register.

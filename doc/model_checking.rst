@@ -123,6 +123,10 @@ parked. A queued hit whose key has no chain left drops into the release
 register from the drop buffer. The channel counts its parked requests per
 key, asks about the key of the head of the cycle before, and receives the
 answer two edges later from the chains and queue as they stood in between.
+The RTL asks instead for the slot expected at the head in the next cycle,
+and its answer describes the chains and queue one edge before the egress
+receives it. The model has not been changed for that, and it has not been
+run on it.
 The stage compares in its own cycle, which the specification's registered
 matches and their bypass are built to equal. A taken queue entry leaves the
 queue at the edge of its park, where the RTL shifts it out one edge later
