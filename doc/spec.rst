@@ -762,7 +762,11 @@ Clocks and resets
 register-port front end. Each reset is asserted asynchronously and released
 through its own two-flop synchronizer. The core logic takes its synchronous
 reset from that synchronizer, so every core flop can become a scan flop
-without a reset mux. Each core unit takes the reset through a register of
+without a reset mux. The exceptions are the fabric ``ready`` flops and the
+``lrx_credit`` flops, which their units' reset registers clear
+asynchronously, so that no edge in a core reset completes a handshake or
+returns a credit. Like the reset registers, they are not on the scan
+chains. Each core unit takes the reset through a register of
 its own, so that its reset tree starts among its own flops. The register
 asserts with the synchronized reset and releases one edge after it, on the
 same edge for every unit. ``test_mode`` bypasses both synchronizers.
@@ -788,14 +792,15 @@ started, and by then a reset register would have cleared them.
 ===============  =====================  =====================================
 Reset            Minimum length         Derived from
 ===============  =====================  =====================================
-``rst_n``        40 ns                  the register-port front end must see
-                                        the core reset through its two-flop
+``rst_n``        40 ns, and four        the register-port front end must see
+                 ``cfg_clk`` periods    the core reset through its two-flop
                                         synchronizer: three ``cfg_clk``
-                                        periods (30 ns), plus margin
+                                        periods (30 ns at 100 MHz), plus
+                                        margin
 ``cfg_rst_n``    30 ns                  two ``cfg_clk`` edges through the
                                         reset synchronizer, plus one for the
                                         handshake flops
-both together    40 ns                  the longer of the two
+both together    as ``rst_n``           the longer of the two
 ===============  =====================  =====================================
 
 A reset of ``rst_n`` alone clears every core unit, the cache, the miss queue
