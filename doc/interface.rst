@@ -544,10 +544,13 @@ Output                              During ``rst_n``                      During
 ``sP_X_ready``                      0 from the instant ``rst_n`` falls,   unaffected
                                     and 0 until the tag SRAMs are
                                     cleared after the reset
-``mP_X_valid``                      0                                     unaffected
-``rspP_r_ovalid``, ``b_ovalid``     0                                     unaffected
-``ltx_valid``                       0, and the first flit after the       unaffected
-                                    reset is the link reset
+``mP_X_valid``                      0 from the first ``clk`` edge of      unaffected
+                                    the reset
+``rspP_r_ovalid``, ``b_ovalid``     0 from the first ``clk`` edge of      unaffected
+                                    the reset
+``ltx_valid``                       0 from the first ``clk`` edge of      unaffected
+                                    the reset, and the first flit
+                                    after the reset is the link reset
 ``lrx_credit``                      0 from the instant ``rst_n`` falls    unaffected
 ``cfg_ack``                         0, except that an access already      0 from the first
                                     inside the core ends with             ``cfg_clk`` edge
