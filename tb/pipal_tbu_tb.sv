@@ -404,6 +404,8 @@ module pipal_tbu_tb;
   int smmu_jitter = 0;
   int credit_percent = 100;
   bit credit_hold [2] = '{1'b0, 1'b0};
+  logic [1:0] stray_credit = 2'b00;
+  int flits_since_reset [2];
   int pack_percent = 50;
   bit hold_all_fills = 1'b0;
   bit page_hold [string];
@@ -1413,6 +1415,7 @@ module pipal_tbu_tb;
       walks_busy = 0;
       return;
     end
+    flits_since_reset[class0]++;
     if (link_state != 2) begin
       fail($sformatf("message type %0d before the link reset exchange has finished", type0));
       return;
@@ -1474,14 +1477,16 @@ module pipal_tbu_tb;
   endfunction
 
   function automatic void smmu_drive();
-    // Return credits to the unit
+    // Return credits to the unit, on the old count until the link reset arrives
     ltx_credit = 2'b00;
     for (int k = 0; k < 2; k++) begin
-      if (link_state == 2 && smmu_used[k] > 0 && !credit_hold[k] && chance(credit_percent)) begin
+      if ((link_state == 0 || link_state == 2) && smmu_used[k] > 0 && !credit_hold[k] && chance(credit_percent)) begin
         ltx_credit[k] = 1'b1;
         smmu_used[k]--;
       end
     end
+    ltx_credit = ltx_credit | stray_credit;
+    stray_credit = 2'b00;
 
     // Send nothing but junk while the core is in reset
     lrx_valid = 1'b0;
@@ -1633,8 +1638,8 @@ module pipal_tbu_tb;
     smmu_tx_queue[1].delete();
     smmu_inflight[0] = 0;
     smmu_inflight[1] = 0;
-    smmu_used[0] = 0;
-    smmu_used[1] = 0;
+    flits_since_reset[0] = 0;
+    flits_since_reset[1] = 0;
     link_state = 0;
     expect_link_reset = 1'b1;
     sync_pending.delete();
@@ -4395,6 +4400,98 @@ module pipal_tbu_tb;
     drain(8000);
 
     test_reset_after_ack();
+    test_stray_credit();
+  endtask
+
+  // The SMMU returns a credit of each class 20 cycles after the link reset
+  // leaves, for flits that it took before the link reset reached it. The unit
+  // must send nothing until the acknowledgement, and then hold exactly eight
+  // credits of each class, so the ninth flit of a class waits for a credit.
+  task automatic test_stray_credit();
+    int serials [$];
+    int tags [$];
+    int waited;
+    $display("[%0d] resets: credits returned between the link reset and its acknowledgement", now);
+    ack_delay = NEVER;
+    credit_hold[0] = 1'b1;
+    credit_hold[1] = 1'b1;
+    pulse_resets(1'b1, 1'b0, 60.0);
+    while (link_state != 1) begin
+      @(posedge clk);
+    end
+
+    // Load misses on AR0 while the acknowledgement is held back
+    fork
+      begin
+        wait_cycles(20);
+        stray_credit = 2'b11;
+      end
+      begin
+        cfg_write(16'h0108, 32'h0000_0001);
+        wait_hold_clear(0, 400, "resets");
+        for (int k = 0; k < 24; k++) begin
+          serials.push_back(send(0, page_addr(36'h0_000d_0000 + 36'(k), 0), 6'(k % 8), 4'd0));
+        end
+      end
+    join
+    waited = 0;
+    while (txns[serials[0]].accepted < 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (txns[serials[0]].accepted < 0) begin
+      fail("resets: the AR0 miss to context 0 is not accepted before the acknowledgement");
+    end
+
+    // Acknowledge once the miss has had time to reach the link
+    wait_cycles(100);
+    ack_due = now;
+    ack_delay = 6;
+    waited = 0;
+    while (link_state != 2 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (link_state != 2) begin
+      fail("resets: the link reset is not acknowledged");
+    end
+    if (flits_since_reset[0] != 0 || flits_since_reset[1] != 0) begin
+      fail($sformatf("resets: %0d class-0 and %0d class-1 flits leave after the link reset and before its acknowledgement",
+                     flits_since_reset[0], flits_since_reset[1]));
+    end
+
+    // Count class-0 flits with credits withheld, then free one
+    wait_cycles(300);
+    $display("[%0d] resets: %0d class-0 flits since the core reset with credits withheld", now, flits_since_reset[0]);
+    if (flits_since_reset[0] != SMMU_QUEUE) begin
+      fail($sformatf("resets: %0d class-0 flits sent after the acknowledgement without a returned credit, expected %0d",
+                     flits_since_reset[0], SMMU_QUEUE));
+    end
+    credit_hold[0] = 1'b0;
+    waited = 0;
+    while (flits_since_reset[0] == SMMU_QUEUE && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (flits_since_reset[0] <= SMMU_QUEUE) begin
+      fail("resets: no class-0 flit follows a returned credit, so none was waiting");
+    end
+    drain();
+
+    // Count sync completions with class-1 credits withheld
+    for (int k = 0; k < 12; k++) begin
+      tags.push_back(smmu_sync());
+    end
+    wait_cycles(400);
+    $display("[%0d] resets: %0d class-1 flits since the core reset with credits withheld", now, flits_since_reset[1]);
+    if (flits_since_reset[1] != SMMU_QUEUE) begin
+      fail($sformatf("resets: %0d class-1 flits sent after the acknowledgement without a returned credit, expected %0d",
+                     flits_since_reset[1], SMMU_QUEUE));
+    end
+    credit_hold[1] = 1'b0;
+    foreach (tags[i]) begin
+      wait_sync(tags[i], 2000, "resets");
+    end
   endtask
 
   // A core reset in every part of a read of INFO, in steps of a quarter
@@ -4933,6 +5030,8 @@ module pipal_tbu_tb;
     smmu_inflight[1] = 0;
     smmu_used[0] = 0;
     smmu_used[1] = 0;
+    flits_since_reset[0] = 0;
+    flits_since_reset[1] = 0;
     watchdog_ns = 200_000.0;
     fork
       begin
