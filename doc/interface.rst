@@ -427,7 +427,9 @@ After every core reset the first flit sent is the link reset, which needs no
 credit. The block then sends nothing else until the link reset
 acknowledgement arrives, and from there it has eight flit credits in each
 class. You return a credit by raising ``ltx_credit[k]`` for one cycle per
-class-k flit consumed, and both bits can be high together.
+class-k flit consumed, and both bits can be high together. The block ignores
+``ltx_credit`` from the core reset until the acknowledgement arrives, so the
+credits of flits sent before the reset are not counted.
 
 In the other direction the block has a four-flit queue per class, so you start
 with four credits in each class after a reset of the link and must not send a

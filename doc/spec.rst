@@ -661,9 +661,10 @@ Type   Message              Direction  Class  Fields (bits of the slot)
 =====  ===================  =========  =====  ==================================
 
 Transmit credits restart at eight flits per class when the link reset
-acknowledgement arrives. Each cycle with ``ltx_credit[k]`` high returns one
-class-``k`` flit credit. The link reset flit needs no credit. Class 1 is sent
-ahead of class 0.
+acknowledgement arrives, and ``ltx_credit`` is ignored until then, because
+the SMMU returns credits of its old count until it receives the link reset.
+Each cycle with ``ltx_credit[k]`` high returns one class-``k`` flit credit.
+The link reset flit needs no credit. Class 1 is sent ahead of class 0.
 
 The receiver has a four-flit queue per class. It returns one credit on
 ``lrx_credit[k]`` for each class-``k`` flit that it has consumed. Fills are

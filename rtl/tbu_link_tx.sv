@@ -131,6 +131,18 @@ module tbu_link_tx
   end
 
   // Restart credits on the acknowledgement
+  // Credits that arrive before it are ignored, because the SMMU returns them
+  // on the count that it held before it received the link reset.
+  logic credits_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_live <= 1'b0;
+    end else if (link_reset_ack) begin
+      credits_live <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits[0] <= '0;
@@ -138,7 +150,7 @@ module tbu_link_tx
     end else if (link_reset_ack) begin
       credits[0] <= CREDIT_W'(TX_CREDITS);
       credits[1] <= CREDIT_W'(TX_CREDITS);
-    end else begin
+    end else if (credits_live) begin
       credits[0] <= credits[0] + CREDIT_W'(credit_pin[0]) - CREDIT_W'(send_request);
       credits[1] <= credits[1] + CREDIT_W'(credit_pin[1]) - CREDIT_W'(send_sync);
     end
