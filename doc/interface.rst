@@ -426,7 +426,7 @@ message types and their credit classes are in the specification, section
 Link.
 
 After every core reset the first flit sent is the link reset, which needs no
-credit. The block then sends nothing else until the link reset
+credit, and you return no credit for it. The block then sends nothing else until the link reset
 acknowledgement arrives, and from there it has eight flit credits in each
 class. You return a credit by raising ``ltx_credit[k]`` for one cycle per
 class-k flit consumed, and both bits can be high together. The block ignores
