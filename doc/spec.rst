@@ -318,9 +318,11 @@ at an edge at which a park joins it or has its count wrap. The egress checks
 that no count passes zero in either direction or exceeds 130.
 
 Every signal between an egress and the miss queue leaves a register, or the
-gates right behind miss-queue registers. The chain question is compared in
-the miss queue as it arrives from the egress register, and the answer is
-registered there, so that the path from the guess through the miss queue's
+gates right behind miss-queue registers. The chain question leaves the
+egress as the IDs of the three slots that can be at the head in the next
+cycle and a pick among them, each from a register. The miss queue compares
+all three as they arrive, the pick chooses among the answers, and the answer
+is registered there, so that the path from the guess through the miss queue's
 compares and back to the head takes two edges, as the tracker's does. No
 egress register feeds logic in the miss queue whose result returns to the
 egress in the same cycle, and no miss-queue register feeds egress logic
@@ -330,9 +332,11 @@ whose result returns to the miss queue in the same cycle.
 Signal                                  From        Source
 ======================================  ==========  ===========================
 ``park_valid``, ``park``                egress      park register
-``query_id``                            egress      register, the ID of the
-                                                    slot expected at the head
-                                                    in the next cycle
+``query_candidate``, ``query_pick``     egress      registers, the IDs of the
+                                                    head and the two slots
+                                                    behind it, and which of
+                                                    them is expected at the
+                                                    head in the next cycle
 ``release_ready``                       egress      release register state
 ``park_credit``                         miss queue  register, set at the edge
                                                     at which an entry is

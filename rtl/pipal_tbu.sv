@@ -384,7 +384,8 @@ module pipal_tbu
   logic [VPN_W-1:0] ltr_vpn [NUM_CH];
   logic [CTX_W-1:0] ltr_ctx [NUM_CH];
   xlat_t ltr_xlat [NUM_CH];
-  logic [ID_W-1:0] query_id [NUM_CH];
+  logic [2:0][ID_W-1:0] query_candidate [NUM_CH];
+  logic [1:0] query_pick [NUM_CH];
   logic [NUM_CH-1:0] chain_resolved;
   logic [ID_W-1:0] resolved_id [NUM_CH];
   logic [NUM_CH-1:0] park_valid;
@@ -457,7 +458,8 @@ module pipal_tbu
       .ltr_vpn        (ltr_vpn[ch]),
       .ltr_ctx        (ltr_ctx[ch]),
       .ltr_xlat       (ltr_xlat[ch]),
-      .query_id       (query_id[ch]),
+      .query_candidate (query_candidate[ch]),
+      .query_pick     (query_pick[ch]),
       .chain_resolved (chain_resolved[ch]),
       .resolved_id    (resolved_id[ch]),
       .park_valid     (park_valid[ch]),
@@ -538,7 +540,8 @@ module pipal_tbu
     .clk             (clk),
     .rst_n           (miss_rst_n),
     .scan_en         (scan_en),
-    .query_id        (query_id),
+    .query_candidate (query_candidate),
+    .query_pick      (query_pick),
     .chain_resolved  (chain_resolved),
     .resolved_id     (resolved_id),
     .park_valid      (park_valid),

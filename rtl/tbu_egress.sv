@@ -22,7 +22,8 @@ module tbu_egress
   output logic [VPN_W-1:0]          ltr_vpn,
   output logic [CTX_W-1:0]          ltr_ctx,
   output xlat_t                     ltr_xlat,
-  output logic [ID_W-1:0]           query_id,
+  output logic [2:0][ID_W-1:0]      query_candidate,
+  output logic [1:0]                query_pick,
   input  logic                      chain_resolved,
   input  logic [ID_W-1:0]           resolved_id,
   output logic                      park_valid,
@@ -476,6 +477,7 @@ module tbu_egress
   logic ask_leave_next [2][2];
   logic ask_valid_next [2][2];
   logic [ID_W-1:0] ask_id_next [2][2];
+  logic [1:0] ask_pick_next [2][2];
   logic ask_fresh_next [2];
   logic above_zero;
   logic above_one;
@@ -505,7 +507,8 @@ module tbu_egress
 
         leave = near_done[pop] && (!near_hit[pop] || (arrive == 0 && hit_leaves));
         ask_leave_next[fire][arrive] = leave;
-        ask_id_next[fire][arrive] = near_id[2'(pop) + 2'(leave)];
+        ask_pick_next[fire][arrive] = 2'(pop) + 2'(leave);
+        ask_id_next[fire][arrive] = near_id[ask_pick_next[fire][arrive]];
         if (pop) begin
           ask_valid_next[fire][arrive] = leave ? above_two : above_one;
         end else begin
@@ -547,12 +550,20 @@ module tbu_egress
 
   // Ask the miss queue about the slot expected at the head in the next
   // cycle, the one that the tracker is asked about, so that a hit of a
-  // parked key has its chain answer in its first cycle at the head
+  // parked key has its chain answer in its first cycle at the head. The
+  // three slots that can be at the head and the pick among them are
+  // registered apart, and the miss queue picks after its compare, so that
+  // the late pick reaches a register of this unit and not the compare
+  // across the block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      query_id <= '0;
+      query_candidate <= '0;
+      query_pick <= '0;
     end else begin
-      query_id <= ask_id_next[track_fire][arriving];
+      for (int k = 0; k < 3; k++) begin
+        query_candidate[k] <= near_id[k];
+      end
+      query_pick <= ask_pick_next[track_fire][arriving];
     end
   end
 

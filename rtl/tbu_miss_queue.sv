@@ -8,7 +8,8 @@ module tbu_miss_queue
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic [ID_W-1:0]           query_id [NUM_CH],
+  input  logic [2:0][ID_W-1:0]      query_candidate [NUM_CH],
+  input  logic [1:0]                query_pick [NUM_CH],
   output logic [NUM_CH-1:0]         chain_resolved,
   output logic [ID_W-1:0]           resolved_id [NUM_CH],
   input  logic [NUM_CH-1:0]         park_valid,
@@ -886,12 +887,16 @@ module tbu_miss_queue
 
   // Answer whether every chained and queued request of the key waits on a
   // resolved entry, counting the park that is not folded in yet. A queued
-  // miss waits on an entry that cannot be resolved yet. The question is
-  // compared as it leaves the egress register, since a second register
-  // would bring the answer a cycle after the head that needs it.
+  // miss waits on an entry that cannot be resolved yet. Each of the three
+  // slots that the egress may have at its head is compared as it leaves the
+  // egress register, and the egress's pick chooses among the answers, since
+  // a second register would bring the answer a cycle after the head that
+  // needs it.
   logic waits_new_unresolved;
   logic [CHAINS-1:0] chain_clear;
+  logic [2:0] candidate_resolved [NUM_CH];
   logic [NUM_CH-1:0] query_resolved;
+  logic [ID_W-1:0] query_id [NUM_CH];
 
   always_comb begin
     waits_new_unresolved = |(waits_new_entry & (entry_send | entry_wait));
@@ -899,17 +904,33 @@ module tbu_miss_queue
       chain_clear[k] = !(|(chain_waits_on[k] & (entry_send | entry_wait))) && !(waits_new_chain[k] && waits_new_unresolved);
     end
     for (int c = 0; c < NUM_CH; c++) begin
-      logic first_same;
-      logic next_same;
+      for (int q = 0; q < 3; q++) begin
+        logic first_same;
+        logic next_same;
 
-      first_same = queue_valid[c] && (c % 2 == 1 || queue_first[c].id == query_id[c]);
-      next_same = queue_next_valid[c] && (c % 2 == 1 || queue_next[c].id == query_id[c]);
-      query_resolved[c] = !(first_same && !queue_first[c].hit) && !(next_same && !queue_next[c].hit);
-      for (int k = 0; k < CHAINS; k++) begin
-        if (chain_valid[k] && chain_channel[k] == CH_W'(c) && (c % 2 == 1 || chain_id[k] == query_id[c]) && !chain_clear[k]) begin
-          query_resolved[c] = 1'b0;
+        first_same = queue_valid[c] && (c % 2 == 1 || queue_first[c].id == query_candidate[c][q]);
+        next_same = queue_next_valid[c] && (c % 2 == 1 || queue_next[c].id == query_candidate[c][q]);
+        candidate_resolved[c][q] = !(first_same && !queue_first[c].hit) && !(next_same && !queue_next[c].hit);
+        for (int k = 0; k < CHAINS; k++) begin
+          if (chain_valid[k] && chain_channel[k] == CH_W'(c) && (c % 2 == 1 || chain_id[k] == query_candidate[c][q]) && !chain_clear[k]) begin
+            candidate_resolved[c][q] = 1'b0;
+          end
         end
       end
+      case (query_pick[c])
+        2'd0: begin
+          query_resolved[c] = candidate_resolved[c][0];
+          query_id[c] = query_candidate[c][0];
+        end
+        2'd1: begin
+          query_resolved[c] = candidate_resolved[c][1];
+          query_id[c] = query_candidate[c][1];
+        end
+        default: begin
+          query_resolved[c] = candidate_resolved[c][2];
+          query_id[c] = query_candidate[c][2];
+        end
+      endcase
     end
   end
 
