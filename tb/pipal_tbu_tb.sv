@@ -2465,6 +2465,87 @@ module pipal_tbu_tb;
              txns[same_serial].issued - txns[serials[0]].issued);
   endtask
 
+  // Hits of other IDs pass hits that park on every chain. Misses of 32 IDs,
+  // two to a page, fill the 32 chains, and a hit of each of those IDs must
+  // then park at once, so that hits of free IDs sent around it leave within
+  // 7 cycles. The hit that parks comes first, second or third of its group,
+  // so that the channel expects it at the head from each of the slots that
+  // it can ask about. Across the rounds every chain holds IDs with each bit
+  // at 0 and at 1 (flip), and meets each position (shift).
+  task automatic parked_hit_spread(int channel, logic [35:0] warm_list [$], logic [35:0] miss_base, logic [5:0] flip, int shift,
+                                   ref int worst);
+    logic [5:0] ids [32];
+    logic [5:0] free_ids [$];
+    bit used [64];
+    int misses [$];
+    int parked [$];
+    int passers [$];
+    int slowest;
+    int next_free;
+    $display("[%0d] latency: hits of 32 missed IDs between hits of free IDs on channel %0d, IDs flipped by %0d, positions shifted by %0d",
+             now, channel, flip, shift);
+    for (int j = 0; j < 32; j++) begin
+      ids[j] = 6'((37 * j + 5) % 64) ^ flip;
+      used[ids[j]] = 1'b1;
+    end
+    for (int id = 0; id < 64; id++) begin
+      if (!used[id]) begin
+        free_ids.push_back(6'(id));
+      end
+    end
+
+    // Fill the chains and let every miss park
+    for (int j = 0; j < 32; j++) begin
+      misses.push_back(send(channel, page_addr(miss_base + 36'(j / 2), 0), ids[j], 4'd1));
+    end
+    wait_cycles(120);
+
+    // Send each missed ID's hit with one, two or three free IDs' hits around it
+    next_free = 0;
+    for (int j = 0; j < 32; j++) begin
+      int position;
+      position = (j + shift) % 3;
+      for (int k = 0; k < position; k++) begin
+        passers.push_back(send(channel, page_addr(warm_list[(j + k + 1) % 8], 256), free_ids[next_free % free_ids.size()], 4'd1,
+                               k == 0 ? 6 : 0));
+        next_free++;
+      end
+      parked.push_back(send(channel, page_addr(warm_list[j % 8], 128), ids[j], 4'd1, position == 0 ? 6 : 0));
+      passers.push_back(send(channel, page_addr(warm_list[(j + 5) % 8], 512), free_ids[next_free % free_ids.size()], 4'd1));
+      next_free++;
+    end
+    drain();
+    wait_cycles(FILL_QUIET);
+
+    // Check the misses, the order of each missed ID and the free IDs' latency
+    for (int j = 0; j < 32; j++) begin
+      if (txns[misses[j]].issued - txns[misses[j]].accepted < smmu_rtt) begin
+        fail($sformatf("parked hits on channel %0d: the miss of ID %0d left %0d cycles after acceptance, before its fill",
+                       channel, ids[j], txns[misses[j]].issued - txns[misses[j]].accepted));
+      end
+      if (txns[parked[j]].issued <= txns[misses[j]].issued) begin
+        fail($sformatf("parked hits on channel %0d: the hit of ID %0d leaves at edge %0d, not after its miss at edge %0d",
+                       channel, ids[j], txns[parked[j]].issued, txns[misses[j]].issued));
+      end
+    end
+    slowest = 0;
+    foreach (passers[i]) begin
+      int latency;
+      latency = txns[passers[i]].issued - txns[passers[i]].accepted;
+      if (latency > slowest) begin
+        slowest = latency;
+      end
+      if (latency > HIT_LATENCY) begin
+        fail($sformatf("parked hits on channel %0d: hit of free ID %0d accepted at edge %0d leaves %0d cycles later",
+                       channel, txns[passers[i]].id, txns[passers[i]].accepted, latency));
+      end
+    end
+    if (slowest > worst) begin
+      worst = slowest;
+    end
+    $display("[%0d] latency: %0d hits of free IDs leave within %0d cycles around 32 parked hits", now, passers.size(), slowest);
+  endtask
+
   // Hits of other IDs pass a hit that parks behind a miss of its own ID
   task automatic test_parked_hit_pass(logic [35:0] warm_list [$]);
     int saved_rtt;
@@ -2478,6 +2559,10 @@ module pipal_tbu_tb;
       for (int distance = 1; distance <= 4; distance++) begin
         parked_hit_round(c, distance, 36'h0_0000_2100 + 36'(16 * c + 4 * distance), warm_list, worst);
       end
+    end
+    smmu_rtt = 500;
+    for (int round = 0; round < 6; round++) begin
+      parked_hit_spread(0, warm_list, 36'h0_0000_2300 + 36'(16 * round), round % 2 == 1 ? 6'h3f : 6'h00, round % 3, worst);
     end
     smmu_rtt = saved_rtt;
     $display("FIGURE parked_hit_pass_latency_cycles %0d", worst);
