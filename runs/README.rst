@@ -76,6 +76,11 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 20f  detail route  140,892  -15.7      not read   +6.7       0         0        36,350    r20_rtl_register_names.rst
 20g  ECO route     140,892  -22.0      -0.043     +7.7       0         0        36,457    r20_rtl_register_names.rst
 20h  ECO route     140,892  -8.0       not read   +8.1       0         157      not read  r20_rtl_register_names.rst
+21a  placement     unread   -170.6     -1.514     +26.2      not run   not run  34,288    r21_port_and_reset_mends.rst
+21b  placement     143,009  -85.1      -0.806     +33.3      not run   not run  34,890    r21_port_and_reset_mends.rst
+21c  repair        143,009  -66.0      -0.585     +14.9      not run   not run  36,747    r21_port_and_reset_mends.rst
+21d  global route  143,009  -4.4       -0.005     +3.4       0         not run  36,747    r21_port_and_reset_mends.rst
+21e  GR repair     143,009  -2.8       -0.003     +10.4      0         not run  36,810    r21_port_and_reset_mends.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -125,3 +130,6 @@ area of run 18a). Runs 20b to 20e are the stages of the netlist from the
 changed synthesis, on the flow's constraints, as runs 15 and 16; runs
 20f to 20h are timed on their extraction, as runs 16d and 17 (20h
 without its 10 ps of margin), and 20h's DRC figure is the router's count.
+Run 21a is the placement of the mended RTL with the chain question in one
+register, and 21b to 21e the stages after the question was split; they are
+timed on the flow's constraints, as runs 20b to 20e.
