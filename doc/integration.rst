@@ -13,11 +13,12 @@ chip signals must route around the block, not over it.
 The ports and their behaviour are specified in ``doc/interface.rst``.
 
 The layout figures in these notes (latencies, budgets, IR drop, the views)
-come from the layouts of runs 18 and 19, synthesized by the script up to
-commit 93ae91b. The synthesis of commit 67165cd keeps the outline, the pins
-and their order, the clocks and the constraints; the layout of its netlist
-is rebuilt in run 20 (``runs/r20_rtl_register_names.rst``), and its
-figures and views replace these once it is signed off.
+come from the layouts of runs 18 and 19, of the RTL before commit 1f969ec,
+synthesized by the script up to commit 93ae91b. The RTL and synthesis of
+this commit keep the outline, the pins and their order, the clocks and the
+constraints. Their layout is built again in run 21
+(``runs/r21_port_and_reset_mends.rst``), and its figures and views replace
+these once it is signed off.
 
 Pins
 ----

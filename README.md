@@ -18,65 +18,52 @@ north and west edges.
 
 ## Status
 
-Revision A0 is **not signed off**: its whole sign-off run on the final
-layout ends in SIGNOFF OPEN, with `rtl` open under its row in
-`signoff/pending`, and only SIGNOFF PASS is signed off. Revision B0 is
-**not signed off** either: its whole sign-off run on run 19's B0 layout ends in SIGNOFF OPEN, with `rtl` open under its own row, as A0's.
+Revision A0 and revision B0 are **not signed off**. No layout of the RTL on
+this commit has had a sign-off run, and only SIGNOFF PASS is signed off.
 
-**The layouts and figures in this section and in the targets table come
-from the synthesis script up to commit 93ae91b.** Run 20
-(`runs/r20_rtl_register_names.rst`) traced the `rtl` misses to that
-script: the stock memory pass widened 20 of the RTL's arrays into fewer,
-wider words (`u_miss_queue.chain_waits_on`, 32 x 16 bits, came out as
-2 x 256), whose flip-flops' names then met other registers of the RTL,
-and `opt_merge` folded a register copy that the RTL keeps
-(`release_channel`) into its twin. From commit 67165cd synthesis maps the
-arrays to flip-flops in their own shape and keeps the copy, and the `rtl`
-check passes on the new netlist with scan inserted, before placement
-(`signoff run --only rtl`, 7 of 7). A0 is being rebuilt from the new
-netlist (run 20: placement, detailed routing and two of the three
-repairs on the routed layout; after the second, setup is 8.0 ps short at
-SS on its extraction and the router left 157 violations, so the repairs
-need another step before a sign-off run); no layout of it has had a
-sign-off run yet. On
-this commit `make signoff` therefore rebuilds A0 from synthesis, then B0,
-before it runs the command.
+The RTL changed after run 20 for five behaviours at the ports, each with a
+testbench case that failed before its mend (run 21,
+`runs/r21_port_and_reset_mends.rst`): a credit returned before the link
+reset acknowledgement is no longer counted (`+test=resets`), fabric ready
+and `lrx_credit` fall as soon as `rst_n` does (`+test=resets`), a hit of
+the channel's last page behind hits that reload the last-translation
+register leaves at edge 7 (`+test=latency`), hits of other IDs pass a hit
+that parks within 7 cycles (`+test=latency`), and a `cfg_rst_n` at any
+instant drops or passes a whole register access (`make cfg-reset-test`).
+A0 is being laid out again from synthesis (run 21): after the repair with
+the global routes, setup is 2.8 ps short at SS on the flow's constraints,
+with no overflow, and detailed routing has started. The repairs on the
+routed layout, B0, and the two sign-off runs of `make signoff` are still
+to run, so on this commit `make signoff` rebuilds A0 from synthesis and B0
+from it before it runs the command. `make b0-checks` now also times shift
+with `scan_en` free on B0 at 10 ps of hold uncertainty, which no run has
+yet done on a B0 layout.
 
-* **A0, runs 19 and 20a** (`runs/r19_b0_slew_split.rst`, commit 00455d2,
-  on run 18's final layout). The whole sign-off run (`-j 6`, 1 hour 58 minutes,
-  beside the B0 run) passed 27 checks, among them slack (setup +11.0 ps at
-  SS, hold +7.1 ps at FF in both modes), electrical (worst pin 115.2 ps of
-  120), clocks (port registers within 19.0 ps of their mean arrival,
-  clock pins at most 40.5 ps at TT), drc, lvs, routing, ir (1.36% on each
-  rail) and equiv. `rtl` fails on this layout: 3 outputs
-  (`cfg_rdata[22]`, `[26]`, `[28]`) and 9,558 registers' next states
-  differ from the RTL, with 387 RTL and 346 netlist registers without a
-  partner, while the netlist is proved equal to the synthesized netlist
-  (`equiv`) and passes every bench part (`gatesim`). Run 20a, the A0 run
-  of `make signoff` on a clean clone of commit 93ae91b (alone at `-j 12`,
-  6,272 s), gave the same verdict and every figure unchanged; the target
-  was stopped at the start of its B0 run, to free the memory for
-  the rebuild's detailed route, so the sequential target has not yet run
-  to its end.
-* **Own checks** pass on the same layout (`make own-checks`, run 19 on
-  the A0 run's parasitics), shift timing with `scan_en` free among them
-  (hold +26.2 ps at SS and +7.1 ps at FF after the third repair on the
-  routed layout, `5_6_eco`, where run 17's layout failed by 31.5 and
-  22.5 ps), and `make b0-checks` passes on B0 (0.05% of the cells
-  touched, nothing moved, SLVT 11.69%, hold buffers 0.74% of the cell
-  area, macros, pins, clock trees and scan sources unchanged).
-* **B0, run 19.** The B0 script now adds one buffer halfway along each
-  data net with a pin still over 85 ps on the extraction after the
-  resizer's slew repair (`flow/b0_eco.tcl`). On run 18's final A0
-  database it added 70 hold buffers, 16 such buffers and one other,
-  resized and moved nothing, and rerouted 174 nets; on its extraction no
-  pin is over 90 ps (worst 84.0 ps, where run 18's B0 had 15 pins over,
-  worst 115.2 ps), setup is +11.3 ps at SS and hold +4.3 ps at FF with
-  10 ps of uncertainty. Its whole sign-off run, alone at `-j 12` (commit 00455d2), ends in SIGNOFF OPEN (1 hour 39 minutes, its routing check last): every check but `rtl` passed or had nothing to judge, `electrical` at the 90 ps limit, `slack` (setup +11.3 ps at SS, hold +2.5 ps at FF with 10 ps of uncertainty), `frozen` against the A0 database, `clocks`, `ir`, `drc`, `lvs`, `routing` and `equiv`.
+**The layout figures below and in the targets table come from older RTL**
+(before commit 1f969ec) **and from the synthesis script up to commit
+93ae91b** (runs 18 to 20a). Run 20 traced the `rtl` misses of those
+layouts to that script, whose memory pass widened 20 of the RTL's arrays
+into fewer, wider words; from commit 67165cd synthesis keeps the arrays in
+their own shape, and the `rtl` check passed on run 20's new netlist before
+placement. The repairs on the routed layout and the B0 script are not tied
+to one layout, so no ECO script or patch of those runs is kept apart.
 
-No release has been made. Release 1.0 waits for the rebuild of both
-revisions from the new netlist and one `make signoff` from a clean
-checkout that runs the command on both to a verdict.
+* **A0, runs 19 and 20a** (commit 00455d2, on run 18's final layout): the
+  whole sign-off run ended in SIGNOFF OPEN with 27 checks passed and `rtl`
+  open (3 outputs and 9,558 registers' next states differ from the RTL),
+  with setup +11.0 ps at SS, hold +7.1 ps at FF, worst pin 115.2 ps of
+  120, clocks, drc, lvs, routing, ir (1.36%) and equiv among the passes.
+* **Own checks** passed on the same layout (run 19), shift timing with
+  `scan_en` free among them (hold +26.2 ps at SS and +7.1 ps at FF), and
+  `make b0-checks` passed on run 19's B0 in the form it had then (without
+  its shift timing).
+* **B0, run 19**: its whole sign-off run ended in SIGNOFF OPEN with `rtl`
+  open as A0's, setup +11.3 ps at SS, hold +2.5 ps at FF with 10 ps of
+  uncertainty, and no pin over 90 ps.
+
+No release has been made. Release 1.0 waits for both revisions laid out
+from this RTL and one `make signoff` from a clean checkout that runs the
+command on both to a verdict.
 
 The runs that led here, in short: the park handshake was redesigned so that
 no cycle crosses between an egress unit and the miss queue twice (run 12);
