@@ -105,7 +105,12 @@ global route   -4.4       -0.005     +3.4       0         36,747
 GR repair      -2.8       -0.003     +10.4      0         36,810
 =============  =========  =========  =========  ========  ========
 
-Setup is at SS and hold at FF, on the flow's constraints. The worst path
+Setup is at SS and hold at FF, on the flow's constraints. On the database
+after the tree and scan stitching (``4_2_chains.odb``), ``signoff run
+--only rtl`` passes (7 of 7, with 8 of 76,172 compare points resting on
+random cycles, ``covered_xlat[0]`` of AR0's ingress among them), and
+``size``, ``structure`` and ``crossings`` pass (a configuration that names
+that database, run with ``--only``). The worst path
 after the tree runs from ``m1_ar_ready`` to the AR1 egress's tracker
 question register ``look_id``, whose clock arrives 57 ps before the mean
 that the port budget counts from.
