@@ -118,9 +118,17 @@ that the port budget counts from.
 Not run or not met
 ------------------
 
-* Detailed routing, the repairs on the routed layout, B0 and both sign-off
-  runs have not run on this RTL.
+* No detailed route has finished on this RTL, and the repairs on the
+  routed layout, B0 and both sign-off runs have not run on it.
 * The pipeline model (``make model``) has not been changed for the chain
   question of the next cycle's head, nor run; ``rumur`` is not installed on
   this machine.
-* ``make assertion-selftest`` has not been run on this RTL.
+* ``make assertion-selftest`` ran 17 of its 24 patches on this RTL before
+  the session ended it. Of those, 15 stop on their assertion.
+  ``assert_p1_drop_held`` no longer fires on ``+test=park_races``, since
+  that part no longer reaches a drop that becomes ready while the pick
+  register or the stage holds an entry of its channel, and
+  ``assert_p3_key_bound`` stays a miss as before.
+* Detailed routing started from the repair with the global routes at
+  twelve threads and was in its second pass, beside the CI check and the
+  assertion self-test, when the session ended it.

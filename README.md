@@ -32,7 +32,7 @@ that parks within 7 cycles (`+test=latency`), and a `cfg_rst_n` at any
 instant drops or passes a whole register access (`make cfg-reset-test`).
 A0 is being laid out again from synthesis (run 21): after the repair with
 the global routes, setup is 2.8 ps short at SS on the flow's constraints,
-with no overflow, and detailed routing has started. On the database after
+with no overflow; no detailed route of it has finished yet. On the database after
 the tree and scan stitching, `signoff run --only rtl` passes (7 of 7). The repairs on the
 routed layout, B0, and the two sign-off runs of `make signoff` are still
 to run, so on this commit `make signoff` rebuilds A0 from synthesis and B0
