@@ -3482,6 +3482,66 @@ module pipal_tbu_tb;
         fail($sformatf("park races: a late ID-5 miss overtook the ID-5 chain (round %0d)", round));
       end
     end
+
+    // Warm the hit pages again after the ID-5 misses in their sets
+    warm(1, pages);
+    warm(2, pages, 2);
+
+    // Two queued ID-3 hits behind an ID-3 miss, with no other chain on AR0.
+    // AR1 takes every parked-hit entry, so the hits are picked and staged
+    // every four cycles and never park. The chain ends with the release of
+    // the miss, and the four rounds fill the miss one cycle apart, so that
+    // in one of them the first hit is picked in the cycle in which the chain
+    // ends. The second hit is then still in the stage when the release
+    // register is free again, and the drop must wait for it.
+    for (int round = 0; round < 4; round++) begin
+      int held_hits [$];
+      int holding [$];
+      $display("[%0d] park races: a queued ID-3 hit is picked as its chain ends, round %0d", now, round);
+      hold_vpn = 36'h0_0005_a100 + 36'(round);
+      drop_vpn = 36'h0_0005_b100 + 36'(round);
+      hold_key = key_of(2, hold_vpn);
+      drop_key = key_of(1, drop_vpn);
+      hold_page(hold_key);
+      hold_page(drop_key);
+
+      // Let AR1 take every parked-hit entry
+      void'(send(2, page_addr(hold_vpn, 0), 6'd9, 4'd2));
+      for (int k = 0; k < 16; k++) begin
+        holding.push_back(send(2, page_addr(pages[k], 8 * k), 6'd9, 4'd2));
+      end
+      wait_cycles(60);
+
+      // Queue two ID-3 hits behind the ID-3 miss, then fill the miss
+      drop_miss = send(0, page_addr(drop_vpn, 0), 6'd3, 4'd1);
+      for (int k = 0; k < 2; k++) begin
+        held_hits.push_back(send(0, page_addr(pages[16 + k], 128 + 8 * k), 6'd3, 4'd1));
+      end
+      wait_treq(drop_key, 1, 200, "park races");
+      wait_cycles(20 + round);
+      release_page(drop_key);
+      wait_cycles(100);
+
+      // Check that both hits dropped behind the miss while AR1 still holds the entries
+      foreach (held_hits[i]) begin
+        if (txns[held_hits[i]].issued < 0) begin
+          fail($sformatf("park races: an ID-3 hit has not dropped after its chain ended (round %0d)", round));
+          break;
+        end
+        if (txns[held_hits[i]].issued < txns[drop_miss].issued) begin
+          fail($sformatf("park races: an ID-3 hit overtook the ID-3 miss ahead of it (round %0d)", round));
+          break;
+        end
+      end
+      foreach (holding[i]) begin
+        if (txns[holding[i]].issued >= 0) begin
+          fail($sformatf("park races: an ID-9 hit left before the ID-9 miss ahead of it (round %0d)", round));
+          break;
+        end
+      end
+      release_page(hold_key);
+      drain();
+    end
   endtask
 
   // Run one part of a test, or all when +part is not given
