@@ -68,11 +68,12 @@ b0: $(B0_RUN)/final/final.gds
 
 # The same repair on the routed A0 layout with the A0 margins and the scan
 # nets free. The final stage reads it, and B0 times its start on the
-# extraction that it writes after its route.
-SETTINGS_eco_a0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) B0_CORES=$(B0_CORES)
+# extraction that it writes after its route. These repairs run alone, at the
+# detailed route's thread count.
+SETTINGS_eco_a0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) ROUTE_CORES=$(ROUTE_CORES)
 $(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(RUN)/5_3_route.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs
-	$(call eco_session,$<,$@,,$(RUN)/logs,0,$(RUN)/5_3_route.spef)
+	$(call eco_session,$<,$@,,$(RUN)/logs,0,$(RUN)/5_3_route.spef,,$(ROUTE_CORES))
 
 # Extraction of the routed layout, which the final database shares, for the
 # repairs to start from
@@ -87,7 +88,7 @@ $(RUN)/5_4_eco.spef: $(RUN)/5_4_eco.odb ;
 ECO2_SDC := constraints/eco/setup_margin.sdc
 $(RUN)/5_5_eco.odb: $(RUN)/5_4_eco.odb $(RUN)/5_4_eco.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/setup.tcl $(SDC) $(ECO2_SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs/eco2
-	$(call eco_session,$<,$@,$(ECO2_SDC),$(RUN)/logs/eco2,0,$(RUN)/5_4_eco.spef)
+	$(call eco_session,$<,$@,$(ECO2_SDC),$(RUN)/logs/eco2,0,$(RUN)/5_4_eco.spef,,$(ROUTE_CORES))
 
 $(RUN)/5_5_eco.spef: $(RUN)/5_5_eco.odb ;
 
@@ -99,7 +100,7 @@ $(RUN)/5_5_eco.spef: $(RUN)/5_5_eco.odb ;
 ECO3_SDC := constraints/eco/setup_margin.sdc constraints/eco/scan_enable_hold.sdc
 $(RUN)/5_6_eco.odb: $(RUN)/5_5_eco.odb $(RUN)/5_5_eco.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/setup.tcl $(SDC) $(ECO3_SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs/eco3
-	$(call eco_session,$<,$@,$(ECO3_SDC),$(RUN)/logs/eco3,0,$(RUN)/5_5_eco.spef,0)
+	$(call eco_session,$<,$@,$(ECO3_SDC),$(RUN)/logs/eco3,0,$(RUN)/5_5_eco.spef,0,$(ROUTE_CORES))
 
 $(RUN)/5_6_eco.spef: $(RUN)/5_6_eco.odb ;
 
