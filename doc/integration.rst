@@ -16,9 +16,9 @@ The layout figures in these notes (latencies, budgets, IR drop, the views)
 come from the layouts of runs 18 and 19, of the RTL before commit 1f969ec,
 synthesized by the script up to commit 93ae91b. The RTL and synthesis of
 this commit keep the outline, the pins and their order, the clocks and the
-constraints. Their layout is built again in run 21
-(``runs/r21_port_and_reset_mends.rst``), and its figures and views replace
-these once it is signed off.
+constraints. Their layout is built again in runs 21 and 22
+(``runs/r21_port_and_reset_mends.rst``, ``runs/r22_routed_a0.rst``), and
+its figures and views replace these once it is signed off.
 
 Pins
 ----

@@ -81,6 +81,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 21c  repair        143,009  -66.0      -0.585     +14.9      not run   not run  36,747    r21_port_and_reset_mends.rst
 21d  global route  143,009  -4.4       -0.005     +3.4       0         not run  36,747    r21_port_and_reset_mends.rst
 21e  GR repair     143,009  -2.8       -0.003     +10.4      0         not run  36,810    r21_port_and_reset_mends.rst
+22a  detail route  143,009  -8.3       -0.028     +6.4       0         0        36,810    r22_routed_a0.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -133,3 +134,5 @@ without its 10 ps of margin), and 20h's DRC figure is the router's count.
 Run 21a is the placement of the mended RTL with the chain question in one
 register, and 21b to 21e the stages after the question was split; they are
 timed on the flow's constraints, as runs 20b to 20e.
+Run 22a is the detailed route of run 21e, timed on its extraction as run
+20f.

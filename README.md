@@ -30,15 +30,17 @@ the channel's last page behind hits that reload the last-translation
 register leaves at edge 7 (`+test=latency`), hits of other IDs pass a hit
 that parks within 7 cycles (`+test=latency`), and a `cfg_rst_n` at any
 instant drops or passes a whole register access (`make cfg-reset-test`).
-A0 is being laid out again from synthesis (run 21): after the repair with
-the global routes, setup is 2.8 ps short at SS on the flow's constraints,
-with no overflow; no detailed route of it has finished yet. On the database after
-the tree and scan stitching, `signoff run --only rtl` passes (7 of 7). The repairs on the
-routed layout, B0, and the two sign-off runs of `make signoff` are still
-to run, so on this commit `make signoff` rebuilds A0 from synthesis and B0
-from it before it runs the command. `make b0-checks` now also times shift
-with `scan_en` free on B0 at 10 ps of hold uncertainty, which no run has
-yet done on a B0 layout.
+A0 is laid out again from synthesis (runs 21 and 22,
+`runs/r22_routed_a0.rst`). Its detailed route ends with no violation, and
+its extraction reads setup 8.3 ps short at SS and hold +6.4 ps at FF on the
+flow's constraints, with 300 pins over the slew limit, which the three
+repairs on the routed layout are there to close. On the database after the
+tree and scan stitching, `signoff run --only rtl` passes (7 of 7). The
+first repair on the routed layout was still routing at the end of run 22;
+the repairs, B0 and the two sign-off runs of `make signoff` are still to
+run, so on this commit `make signoff` builds them before it runs the
+command. `make b0-checks` now also times shift with `scan_en` free on B0
+at 10 ps of hold uncertainty, which no run has yet done on a B0 layout.
 
 **The layout figures below and in the targets table come from older RTL**
 (before commit 1f969ec) **and from the synthesis script up to commit
@@ -89,10 +91,10 @@ and shift timing (runs 17 and 18). `runs/README.rst` lists every run.
 | Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 19.0 ps at SS (TT 14.7, FF 13.2), no `clk` port register over | sign-off `clocks` on run 19, commit 00455d2 |
 | Clock trees at SS on the extracted layout (own clock report) | every tree pin <= 120 ps | `clk`: insertion 327.2 to 397.2 ps, skew 70.0 ps, worst tree pin 64.0 ps; `cfg_clk` skew 3.7 ps | `make own-checks` on run 19, with the A0 sign-off run's parasitics |
 | Shift timing with `scan_en` free (own check, design review case 5) | hold and setup slack >= 0 at SS and FF | hold +26.2 ps at SS, +7.1 ps at FF; setup over 1.5 ns | `make shift-enable-free` on the run 18 final database, again in run 19's `make own-checks` |
-| Sustained hit throughput, with pages spread over the four banks | >= 2.0 per cycle | 3.671 per cycle, on a workload in which half of each channel's pages share bank 0 | bench `+test=workload`, `make test` on commit 798ce28 |
-| Uncontended hit latency | <= 7 cycles | 7 cycles: single and back-to-back hits, a hit of the last page behind hits of another, and hits of other IDs around hits that park | bench `+test=latency`, `make test` on commit 798ce28 |
-| Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, `make test` on commit 798ce28 |
-| Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, `make test` on commit 798ce28 |
+| Sustained hit throughput, with pages spread over the four banks | >= 2.0 per cycle | 3.671 per cycle, on a workload in which half of each channel's pages share bank 0 | bench `+test=workload`, `signoff run --only design,bench,coverage,mutants` on commit 5822f64 (run 22) |
+| Uncontended hit latency | <= 7 cycles | 7 cycles: single and back-to-back hits, a hit of the last page behind hits of another, and hits of other IDs around hits that park | bench `+test=latency`, the same run |
+| Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, the same run |
+| Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, the same run |
 | Size (sign-off `size` check) | at most 144,000 cells | 143,009 cells synthesized, `size` passed | sign-off `size` on run 21's netlist, commit 1433fc1 (the RTL of this commit) |
 | SLVT share of cells | <= 32% | A0: 11.70% (21,641 of 185,026 cells); B0: 11.69% | A0: `make layout-measures` on the run 18 final database; B0: `make b0-checks` on run 19 |
 | Hold buffers in B0 | < 10% of cell area | B0: 0.74% of the cell area (A0: 2,444 hold buffers, 0.72%) | `make b0-checks` on run 19 and `make layout-measures` on run 18's final database |
