@@ -66,21 +66,26 @@ detailed route met DRT-1231 (no access point) on the D pin of the
 unchanged flip-flop ``u_miss_queue.g_slot[104].next[6]``, took that net's
 wires away as the stage does, and routed again from pin access.
 
-DRT-1231 came twice in the first repair, each time on the D pin of an
-unchanged scan flip-flop of the miss queue's slot array
-(``g_slot[104].next[6]``, then ``g_slot[108].next_ref[2]`` at 90% of the
-second attempt's first pass), and each cost the route a new pin access and
-first pass, some 35 minutes. Both flops sit in dense rows of the slot array
-with gaps of under a site beside them. Whether a resized or new neighbour
-took their access points has not been checked.
+DRT-1231 came three times in the first repair, each time on the D pin of
+an unchanged scan flip-flop of the miss queue's slot array
+(``g_slot[104].next[6]`` at 20% of the first pass, ``g_slot[108].next_ref[2]``
+at 90% of the second attempt's first pass, ``g_slot[74].next[0]`` in the
+third attempt's third pass, where the second pass had left 12,702
+violations). Each time the stage took that net's wires away and routed
+again from pin access, so that each attempt cost 35 to 60 minutes. In the
+routed layout the first two flops have gaps of three to five sites on
+either side, into which the repair can place or widen a cell. Whether a resized or new neighbour took their
+access points has not been settled. At this rate the stage does not
+converge in reasonable time, and the restarts need a cure before the
+repair is run again.
 
 Not run or not met
 ------------------
 
-* The first repair on the routed layout was in its detailed route's second
-  pass of its third attempt when the session ended; its result, the second
-  and third repairs, the final stage, B0 and both sign-off runs have not
-  run on this RTL.
+* The first repair on the routed layout was in the fourth attempt of its
+  detailed route when the session ended; its result, the second and third
+  repairs, the final stage, B0 and both sign-off runs have not run on this
+  RTL.
 * ``make test`` was not run on a clean checkout of this run's commits; the
   sign-off bench, coverage and mutant checks above ran in the working
   checkout.

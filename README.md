@@ -36,8 +36,9 @@ its extraction reads setup 8.3 ps short at SS and hold +6.4 ps at FF on the
 flow's constraints, with 300 pins over the slew limit, which the three
 repairs on the routed layout are there to close. On the database after the
 tree and scan stitching, `signoff run --only rtl` passes (7 of 7). The
-first repair on the routed layout was still routing at the end of run 22;
-the repairs, B0 and the two sign-off runs of `make signoff` are still to
+first repair on the routed layout did not finish in run 22: its
+detailed route stopped three times on a pin without an access point and
+started again each time. The repairs, B0 and the two sign-off runs of `make signoff` are still to
 run, so on this commit `make signoff` builds them before it runs the
 command. `make b0-checks` now also times shift with `scan_en` free on B0
 at 10 ps of hold uncertainty, which no run has yet done on a B0 layout.
