@@ -57,14 +57,13 @@ The repairs on the routed layout
 --------------------------------
 
 The three repairs of the routed A0 layout now run at the detailed route's
-twelve threads, since they run alone. The first repair (``5_4_eco``) fixed
-the slew of 299 of the 300 pins by resizing 151 cells, and its setup pass
-took SS setup to +5.8 ps with 10 resizes (7 Vt swaps). Its hold repair
-then took FF hold from +6.4 to +8.5 ps and SS setup back to -2.5 ps, which
-the second repair, with its 10 ps of margin, is there to take up. Its
-detailed route met DRT-1231 (no access point) on the D pin of the
-unchanged flip-flop ``u_miss_queue.g_slot[104].next[6]``, took that net's
-wires away as the stage does, and routed again from pin access.
+twelve threads, since they run alone. In the first repair (``5_4_eco``),
+the slew repair, aimed 10 ps under the limit, found 872 pins to mend,
+resized 151 cells and inserted 1,389 buffers on 771 nets, which left one
+pin over the limit. The setup pass then took SS setup to +5.8 ps with 10
+resizes (7 of them Vt swaps) and 2 buffers, and the hold repair took FF
+hold from +6.4 to +8.5 ps with one buffer and SS setup back to -2.5 ps,
+which the second repair, with its 10 ps of margin, is there to take up.
 
 DRT-1231 came three times in the first repair, each time on the D pin of
 an unchanged scan flip-flop of the miss queue's slot array
@@ -72,10 +71,13 @@ an unchanged scan flip-flop of the miss queue's slot array
 at 90% of the second attempt's first pass, ``g_slot[74].next[0]`` in the
 third attempt's third pass, where the second pass had left 12,702
 violations). Each time the stage took that net's wires away and routed
-again from pin access, so that each attempt cost 35 to 60 minutes. In the
-routed layout the first two flops have gaps of three to five sites on
-either side, into which the repair can place or widen a cell. Whether a resized or new neighbour took their
-access points has not been settled. At this rate the stage does not
+again from pin access, so that each attempt cost 35 to 60 minutes. On the
+repair's legalized database (the stage run again at three threads up to
+its legalization, with the same slack lines, and written out), 1,551
+cells are new, resized or moved, but none of the three flops has a
+changed cell within one site in its row or within 0.3 um in the rows next
+to it, so a changed neighbour is not the cause.
+At this rate the stage does not
 converge in reasonable time, and the restarts need a cure before the
 repair is run again.
 
@@ -83,7 +85,8 @@ Not run or not met
 ------------------
 
 * The first repair on the routed layout was in the fourth attempt of its
-  detailed route when the session ended; its result, the second and third
+  detailed route when it was stopped, since it could not end within the
+  session; its result, the second and third
   repairs, the final stage, B0 and both sign-off runs have not run on this
   RTL.
 * ``make test`` was not run on a clean checkout of this run's commits; the
