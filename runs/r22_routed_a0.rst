@@ -76,10 +76,16 @@ repair's legalized database (the stage run again at three threads up to
 its legalization, with the same slack lines, and written out), 1,551
 cells are new, resized or moved, but none of the three flops has a
 changed cell within one site in its row or within 0.3 um in the rows next
-to it, so a changed neighbour is not the cause.
-At this rate the stage does not
-converge in reasonable time, and the restarts need a cure before the
-repair is run again.
+to it, so a changed neighbour is not the cause. The router's pin access alone
+(``pin_access`` at twelve threads, 9 min 44 s) on that database gives every
+signal pin a preferred access point, one for each of the three D pins, so
+a check ahead of the route would not have named them. The error comes
+inside the route itself, as late as a third pass, among the violations of
+the repair's new routes (24,365 after the first pass of the third
+attempt); it has not been traced further. At this rate the stage does not converge in reasonable
+time. Fewer new routes (a slew repair of 1,389 buffers is most of this
+repair) or routing the kept nets of the crowded rows again as well are
+the causes to weigh before the repair is run again.
 
 Not run or not met
 ------------------
