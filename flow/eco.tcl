@@ -3,6 +3,7 @@
 set corners {SS FF}
 source flow/setup.tcl
 source flow/route_check.tcl
+source flow/route_cut.tcl
 
 # Start database, output database and the SDC read after the flow's own
 set start $::env(ECO_START)
@@ -288,6 +289,26 @@ timed unroute {
   }
 }
 
+# Take up the kept nets at whose pins the router would stop with DRT-1231
+# (nets_cut_at_pins in flow/route_check.tcl), so that they are routed anew
+# from their pins. Clock nets keep their wires.
+timed cut_at_pins {
+  foreach net $clock_nets { set clock_net([$net getName]) 1 }
+  set cut_nets 0
+  foreach hit [nets_cut_at_pins $block] {
+    lassign $hit name pin axis coord
+    if {[info exists clock_net($name)]} {
+      puts "Warning: clock net $name ends on the cell line $axis = $coord inside pin $pin; kept"
+      continue
+    }
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
+    incr cut_nets
+  }
+  puts "Kept nets taken up, a segment ending on a cell line inside a pin: $cut_nets"
+}
+
 timed global_route {
   global_route -end_incremental
 }
@@ -295,9 +316,9 @@ timed global_route {
 # Route in this session, with the incremental global route's state. The
 # router here peaked over 33 GB at twelve threads beside another 12 GB job
 # and was killed, so it runs alone, at the stage's own thread count.
-# The router can stop with DRT-1231 on a pin without an access point, on a
-# net whose wires were kept. Each such net loses its wires as well, and the
-# route starts again.
+# The router can still stop with DRT-1231 on a pin without an access point,
+# where its own new wires meet the same case. Each such net loses its wires
+# as well, and the route starts again in this session.
 # A route that ends with violations is started once more, after the nets
 # that the router's report names have lost their wires and had new guides.
 set route_attempts 0
@@ -413,6 +434,7 @@ set changes [list \
   "cells moved" [llength $moved] \
   "largest move (um)" [format %.3f $largest] \
   "nets rerouted" [llength $rerouted] \
+  "kept nets taken up" $cut_nets \
   "antenna violations" $antennas \
   "filler cells kept" $fill_kept \
   "filler cells new" $fill_new]

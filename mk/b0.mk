@@ -48,7 +48,7 @@ define b0_filler
 	FILLER_STEP=$(1) FILLER_IN=$(2) FILLER_OUT=$(3) FILLER_LIST=$(B0_REPAIR)/start.fillers.txt \
 	  $(STAGE_ENV) $(OPENROAD) -exit -no_init flow/b0_filler.tcl 2>&1 | tee $(B0_RUN)/logs/filler_$(1).log
 endef
-$(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/route_check.tcl flow/b0_eco.tcl flow/b0_filler.tcl flow/setup.tcl $(SDC) $(B0_ECO_SDC)) $(call settings,b0)
+$(B0_ODB): $(B0_START) $(B0_SPEF) $(call content,flow/eco.tcl flow/route_check.tcl flow/route_cut.tcl flow/b0_eco.tcl flow/b0_filler.tcl flow/setup.tcl $(SDC) $(B0_ECO_SDC)) $(call settings,b0)
 	mkdir -p $(B0_RUN)/logs $(B0_REPAIR) $(dir $@)
 	$(call b0_filler,strip,$(B0_START),$(B0_REPAIR)/start.odb)
 	export B0_SPLIT_SLEW=$(B0_SPLIT_SLEW); $(call eco_session,$(B0_REPAIR)/start.odb,$(B0_REPAIR)/final.odb,$(B0_ECO_SDC),$(B0_RUN)/logs,0,$(B0_SPEF),,$(B0_ECO_CORES),flow/b0_eco.tcl)
@@ -71,7 +71,7 @@ b0: $(B0_RUN)/final/final.gds
 # extraction that it writes after its route. These repairs run alone, at the
 # detailed route's thread count.
 SETTINGS_eco_a0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) ROUTE_CORES=$(ROUTE_CORES)
-$(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(RUN)/5_3_route.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
+$(RUN)/5_4_eco.odb: $(RUN)/5_3_route.odb $(RUN)/5_3_route.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/route_cut.tcl flow/setup.tcl $(SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs
 	$(call eco_session,$<,$@,,$(RUN)/logs,0,$(RUN)/5_3_route.spef,,$(ROUTE_CORES))
 
@@ -86,7 +86,7 @@ $(RUN)/5_4_eco.spef: $(RUN)/5_4_eco.odb ;
 # extraction that it wrote, with 10 ps more setup margin, since the first
 # one's new routes took back 14.8 ps (run 17c). It changes far fewer cells.
 ECO2_SDC := constraints/eco/setup_margin.sdc
-$(RUN)/5_5_eco.odb: $(RUN)/5_4_eco.odb $(RUN)/5_4_eco.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/setup.tcl $(SDC) $(ECO2_SDC)) $(call settings,eco_a0)
+$(RUN)/5_5_eco.odb: $(RUN)/5_4_eco.odb $(RUN)/5_4_eco.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/route_cut.tcl flow/setup.tcl $(SDC) $(ECO2_SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs/eco2
 	$(call eco_session,$<,$@,$(ECO2_SDC),$(RUN)/logs/eco2,0,$(RUN)/5_4_eco.spef,,$(ROUTE_CORES))
 
@@ -98,7 +98,7 @@ $(RUN)/5_5_eco.spef: $(RUN)/5_5_eco.odb ;
 # before routing, 3 hold buffers took that hold from -26.0 to +27.9 ps at SS
 # and from -20.4 to +8.5 ps at FF (run 18).
 ECO3_SDC := constraints/eco/setup_margin.sdc constraints/eco/scan_enable_hold.sdc
-$(RUN)/5_6_eco.odb: $(RUN)/5_5_eco.odb $(RUN)/5_5_eco.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/setup.tcl $(SDC) $(ECO3_SDC)) $(call settings,eco_a0)
+$(RUN)/5_6_eco.odb: $(RUN)/5_5_eco.odb $(RUN)/5_5_eco.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/route_cut.tcl flow/setup.tcl $(SDC) $(ECO3_SDC)) $(call settings,eco_a0)
 	mkdir -p $(RUN)/logs/eco3
 	$(call eco_session,$<,$@,$(ECO3_SDC),$(RUN)/logs/eco3,0,$(RUN)/5_5_eco.spef,0,$(ROUTE_CORES))
 
