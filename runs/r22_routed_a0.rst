@@ -79,7 +79,8 @@ changed cell within one site in its row or within 0.3 um in the rows next
 to it, so a changed neighbour is not the cause. The router's pin access alone
 (``pin_access`` at twelve threads, 9 min 44 s) on that database gives every
 signal pin a preferred access point, one for each of the three D pins, so
-a check ahead of the route would not have named them. The error comes
+pin access ahead of the route does not name them (run 23 gives the
+cause). The error comes
 inside the route itself, as late as a third pass, among the violations of
 the repair's new routes (24,365 after the first pass of the third
 attempt); it has not been traced further. At this rate the stage does not converge in reasonable
