@@ -1,5 +1,5 @@
-# Repair of revision B0 on the routed A0 database: the repair of
-# flow/eco.tcl with one step more
+# Repair of revision B0 on the routed A0 database, and the third repair of
+# the routed A0 layout: the repair of flow/eco.tcl with one step more
 #
 # The resizer's slew repair buffers a net by its estimated Steiner tree, and
 # after the A0 routes some short nets run far longer than that tree: in the
@@ -8,15 +8,16 @@
 # far loads on the extraction against 33 ps on the estimate. repair_design
 # reports such pins but buffers none of them, and 15 pins stayed over the
 # 90 ps limit (worst 115.2 ps). Here every data net with a pin over
-# B0_SPLIT_SLEW ps (set by mk/b0.mk) after repair_design gets one buffer,
+# B0_SPLIT_SLEW ps (set by mk/b0.mk, from A0_SPLIT_SLEW for the A0
+# repair) after repair_design gets one buffer,
 # halfway from its driver to the middle of its far loads, which then drive
 # the far loads, so that each half carries about half the wire. The new
 # buffers are cells added to the repair like its own, so flow/eco.tcl
 # legalizes them and routes their nets with the rest.
 #
 # The step runs inside the repair_design call of flow/eco.tcl, which is
-# sourced unchanged, so that the A0 repairs that run that script stay as
-# they are.
+# sourced unchanged, so that the first two A0 repairs, which run that
+# script alone, stay as they are.
 
 set split_slew $::env(B0_SPLIT_SLEW)
 set split_cell BUFx6f_ASAP7_75t_L

@@ -94,13 +94,20 @@ $(RUN)/5_5_eco.spef: $(RUN)/5_5_eco.odb ;
 
 # A third repair, for the hold of scan_en in shift mode, which the flow's
 # constraints leave untimed (constraints/eco/scan_enable_hold.sdc). It keeps
-# the second one's setup margin and repairs no setup. On run 17's layout,
-# before routing, 3 hold buffers took that hold from -26.0 to +27.9 ps at SS
-# and from -20.4 to +8.5 ps at FF (run 18).
+# the second one's setup margin. On run 17's layout, before routing, 3 hold
+# buffers took that hold from -26.0 to +27.9 ps at SS and from -20.4 to
+# +8.5 ps at FF (run 18). It also splits the data nets with a pin over
+# A0_SPLIT_SLEW ps on the second repair's extraction, as the B0 repair does
+# (flow/b0_eco.tcl), and repairs setup with the setup passes: in run 23 the
+# first two repairs' new routes ran up to five times their bounding boxes
+# and their extraction read -36.5 and -34.8 ps at SS with 85 and 44 pins
+# over 90 ps, which the slew repair reports but does not buffer.
 ECO3_SDC := constraints/eco/setup_margin.sdc constraints/eco/scan_enable_hold.sdc
-$(RUN)/5_6_eco.odb: $(RUN)/5_5_eco.odb $(RUN)/5_5_eco.spef $(call content,flow/eco.tcl flow/route_check.tcl flow/route_cut.tcl flow/setup.tcl $(SDC) $(ECO3_SDC)) $(call settings,eco_a0)
+A0_SPLIT_SLEW ?= 80
+SETTINGS_eco3_a0 = ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) DRT_END_ITER=$(DRT_END_ITER) ROUTE_CORES=$(ROUTE_CORES) A0_SPLIT_SLEW=$(A0_SPLIT_SLEW)
+$(RUN)/5_6_eco.odb: $(RUN)/5_5_eco.odb $(RUN)/5_5_eco.spef $(call content,flow/eco.tcl flow/b0_eco.tcl flow/route_check.tcl flow/route_cut.tcl flow/setup.tcl $(SDC) $(ECO3_SDC)) $(call settings,eco3_a0)
 	mkdir -p $(RUN)/logs/eco3
-	$(call eco_session,$<,$@,$(ECO3_SDC),$(RUN)/logs/eco3,0,$(RUN)/5_5_eco.spef,0,$(ROUTE_CORES))
+	export B0_SPLIT_SLEW=$(A0_SPLIT_SLEW); $(call eco_session,$<,$@,$(ECO3_SDC),$(RUN)/logs/eco3,0,$(RUN)/5_5_eco.spef,,$(ROUTE_CORES),flow/b0_eco.tcl)
 
 $(RUN)/5_6_eco.spef: $(RUN)/5_6_eco.odb ;
 
