@@ -1,0 +1,95 @@
+Run 23: the repairs on the routed A0 layout
+===========================================
+
+The three repairs on run 22's routed A0 layout, with the kept nets that
+stopped the first repair's route taken up first (commit 34feba5), then the
+final stage, B0 and the sign-off runs.
+
+Why the router stopped with DRT-1231
+------------------------------------
+
+A worker of the detailed router collects a net's pins at the ends of the
+net's wire segments inside the worker's box, and stops the whole route with
+DRT-1231 when such a pin has no access point inside the box. On run 22's
+routed layout (``5_3_route.odb``) the three nets of run 22's three stops
+each have a kept M2 segment that ends on a global-routing cell line (the
+cells are 570 dbu, and the first pass's workers are seven cells wide)
+inside the flop's M2 D pin, while the pin's preferred access point lies
+across the line: ``net22554`` ends at x = 275,310 dbu inside a pin that
+starts at 275,306, with its access point at 275,337; ``net23125`` and
+``net23144`` are the same case at x = 271,320 and 254,790. The first two
+lines are first-pass worker boundaries; the third is one of a later pass,
+in which that net failed. The pin access step of run 22 gave each of those
+pins an access point, because it looks at the pin alone, not at where a kept
+wire ends.
+
+``nets_cut_at_pins`` (``flow/route_cut.tcl``) lists every net of a routed
+database with such a segment end: a segment ending on a cell line inside a
+pin shape of the same routing layer above M1, with every preferred access
+point of the pin across the line. On ``5_3_route.odb`` it lists 83 nets,
+all on M2 and on vertical lines: 31 on SI, 28 on SE and 24 on D pins of
+scan flops, the three nets of run 22's stops among them. Broader forms of
+the test (any segment end on a line inside any pin) list 520 and 86,776
+nets, which would reroute far more of the layout. The repair stage now
+takes up the wires of the listed nets after its own unroute step, clock
+nets excepted, so that they are routed anew from their pins, and reports
+the count (``kept nets taken up``).
+
+First and second repairs
+------------------------
+
+Both ran at twelve threads alone (``make final``). Neither route stopped
+on DRT-1231, and both ended with no violation:
+
+=====================================  ====================  ====================
+Stage                                  ``5_4_eco`` (first)   ``5_5_eco`` (second)
+=====================================  ====================  ====================
+Kept nets taken up                     83                    34
+Slew repair (aimed 10 ps under)        1,391 cells added,    105 cells added,
+                                       154 resized           29 resized
+Setup at SS before routing             -2.5 ps               -17.0 ps (43 ps
+                                                             uncertainty)
+Nets rerouted                          2,725                 260
+Router passes (violations after the    9 (13,925 to 0)       8 (1,628 to 0)
+first)
+Detailed route                         5,477.6 s             4,268.8 s
+Router peak                            34,494 MB             34,432 MB
+SS setup on its extraction             -36.5 ps              -34.8 ps (43 ps
+                                                             uncertainty), -24.8
+                                                             ps at 33 ps
+FF hold on its extraction              +8.5 ps               +8.4 ps
+Pins over 90 ps on its extraction      85 (worst 249.0 ps)   44
+=====================================  ====================  ====================
+
+The setup and slew figures before routing are the stage's own, with the
+extraction on the kept nets and the placement estimate on the changed ones;
+the figures after it are on the stage's extraction, with the constraints
+that the stage read (the second repair's 43 ps of setup uncertainty on
+``clk``, 10 ps over the specification's 33 ps). The route took back 34 ps
+of setup in the first repair and 18 ps in the second.
+
+The cause is the length of the new routes. Probes outside the tree, on
+``5_5_eco.odb``, measured the nets of the 44 pins over 90 ps: 14 nets, each
+with a bounding box of 16 to 33 um, carry 28.6 to 131.8 um of wire, 10 of
+them over 90 um, most of it on M5 and M7. The global routing guides of
+these nets take the same detours (``net42356``, a first-repair buffer net
+of five loads in a 16 um box, has guides down 25 um to y = 136 um on M7
+and 96.9 um of wire). The worst setup path of both repairs
+(``u_tracker0.r_pin_id[0]`` to ``u_tracker0.r_look_oid[4]``) runs through
+that net, where its driver takes 73.2 ps (64.0 ps after the second
+repair's swap of that buffer to SLVT). The resizer's slew repair
+reports such pins but does not buffer them, since it buffers by the
+estimated tree, as run 18 found for B0.
+
+A probe that took the wires of those 14 nets away and ran the incremental
+global route with the flow's layer adjustments, with 0.1 and with none
+left the guides as they were, so it did not reroute them and says nothing
+about the adjustments; the source of the detours was not traced further.
+
+Third repair
+------------
+
+The third repair, for the hold of ``scan_en`` in shift mode, now also runs
+the B0 repair's step that splits each data net with a pin over a
+threshold (``flow/b0_eco.tcl``, at ``A0_SPLIT_SLEW`` = 80 ps for A0) and
+the setup passes, with the second repair's 10 ps of setup margin.
