@@ -82,6 +82,9 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 21d  global route  143,009  -4.4       -0.005     +3.4       0         not run  36,747    r21_port_and_reset_mends.rst
 21e  GR repair     143,009  -2.8       -0.003     +10.4      0         not run  36,810    r21_port_and_reset_mends.rst
 22a  detail route  143,009  -8.3       -0.028     +6.4       0         0        36,810    r22_routed_a0.rst
+23a  ECO route     143,009  -36.5      -0.194     +8.5       0         0        36,929    r23_routed_repairs.rst
+23b  ECO route     143,009  -34.8      -0.162     +8.4       0         0        36,940    r23_routed_repairs.rst
+23c  ECO route     143,009  -1.5       -0.003     +8.4       0         0        36,974    r23_routed_repairs.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -136,3 +139,8 @@ register, and 21b to 21e the stages after the question was split; they are
 timed on the flow's constraints, as runs 20b to 20e.
 Run 22a is the detailed route of run 21e, timed on its extraction as run
 20f.
+Runs 23a to 23c are the three repairs on run 22's routed layout, timed on
+the extraction that each writes after its route with the constraints that
+it read: 23b and 23c with 43 ps of setup uncertainty on ``clk`` (23c is
++8.5 ps at the specification's 33 ps), and 23c with the hold of
+``scan_en`` timed. Their DRC figure is the router's count.

@@ -92,4 +92,31 @@ Third repair
 The third repair, for the hold of ``scan_en`` in shift mode, now also runs
 the B0 repair's step that splits each data net with a pin over a
 threshold (``flow/b0_eco.tcl``, at ``A0_SPLIT_SLEW`` = 80 ps for A0) and
-the setup passes, with the second repair's 10 ps of setup margin.
+the setup passes, with the second repair's 10 ps of setup margin
+(commit b6ab4a5). It ran at twelve threads alone in 6,272 s, 5,088.4 s of
+it in the detailed route (8 passes, 3,601 violations after the first, 0
+after the last, no DRT-1231, router peak 34,786 MB). All figures are with
+the stage's constraints, 43 ps of setup uncertainty and the hold of
+``scan_en`` timed:
+
+=====================================  ============  ============  ========
+Step                                   SS setup      FF hold       Pins
+                                                                   over
+                                                                   90 ps
+=====================================  ============  ============  ========
+Extraction of the second repair        -34.8 ps      -19.8 ps      44
+After the slew repair and the split    -12.1 ps      -19.8 ps      0
+After the setup passes                 -3.5 ps       -19.8 ps      8
+After the hold repair                  -3.5 ps       +8.4 ps       8
+Its own extraction after the route     -1.5 ps       +8.4 ps       4
+=====================================  ============  ============  ========
+
+The split added 218 buffers (named ``b0_slew_*``, the split step's
+prefix), and the stage in all 4 hold buffers and 233 other cells, resized
+8 cells, swapped 35 to another Vt and moved 4, took up 18 kept nets and
+rerouted 498 nets. The route gave back 2 ps of setup instead of 18 to
+34 ps, so -1.5 ps at 43 ps of uncertainty is +8.5 ps at the
+specification's 33 ps. The four pins over 90 ps (worst 109.0 ps at
+``b0_slew_43749/A``) are under A0's 120 ps limit; B0's repair splits
+nets again at its own 85 ps. The final stage filled the layout and wrote
+the GDS (``make final``).
