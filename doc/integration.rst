@@ -12,13 +12,15 @@ chip signals must route around the block, not over it.
 
 The ports and their behaviour are specified in ``doc/interface.rst``.
 
-The layout figures in these notes (latencies, budgets, IR drop, the views)
-come from the layouts of runs 18 and 19, of the RTL before commit 1f969ec,
+The clock latencies and the A0 views in these notes come from run 23's A0
+layout, of the RTL of this commit. The other layout figures (budgets, IR
+drop, the B0 views) come from the layouts of runs 18 and 19, of the RTL before commit 1f969ec,
 synthesized by the script up to commit 93ae91b. The RTL and synthesis of
 this commit keep the outline, the pins and their order, the clocks and the
-constraints. Their layout is built again in runs 21 and 22
-(``runs/r21_port_and_reset_mends.rst``, ``runs/r22_routed_a0.rst``), and
-its figures and views replace these once it is signed off.
+constraints. Their A0 layout is built again in runs 21 to 23
+(``runs/r21_port_and_reset_mends.rst`` to ``runs/r23_routed_repairs.rst``),
+and its figures and views replace these once it is signed off; its B0
+layout has not been built yet.
 
 Pins
 ----
@@ -90,19 +92,19 @@ Clock        Functional mode              Shift mode  Clocks
 The clock trees start at the pins, so the latency from each clock pin to
 the registers is part of the block. The timing models give it as the clock
 tree path of each clock pin (see Timing models below); in the A0 views of
-run 18 (the final database of commit 0b69ebf, written by ``make views-a0``
-with the parasitics extracted in each corner's session) it is, in ps, for
-the rising and the falling edge:
+run 23 (the final database of the RTL of this commit, written by ``make
+views-a0`` with the parasitics extracted in each corner's session) it is,
+in ps, for the rising and the falling edge:
 
 ===========  ======  ==================  ==================
 Clock        Corner  Shortest path       Longest path
 ===========  ======  ==================  ==================
-``clk``      SS      293.1, 319.3        369.2, 397.5
-``clk``      TT      223.9, 236.8        281.4, 296.6
-``clk``      FF      184.2, 191.2        231.0, 240.4
-``cfg_clk``  SS      77.2, 86.5          85.2, 94.3
-``cfg_clk``  TT      58.4, 62.0          64.8, 68.2
-``cfg_clk``  FF      47.6, 48.8          52.9, 54.2
+``clk``      SS      328.3, 356.8        390.1, 418.1
+``clk``      TT      248.4, 262.4        297.6, 313.6
+``clk``      FF      202.1, 209.7        244.1, 254.7
+``cfg_clk``  SS      95.7, 109.8         105.5, 119.2
+``cfg_clk``  TT      72.2, 77.8          80.1, 85.5
+``cfg_clk``  FF      58.9, 60.6          65.6, 67.4
 ===========  ======  ==================  ==================
 
 ``cfg_clk`` must run at 100 MHz or slower, with no phase relation to
@@ -382,6 +384,14 @@ paths is an estimate.
 What has run
 ~~~~~~~~~~~~
 
+``make views-a0`` wrote the A0 views of run 23 from its final database
+(the flow of commit b6ab4a5) in 26 minutes at eight threads, beside the A0 sign-off
+run. The abstract is 298.08 by 187.92 um with 1,344 pins, the three timing
+models hold library ``pipal_tbu_A0_SS``, ``_TT`` and ``_FF`` with 1,706
+timing arcs each, and each SPEF holds the 190,902 nets that the corner's
+session extracted. Both SDC files were written with no warning in the log.
+The text below is of run 18's views, of the older RTL.
+
 ``make views-a0`` wrote the A0 views of run 18 from its final database
 (commit 0b69ebf) in 16 minutes at eight threads, beside the B0 repair. The abstract is
 298.08 by 187.92 um with 1,344 pins: 1,220 on the north edge, 122 on the
@@ -488,10 +498,11 @@ database (``5_3_route.odb``, with its extraction ``5_3_route.spef`` from
 ``flow/extract.tcl``) with the A0 constraints into
 ``build/pipal_tbu/5_4_eco.odb``, repairs that again with 10 ps more setup
 margin into ``5_5_eco.odb`` and repairs the hold of ``scan_en`` into
-``5_6_eco.odb``, which the A0 final stage reads.
+``5_6_eco.odb``, which the A0 final stage reads. That third repair runs the
+B0 script, with its split of slow data nets at 80 ps, and the setup passes.
 
-The current B0 database is run 19's, from the final A0 database of commit
-0b69ebf, built in 83 minutes at four threads (``runs/r19_b0_slew_split.rst``,
+The last B0 database is run 19's, of the RTL before commit 1f969ec, from
+the final A0 database of commit 0b69ebf, built in 83 minutes at four threads (``runs/r19_b0_slew_split.rst``,
 commit 00455d2). It adds 70 hold buffers, 16 buffers that split slow data
 nets and one other buffer, moves and resizes nothing and reroutes 174
 nets, and ``make b0-checks`` passes on it (0.05% of the start's cells
