@@ -85,6 +85,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 23a  ECO route     143,009  -36.5      -0.194     +8.5       0         0        36,929    r23_routed_repairs.rst
 23b  ECO route     143,009  -34.8      -0.162     +8.4       0         0        36,940    r23_routed_repairs.rst
 23c  ECO route     143,009  -1.5       -0.003     +8.4       0         0        36,974    r23_routed_repairs.rst
+23d  sign-off      143,009  +8.5       0          +8.4       0         0        36,974    r23_routed_repairs.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -144,3 +145,7 @@ the extraction that each writes after its route with the constraints that
 it read: 23b and 23c with 43 ps of setup uncertainty on ``clk`` (23c is
 +8.5 ps at the specification's 33 ps), and 23c with the hold of
 ``scan_en`` timed. Their DRC figure is the router's count.
+Run 23d is the A0 sign-off run on run 23c's final layout, whose figures
+are the sign-off command's (setup at SS and hold at FF in func mode, the
+DRC figure the ``drc`` check's markers outside the stock rules); its
+routing check had not reported when the row was written.

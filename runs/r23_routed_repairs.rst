@@ -120,3 +120,63 @@ specification's 33 ps. The four pins over 90 ps (worst 109.0 ps at
 ``b0_slew_43749/A``) are under A0's 120 ps limit; B0's repair splits
 nets again at its own 85 ps. The final stage filled the layout and wrote
 the GDS (``make final``).
+
+A0 sign-off and own checks
+--------------------------
+
+``signoff run signoff/pipal_tbu.toml -j 11 --record`` ran on the final A0
+database from 17:15 (commit acf6d1c), with ``make own-checks`` and ``make
+views-a0`` beside it for part of the time. Every check that had reported
+when this record was written passed except ``rtl``:
+
+* ``rtl`` passed its 7 comparison items on the routed netlist (8 of 76,172
+  compare points rest on 20,000 random cycles), and failed its eighth,
+  because the pending row ``pipal_tbu:rtl``, written for the rtl miss of
+  the older layouts, had nothing under it. That row and B0's
+  ``pipal_tbu_b0:rtl`` are removed from ``signoff/pending``, after the
+  check had reported; no whole run has been made with them removed.
+* ``slack`` (48 items): setup +8.5 ps at SS, +171.7 ps at TT and +249.3 ps
+  at FF in func mode; hold +28.2, +17.1 and +8.4 ps. ``electrical`` (13
+  items): worst data pin 109.0 ps of 120, at ``b0_slew_43749/A``.
+* ``size``, ``design``, ``structure``, ``equiv``, ``placement``,
+  ``coverage``, ``bench``, ``gatesim``, ``mutants`` (the same three
+  survivors), ``power``, ``grid``, ``drc``, ``lvs``, ``ir``,
+  ``crossings``, ``macros``, ``parasitics``, ``corners``, ``exceptions``,
+  ``constrained``, ``clocks`` and ``sdc`` passed.
+
+The timing group's constraint audit took 46 minutes in func mode and 39
+in shift mode, single-threaded, and the routing check was still working
+through its tiles at 20:30, 3 h 15 min into the run.
+
+``make own-checks`` with that run's parasitics passed: scan shift through
+the 16 chains (24,745 scan flops), the four-state run, the layout
+measures (SLVT 12.31% of 189,566 cells, 2,943 hold buffers, 0.85% of the
+cell area), the clock report (``clk`` at SS in func mode: insertion 367.6
+to 418.7 ps, skew 51.1 ps, worst tree pin 73.2 ps; ``cfg_clk`` skew
+7.1 ps) and shift timing with ``scan_en`` free (hold +28.2 ps at SS and
++8.4 ps at FF, setup over 1.5 ns).
+
+B0
+--
+
+``make b0 B0_ECO_CORES=4`` started beside the A0 sign-off run. Its repair
+read +8.5 ps of setup at SS and +3.4 ps of hold at FF on the A0
+extraction with B0's 10 ps of hold uncertainty, split one net at 85 ps,
+and after its hold repair read +0.2 ps of setup and +8.1 ps of hold. The
+kernel's out-of-memory killer ended it at 18:24, at 30% of its route's
+first pass, with the router at 32.6 GB beside the sign-off run's 15 GB.
+B0's repair, ``make b0-checks`` with its shift timing at 10 ps and B0's
+sign-off run have not run on this RTL.
+
+Not run or not met
+------------------
+
+* The A0 sign-off run has no verdict in this record; with ``rtl``
+  failed on its stale pending row it cannot end in SIGNOFF PASS. A whole
+  run without the row is still to be made.
+* B0 has not been built from this A0, so B0's shift hold with ``scan_en``
+  free at 10 ps has not been timed on a B0 layout of this RTL.
+* The comment in ``flow/eco.tcl`` before the step that takes up kept nets
+  names ``flow/route_check.tcl``, where the procedure was first written;
+  it is in ``flow/route_cut.tcl``. The comment is left as it is, since a
+  change to that file reruns every repair.

@@ -10,7 +10,7 @@ at 900 MHz, with nine SRAMs and a register port on its own 100 MHz clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 18's final GDS (`runs/r18_scan_enable_hold.rst`, commit 0b69ebf),
+The picture is run 23's final A0 GDS (`runs/r23_routed_repairs.rst`, the flow of commit b6ab4a5),
 drawn by `make layout-picture` (`scripts/gds_image.py`): M5 to M7, the
 nine SRAMs in blue along the south edge (the kit's SRAMs have no layout, so
 their outlines come from their LEFs) and the block's pins in red on the
@@ -18,8 +18,8 @@ north and west edges.
 
 ## Status
 
-Revision A0 and revision B0 are **not signed off**. No layout of the RTL on
-this commit has had a sign-off run, and only SIGNOFF PASS is signed off.
+Revision A0 and revision B0 are **not signed off**, and only SIGNOFF PASS
+is signed off.
 
 The RTL changed after run 20 for five behaviours at the ports, each with a
 testbench case that failed before its mend (run 21,
@@ -30,44 +30,39 @@ the channel's last page behind hits that reload the last-translation
 register leaves at edge 7 (`+test=latency`), hits of other IDs pass a hit
 that parks within 7 cycles (`+test=latency`), and a `cfg_rst_n` at any
 instant drops or passes a whole register access (`make cfg-reset-test`).
-A0 is laid out again from synthesis (runs 21 and 22,
-`runs/r22_routed_a0.rst`). Its detailed route ends with no violation, and
-its extraction reads setup 8.3 ps short at SS and hold +6.4 ps at FF on the
-flow's constraints, with 300 pins over the slew limit, which the three
-repairs on the routed layout are there to close. On the database after the
-tree and scan stitching, `signoff run --only rtl` passes (7 of 7). The
-first repair on the routed layout did not finish in run 22: its
-detailed route stopped three times on a pin without an access point and
-started again each time. The repairs, B0 and the two sign-off runs of `make signoff` are still to
-run, so on this commit `make signoff` builds them before it runs the
-command. `make b0-checks` now also times shift with `scan_en` free on B0
-at 10 ps of hold uncertainty, which no run has yet done on a B0 layout.
 
-**The layout figures below and in the targets table come from older RTL**
-(before commit 1f969ec) **and from the synthesis script up to commit
-93ae91b** (runs 18 to 20a). Run 20 traced the `rtl` misses of those
-layouts to that script, whose memory pass widened 20 of the RTL's arrays
-into fewer, wider words; from commit 67165cd synthesis keeps the arrays in
-their own shape, and the `rtl` check passed on run 20's new netlist before
-placement. The repairs on the routed layout and the B0 script are not tied
-to one layout, so no ECO script or patch of those runs is kept apart.
-
-* **A0, runs 19 and 20a** (commit 00455d2, on run 18's final layout): the
-  whole sign-off run ended in SIGNOFF OPEN with 27 checks passed and `rtl`
-  open (3 outputs and 9,558 registers' next states differ from the RTL),
-  with setup +11.0 ps at SS, hold +7.1 ps at FF, worst pin 115.2 ps of
-  120, clocks, drc, lvs, routing, ir (1.36%) and equiv among the passes.
-* **Own checks** passed on the same layout (run 19), shift timing with
-  `scan_en` free among them (hold +26.2 ps at SS and +7.1 ps at FF), and
-  `make b0-checks` passed on run 19's B0 in the form it had then (without
-  its shift timing).
-* **B0, run 19**: its whole sign-off run ended in SIGNOFF OPEN with `rtl`
-  open as A0's, setup +11.3 ps at SS, hold +2.5 ps at FF with 10 ps of
-  uncertainty, and no pin over 90 ps.
+* **A0, run 23** (`runs/r23_routed_repairs.rst`): laid out again from
+  synthesis (runs 21 and 22) and repaired three times on the routed
+  layout, the third of which now also splits slow data nets. Its whole
+  sign-off run (`signoff run signoff/pipal_tbu.toml -j 11 --record`, on
+  commit acf6d1c) cannot end in SIGNOFF PASS, for one item only: the
+  `rtl` check compared the routed netlist with the RTL and passed its 7
+  items, and failed its eighth because the pending row that covered the
+  earlier layouts' `rtl` miss no longer had anything under it. That row,
+  and B0's, are removed on this commit; a whole run with them removed has
+  not been made. Every other check that had reported when this was
+  written passed, among them slack (setup +8.5 ps at SS, +171.7 ps at TT
+  and +249.3 ps at FF; hold +28.2, +17.1 and +8.4 ps), electrical (worst
+  data pin 109.0 ps of 120), clocks, drc, lvs, ir, equiv, gatesim, bench,
+  coverage and mutants; the routing check was still running.
+* **Own checks, run 23**: `make own-checks` on the A0 final layout with
+  the sign-off run's parasitics passed, shift timing with `scan_en` free
+  among them (hold +28.2 ps at SS and +8.4 ps at FF with 5 ps of
+  uncertainty).
+* **B0** has no layout of this RTL yet. Its repair from run 23's final A0
+  database started beside the A0 sign-off run at four threads, and the
+  kernel's out-of-memory killer ended it at 30% of its route's first pass
+  with the router at 32.6 GB, so it has to run alone. B0's build, `make
+  b0-checks` with its shift timing at 10 ps of hold uncertainty, and its
+  sign-off run are still to run. The last B0 figures are run 19's, of the
+  older RTL (below).
 
 No release has been made. Release 1.0 waits for both revisions laid out
 from this RTL and one `make signoff` from a clean checkout that runs the
 command on both to a verdict.
+
+The repairs on the routed layout and the B0 script are not tied to one
+layout, so no ECO script or patch of an earlier run is kept apart.
 
 The runs that led here, in short: the park handshake was redesigned so that
 no cycle crosses between an egress unit and the miss queue twice (run 12);
@@ -85,24 +80,24 @@ and shift timing (runs 17 and 18). `runs/README.rst` lists every run.
 | Die area (locked goal) | 55,900 to 56,100 um2 | 56,015 um2 (core 293.76 x 183.60 um, fixed) | floorplan stage, commit 799e1c8 |
 | Placed setup WNS at SS, ideal clock (aim of the placement stage) | >= -0.055 ns | -0.0328 ns (TNS -0.14 ns) | run 13c, commit 8378d54 with the park handshake (`runs/r13_register_port_hold.rst`) |
 | Setup at SS after the tree and repair, placement estimate (aim) | slack >= 0 | +2.3 ps | run 13d, same RTL, four threads |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | A0: +11.0 ps at SS in func mode (TT +179.9 ps, FF +266.3 ps), met in both modes at every corner; B0: +11.3 ps at SS (TT +179.8 ps, FF +266.7 ps), met in both modes at every corner | A0: sign-off `slack` on run 19, commit 00455d2; B0: sign-off `slack` on run 19, commit 00455d2 |
-| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0: met at SS, TT and FF in both modes, worst +7.1 ps at FF; B0: met at SS, TT and FF in both modes with 10 ps of uncertainty, worst +2.5 ps at FF | A0 and B0: sign-off `slack` on run 19, commit 00455d2 |
-| Data-net transition | 120 ps (A0), 90 ps (B0) | A0: every pin at or under 120 ps, worst 115.2 ps at SS (a link clock gate's scan enable), no capacitance miss; B0: every pin at or under 90 ps (`electrical` passed; worst 84.0 ps at SS in the flow's timer on the B0 extraction, where run 18's B0 had 15 pins over, worst 115.2 ps) | A0 and B0: sign-off `electrical` on run 19, commit 00455d2; B0 worst pin: `runs/r19_b0_slew_split.rst` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | A0: +8.5 ps at SS in func mode (TT +171.7 ps, FF +249.3 ps), met in both modes at every corner; B0 (older RTL): +11.3 ps at SS (TT +179.8 ps, FF +266.7 ps), met in both modes at every corner | A0: sign-off `slack` on run 23, commit acf6d1c; B0: sign-off `slack` on run 19, commit 00455d2 |
+| Hold at SS and FF, 5 ps (A0), 10 ps (B0) | slack >= 0 | A0: met at SS, TT and FF in both modes, worst +8.4 ps at FF (SS +28.2, TT +17.1); B0 (older RTL): met at SS, TT and FF in both modes with 10 ps of uncertainty, worst +2.5 ps at FF | A0: sign-off `slack` on run 23, commit acf6d1c; B0: sign-off `slack` on run 19, commit 00455d2 |
+| Data-net transition | 120 ps (A0), 90 ps (B0) | A0: every pin at or under 120 ps, worst 109.0 ps at SS (a buffer of the third repair's split), `electrical` passed; B0 (older RTL): every pin at or under 90 ps (`electrical` passed; worst 84.0 ps at SS in the flow's timer on the B0 extraction, where run 18's B0 had 15 pins over, worst 115.2 ps) | A0: sign-off `electrical` on run 23, commit acf6d1c; B0: sign-off `electrical` on run 19, commit 00455d2, worst pin: `runs/r19_b0_slew_split.rst` |
 | Register clock-pin slew at TT (sign-off `clocks`) | 60 ps | 40.5 ps, no pin over | sign-off `clocks` on run 19, commit 00455d2 |
 | Port registers within 5% of the period of their mean clock arrival (sign-off `clocks`) | 55.6 ps | 19.0 ps at SS (TT 14.7, FF 13.2), no `clk` port register over | sign-off `clocks` on run 19, commit 00455d2 |
-| Clock trees at SS on the extracted layout (own clock report) | every tree pin <= 120 ps | `clk`: insertion 327.2 to 397.2 ps, skew 70.0 ps, worst tree pin 64.0 ps; `cfg_clk` skew 3.7 ps | `make own-checks` on run 19, with the A0 sign-off run's parasitics |
-| Shift timing with `scan_en` free (own check, design review case 5) | hold and setup slack >= 0 at SS and FF | hold +26.2 ps at SS, +7.1 ps at FF; setup over 1.5 ns | `make shift-enable-free` on the run 18 final database, again in run 19's `make own-checks` |
+| Clock trees at SS on the extracted layout (own clock report) | every tree pin <= 120 ps | `clk`: insertion 367.6 to 418.7 ps, skew 51.1 ps, worst tree pin 73.2 ps; `cfg_clk` skew 7.1 ps | `make own-checks` on run 23, with the A0 sign-off run's parasitics |
+| Shift timing with `scan_en` free (own check, design review case 5) | hold and setup slack >= 0 at SS and FF | A0: hold +28.2 ps at SS, +8.4 ps at FF (5 ps of uncertainty); setup over 1.5 ns. B0 (10 ps): not yet timed on a B0 layout of this RTL | A0: `make own-checks` on run 23 |
 | Sustained hit throughput, with pages spread over the four banks | >= 2.0 per cycle | 3.671 per cycle, on a workload in which half of each channel's pages share bank 0 | bench `+test=workload`, `signoff run --only design,bench,coverage,mutants` on commit 5822f64 (run 22) |
 | Uncontended hit latency | <= 7 cycles | 7 cycles: single and back-to-back hits, a hit of the last page behind hits of another, and hits of other IDs around hits that park | bench `+test=latency`, the same run |
 | Miss rate at MISS_DEPTH 16, 200-cycle round trip | one page per 14 cycles (7 at depth 32, scaled) | one page per 13.44 cycles | bench `+test=misses`, the same run |
 | Line and branch coverage | >= 90% | lines 100%, branches 99.8% | sign-off `coverage`, the same run |
 | Size (sign-off `size` check) | at most 144,000 cells | 143,009 cells synthesized, `size` passed | sign-off `size` on run 21's netlist, commit 1433fc1 (the RTL of this commit) |
-| SLVT share of cells | <= 32% | A0: 11.70% (21,641 of 185,026 cells); B0: 11.69% | A0: `make layout-measures` on the run 18 final database; B0: `make b0-checks` on run 19 |
-| Hold buffers in B0 | < 10% of cell area | B0: 0.74% of the cell area (A0: 2,444 hold buffers, 0.72%) | `make b0-checks` on run 19 and `make layout-measures` on run 18's final database |
-| Static IR drop per rail | <= 2% | VDD 1.36% (9.49 mV), VSS 1.36% (9.52 mV) at TT, ideal supplies on the M9 pins | sign-off `ir` on run 19, commit 00455d2 |
+| SLVT share of cells | <= 32% | A0: 12.31% (23,331 of 189,566 cells); B0 (older RTL): 11.69% | A0: `make layout-measures` on run 23's final database; B0: `make b0-checks` on run 19 |
+| Hold buffers in B0 | < 10% of cell area | B0 (older RTL): 0.74% of the cell area (A0 of run 23: 2,943 hold buffers, 0.85%) | `make b0-checks` on run 19 and `make layout-measures` on run 23's final database |
+| Static IR drop per rail | <= 2% | A0: VDD 1.36%, VSS 1.36% at TT, ideal supplies on the M9 pins | sign-off `ir` on run 23, commit acf6d1c |
 | Design rules (sign-off `drc`) | no marker outside the rules that stock blocks break | none; 71,004 markers in 18 stock rules | sign-off `drc` on run 19, commit 00455d2 |
 
-Figures that name no revision are of A0. Every layout figure is of the layouts of runs 18 to 20a, of the RTL before commit 1f969ec and the synthesis script up to commit 93ae91b.
+Figures that name no revision are of A0. Layout figures of run 23 are of the RTL of this commit; the register clock-pin slew, port register and design-rule rows, and every B0 figure, are of the layouts of runs 18 to 20a, of the RTL before commit 1f969ec and the synthesis script up to commit 93ae91b (the `clocks` and `drc` checks passed on run 23 as well).
 
 ## RTL freeze
 
@@ -137,7 +132,7 @@ The project needs these tools, installed as on the `chip` machine:
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | The two Murphi models, outside CI (a few minutes each) |
 | `make cts`, `make chains`, `make repair`, `make gr_repair`, `make route`, `make final` | Clock trees from cluster cells with the trunk from the west edge, scan stitching by clock leaf, setup and hold repair, global routing and repair with its parasitics, detailed routing, filler and the GDS |
-| `make eco-a0` | The extraction of the routed A0 database (`flow/extract.tcl`) and three repairs on it with extracted parasitics, each rerouting only the nets whose cells it added, resized or moved and stopping unless its route ends with no violation (`flow/eco.tcl`): `5_4_eco`, then `5_5_eco` with 10 ps more setup margin (`constraints/eco/setup_margin.sdc`), then `5_6_eco` for the hold of `scan_en` in shift mode (`constraints/eco/scan_enable_hold.sdc`), which the final stage reads; `make final` runs them too |
+| `make eco-a0` | The extraction of the routed A0 database (`flow/extract.tcl`) and three repairs on it with extracted parasitics, each rerouting only the nets whose cells it added, resized or moved and stopping unless its route ends with no violation (`flow/eco.tcl`): `5_4_eco`, then `5_5_eco` with 10 ps more setup margin (`constraints/eco/setup_margin.sdc`), then `5_6_eco` for the hold of `scan_en` in shift mode (`constraints/eco/scan_enable_hold.sdc`) with B0's split of slow data nets at 80 ps (`flow/b0_eco.tcl`) and the setup passes, which the final stage reads; `make final` runs them too |
 | `make b0`, `make b0-checks`, `make b0-signoff` | Revision B0 from the final A0 database by the same ECO script with one step more, a buffer on each data net with a pin still over 85 ps on the extraction (`flow/b0_eco.tcl`), its own checks against its start with scan shift through every chain and shift timing with `scan_en` free at SS and FF with 10 ps of hold uncertainty, and its sign-off run; `make b0-checks-selftest` shows each check failing on a broken copy |
 | `make signoff` | The design rebuilt to GDS and revision B0 built from the final A0 database, then the sign-off command on both configurations one after the other (`SIGNOFF_CORES`, 12 by default), their logs in `build/signoff/pipal_tbu.log` and `pipal_tbu_b0.log` with each run's wall time, then `make own-checks` on the A0 run's parasitics and `make b0-checks` |
 | `make own-checks` | The project's own checks: scan shift through every chain, a four-state run in Icarus, utilization, SLVT and hold-buffer shares, the clock report, and shift timing with `scan_en` free at SS and FF; `make own-checks-selftest` shows each failing on a bad input |
@@ -170,8 +165,13 @@ global placement 1.4, legalization and repair 3.8, clock trees 0.8,
 chains 0.2, repair after the tree 5.6, global routing 7.5, the repair with
 the global routes 4.7, detailed routing 93 minutes at twelve threads
 (27.6 GB at its peak) and the extraction 1.4. B0's repair took
-83 minutes at four threads in run 19. A repair's route and a sign-off run
-do not fit in 47 GB together, and neither do two sign-off runs: each
+83 minutes at four threads in run 19. In run 23 the three repairs on the
+routed layout took 110, 91 and 105 minutes at twelve threads, their
+routers 34.5 to 34.8 GB at their peak, the final stage 49 s, and the A0
+sign-off run over 3 h 15 min at `-j 11` (its routing check was still running at that point). A repair's route and a sign-off run
+do not fit in 47 GB together (in run 23 the B0 repair's router, at four
+threads, was ended by the out-of-memory killer at 32.6 GB beside the A0
+sign-off run), and neither do two sign-off runs: each
 run's own process reaches some 17 GiB at its routing check, and in run 19
 the kernel's out-of-memory killer ended the B0 run beside the A0 one. So
 `make signoff` builds B0 first and then runs the two sign-off runs one
