@@ -147,5 +147,4 @@ it read: 23b and 23c with 43 ps of setup uncertainty on ``clk`` (23c is
 ``scan_en`` timed. Their DRC figure is the router's count.
 Run 23d is the A0 sign-off run on run 23c's final layout, whose figures
 are the sign-off command's (setup at SS and hold at FF in func mode, the
-DRC figure the ``drc`` check's markers outside the stock rules); its
-routing check had not reported when the row was written.
+DRC figure the ``drc`` check's markers outside the stock rules).

@@ -126,8 +126,9 @@ A0 sign-off and own checks
 
 ``signoff run signoff/pipal_tbu.toml -j 11 --record`` ran on the final A0
 database from 17:15 (commit acf6d1c), with ``make own-checks`` and ``make
-views-a0`` beside it for part of the time. Every check that had reported
-when this record was written passed except ``rtl``:
+views-a0`` beside it for part of the time. It ended at 20:38 (3 h 22 min)
+in SIGNOFF FAIL, with 27 checks passed and ``rtl`` failed, and wrote its
+figures to ``runs/signoff.csv``:
 
 * ``rtl`` passed its 7 comparison items on the routed netlist (8 of 76,172
   compare points rest on 20,000 random cycles), and failed its eighth,
@@ -142,11 +143,12 @@ when this record was written passed except ``rtl``:
   ``coverage``, ``bench``, ``gatesim``, ``mutants`` (the same three
   survivors), ``power``, ``grid``, ``drc``, ``lvs``, ``ir``,
   ``crossings``, ``macros``, ``parasitics``, ``corners``, ``exceptions``,
-  ``constrained``, ``clocks`` and ``sdc`` passed.
+  ``constrained``, ``clocks``, ``sdc``, ``routing`` and ``goals``
+  passed.
 
 The timing group's constraint audit took 46 minutes in func mode and 39
-in shift mode, single-threaded, and the routing check was still working
-through its tiles at 20:30, 3 h 15 min into the run.
+in shift mode, single-threaded, and the routing check reported last,
+after 12,158 s.
 
 ``make own-checks`` with that run's parasitics passed: scan shift through
 the 16 chains (24,745 scan flops), the four-state run, the layout
@@ -171,9 +173,8 @@ sign-off run have not run on this RTL.
 Not run or not met
 ------------------
 
-* The A0 sign-off run has no verdict in this record; with ``rtl``
-  failed on its stale pending row it cannot end in SIGNOFF PASS. A whole
-  run without the row is still to be made.
+* The A0 sign-off run ended in SIGNOFF FAIL on ``rtl``'s stale pending
+  row alone. A whole run without the row is still to be made.
 * B0 has not been built from this A0, so B0's shift hold with ``scan_en``
   free at 10 ps has not been timed on a B0 layout of this RTL.
 * The comment in ``flow/eco.tcl`` before the step that takes up kept nets

@@ -35,16 +35,17 @@ instant drops or passes a whole register access (`make cfg-reset-test`).
   synthesis (runs 21 and 22) and repaired three times on the routed
   layout, the third of which now also splits slow data nets. Its whole
   sign-off run (`signoff run signoff/pipal_tbu.toml -j 11 --record`, on
-  commit acf6d1c) cannot end in SIGNOFF PASS, for one item only: the
+  commit acf6d1c, 3 h 22 min) ended in SIGNOFF FAIL with 27 checks passed
+  and one failed on one item: the
   `rtl` check compared the routed netlist with the RTL and passed its 7
   items, and failed its eighth because the pending row that covered the
   earlier layouts' `rtl` miss no longer had anything under it. That row,
   and B0's, are removed on this commit; a whole run with them removed has
-  not been made. Every other check that had reported when this was
-  written passed, among them slack (setup +8.5 ps at SS, +171.7 ps at TT
-  and +249.3 ps at FF; hold +28.2, +17.1 and +8.4 ps), electrical (worst
-  data pin 109.0 ps of 120), clocks, drc, lvs, ir, equiv, gatesim, bench,
-  coverage and mutants; the routing check was still running.
+  not been made. Every other check passed, among them slack (setup
+  +8.5 ps at SS, +171.7 ps at TT and +249.3 ps at FF; hold +28.2, +17.1
+  and +8.4 ps), electrical (worst data pin 109.0 ps of 120), clocks,
+  routing, drc, lvs, ir, equiv, gatesim, bench, coverage and mutants; its
+  figures are in `runs/signoff.csv`.
 * **Own checks, run 23**: `make own-checks` on the A0 final layout with
   the sign-off run's parasitics passed, shift timing with `scan_en` free
   among them (hold +28.2 ps at SS and +8.4 ps at FF with 5 ps of
@@ -168,7 +169,7 @@ the global routes 4.7, detailed routing 93 minutes at twelve threads
 83 minutes at four threads in run 19. In run 23 the three repairs on the
 routed layout took 110, 91 and 105 minutes at twelve threads, their
 routers 34.5 to 34.8 GB at their peak, the final stage 49 s, and the A0
-sign-off run over 3 h 15 min at `-j 11` (its routing check was still running at that point). A repair's route and a sign-off run
+sign-off run 3 h 22 min at `-j 11`, 46 and 39 minutes of it in the timing group's single-threaded constraint audit. A repair's route and a sign-off run
 do not fit in 47 GB together (in run 23 the B0 repair's router, at four
 threads, was ended by the out-of-memory killer at 32.6 GB beside the A0
 sign-off run), and neither do two sign-off runs: each
