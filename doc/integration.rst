@@ -443,8 +443,8 @@ Building B0
 You build B0 with ``make b0``. ``flow/b0_filler.tcl`` takes the filler out
 of a copy of ``build/pipal_tbu/final/final.odb`` and lists each filler cell
 by place, master and orientation. ``flow/b0_eco.tcl``, which is
-``flow/eco.tcl`` with one step more, then repairs that copy at four threads (``B0_ECO_CORES``, so that its route fits beside a sign-off
-run), ``flow/b0_filler.tcl`` fills the result again, giving each filler cell
+``flow/eco.tcl`` with one step more, then repairs that copy at the detailed route's twelve threads
+(``B0_ECO_CORES``; its route needs the machine's memory to itself), ``flow/b0_filler.tcl`` fills the result again, giving each filler cell
 that stands where one of the start stood that one's name, and the result is
 streamed to GDS by the same rule as the A0 final stage. The repair reads the
 A0 database, the B0 constraints and ``constraints/eco/scan_enable_hold.sdc``

@@ -8,13 +8,12 @@ B0_SPEF ?= $(RUN)/5_6_eco.spef
 B0_ODB := $(B0_RUN)/final/final.odb
 B0_SDC := constraints/b0/b0.sdc
 B0_CORES ?= $(NUM_CORES)
-# Threads of the B0 repair. Its route does not fit beside a sign-off run at
-# any thread count: at eight threads it reached 27 GB ten minutes into its
-# first pass and was stopped there (run 19), and at four threads, on run
-# 23's larger A0 layout, the out-of-memory killer ended it at 32.6 GB, at
-# 30% of its first pass, beside the A0 sign-off run. make signoff builds it
-# before either sign-off run.
-B0_ECO_CORES ?= 4
+# Threads of the B0 repair: the detailed route's twelve, since it runs
+# alone. Its route does not fit beside a sign-off run at any thread count:
+# at four threads, on run 23's A0 layout, the out-of-memory killer ended it
+# at 32.6 GB, at 30% of its first pass, beside the A0 sign-off run. make
+# signoff builds it before either sign-off run.
+B0_ECO_CORES ?= $(ROUTE_CORES)
 ECO_SETUP_PASSES ?= 10
 
 .PHONY: b0 b0-checks b0-signoff b0-checks-selftest eco-a0

@@ -86,6 +86,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 23b  ECO route     143,009  -34.8      -0.162     +8.4       0         0        36,940    r23_routed_repairs.rst
 23c  ECO route     143,009  -1.5       -0.003     +8.4       0         0        36,974    r23_routed_repairs.rst
 23d  sign-off      143,009  +8.5       0          +8.4       0         0        36,974    r23_routed_repairs.rst
+24a  detail route  143,009  -8.3       -0.028     +6.4       0         0        36,810    r24_rebuild.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -148,3 +149,5 @@ it read: 23b and 23c with 43 ps of setup uncertainty on ``clk`` (23c is
 Run 23d is the A0 sign-off run on run 23c's final layout, whose figures
 are the sign-off command's (setup at SS and hold at FF in func mode, the
 DRC figure the ``drc`` check's markers outside the stock rules).
+Run 24a is run 22a built again from synthesis on a new machine, with
+the same figures at every stage, timed on its extraction as run 22a.

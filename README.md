@@ -53,10 +53,22 @@ instant drops or passes a whole register access (`make cfg-reset-test`).
 * **B0** has no layout of this RTL yet. Its repair from run 23's final A0
   database started beside the A0 sign-off run at four threads, and the
   kernel's out-of-memory killer ended it at 30% of its route's first pass
-  with the router at 32.6 GB, so it has to run alone. B0's build, `make
-  b0-checks` with its shift timing at 10 ps of hold uncertainty, and its
-  sign-off run are still to run. The last B0 figures are run 19's, of the
-  older RTL (below).
+  with the router at 32.6 GB, so it runs alone, now at twelve threads
+  (`B0_ECO_CORES`). B0's build, `make b0-checks` with its shift timing at
+  10 ps of hold uncertainty, and its sign-off run are still to run. The
+  last B0 figures are run 19's, of the older RTL (below).
+* **No final database at present, run 24** (`runs/r24_rebuild.rst`): run
+  23's build folder did not carry over to a new machine, so `make final`
+  is building A0 again from synthesis with the same flow and thread
+  counts. Every stage through detailed routing gave run 21's and 22's
+  figures again (143,009 cells; on the route's extraction -8.3 ps of
+  setup at SS, +6.4 ps of hold at FF and 300 pins over the slew limit).
+  The three repairs on the routed layout, the final stage, B0 and both
+  sign-off runs remain. The last finished layout of A0 is run 23's (the flow
+  of commit b6ab4a5, the RTL of commit bec907b, which is this commit's);
+  that of B0 is run 19's (commit 00455d2, the RTL before commit 1f969ec).
+  The A0 figures above and below are run 23's, and stay marked as of that
+  layout until the rebuilt one is signed off.
 
 No release has been made. Release 1.0 waits for both revisions laid out
 from this RTL and one `make signoff` from a clean checkout that runs the
@@ -177,7 +189,11 @@ run's own process reaches some 17 GiB at its routing check, and in run 19
 the kernel's out-of-memory killer ended the B0 run beside the A0 one. So
 `make signoff` builds B0 first and then runs the two sign-off runs one
 after the other, about four hours in all; it has not yet run end to end
-in that form.
+in that form. On the machine of run 24 (15 cores at 2.0 GHz) synthesis
+took 5.1 minutes and the stages from placement to the repair with the
+global routes 1.6 to 2.3 times as long as in run 20, while detailed
+routing took 10,593 s at twelve threads (run 22: 9,938 s), with the same
+14 passes and the same violation counts.
 
 ## Contents
 
