@@ -87,6 +87,7 @@ Run  Stage         Cells    WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      
 23c  ECO route     143,009  -1.5       -0.003     +8.4       0         0        36,974    r23_routed_repairs.rst
 23d  sign-off      143,009  +8.5       0          +8.4       0         0        36,974    r23_routed_repairs.rst
 24a  detail route  143,009  -8.3       -0.028     +6.4       0         0        36,810    r24_rebuild.rst
+24b  ECO route     143,009  -36.5      -0.194     +8.5       0         0        36,929    r24_rebuild.rst
 ===  ============  =======  =========  =========  =========  ========  =======  ========  ============================
 
 The cell counts of runs 01 and 02 are from the synthesized netlist. Areas
@@ -150,4 +151,5 @@ Run 23d is the A0 sign-off run on run 23c's final layout, whose figures
 are the sign-off command's (setup at SS and hold at FF in func mode, the
 DRC figure the ``drc`` check's markers outside the stock rules).
 Run 24a is run 22a built again from synthesis on a new machine, with
-the same figures at every stage, timed on its extraction as run 22a.
+the same figures at every stage, timed on its extraction as run 22a, and
+run 24b is run 23a again, timed as run 23a.

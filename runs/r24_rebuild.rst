@@ -47,12 +47,17 @@ stage that was compared:
   28,386 MB (run 22: the same counts, 28,034 MB);
 * the extraction, as the first repair reads it: SS setup -8.3 ps, SS
   hold +22.0 ps, FF hold +6.4 ps, 300 pins over the slew limit (run 22a);
-* the first repair's slew repair (872 pins found, one left over) and
-  setup pass (SS setup +5.8 ps), as in run 22.
+* the first repair on the routed layout (``5_4_eco``, 5,998 s at twelve
+  threads, 5,055.7 s of it in the detailed route): 83 kept nets taken
+  up, 1,391 cells added, 154 resized, 82 moved, 2,725 nets rerouted, 9
+  router passes (13,925 violations after the first, 0 after the last),
+  router peak 34,916 MB; on its extraction SS setup -36.5 ps, FF hold
+  +8.5 ps and 85 pins over 90 ps (run 23a; run 23's route took
+  5,477.6 s and peaked at 34,494 MB).
 
 So the stages repeat at the pinned thread counts on this machine, and the
-repairs that follow are expected to give run 23's layout again; each one
-is compared with run 23's figures as it ends.
+second and third repairs are expected to give run 23's layout again; each
+is to be compared with run 23's figures as it ends.
 
 Memory
 ------
@@ -66,4 +71,8 @@ used it: each stage ran alone.
 Not run or not met
 ------------------
 
-NOT_RUN
+* The second and third repairs (``5_5_eco``, ``5_6_eco``), the final
+  stage, B0 with ``make b0-checks``, and the sign-off runs of both
+  revisions have not run in this build folder; ``5_4_eco.odb`` is the
+  last database written.
+* ``make test`` (CI) was not run on this machine in this run.

@@ -58,12 +58,13 @@ instant drops or passes a whole register access (`make cfg-reset-test`).
   10 ps of hold uncertainty, and its sign-off run are still to run. The
   last B0 figures are run 19's, of the older RTL (below).
 * **No final database at present, run 24** (`runs/r24_rebuild.rst`): run
-  23's build folder did not carry over to a new machine, so `make final`
-  is building A0 again from synthesis with the same flow and thread
-  counts. Every stage through detailed routing gave run 21's and 22's
-  figures again (143,009 cells; on the route's extraction -8.3 ps of
-  setup at SS, +6.4 ps of hold at FF and 300 pins over the slew limit).
-  The three repairs on the routed layout, the final stage, B0 and both
+  23's build folder did not carry over to a new machine, so A0 is being
+  built again from synthesis with the same flow and thread counts (`make
+  final`). Every stage through detailed routing and the first repair on
+  the routed layout gave run 21's to 23's figures again (143,009 cells;
+  on the first repair's extraction -36.5 ps of setup at SS with the
+  flow's constraints, +8.5 ps of hold at FF and 85 pins over 90 ps, as in
+  run 23). The second and third repairs, the final stage, B0 and both
   sign-off runs remain. The last finished layout of A0 is run 23's (the flow
   of commit b6ab4a5, the RTL of commit bec907b, which is this commit's);
   that of B0 is run 19's (commit 00455d2, the RTL before commit 1f969ec).
